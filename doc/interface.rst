@@ -1,0 +1,300 @@
+masterton-fbc interface
+=======================
+
+The macro has two clocks. ``clk`` (943 ps) runs the encoder, the decoder and both AXI4 ports. ``pclk``
+(5 ns, asynchronous to ``clk``) runs the APB register block. Everything seen at the ports and registers is
+described here, including what happens when requests meet and what a reset of either domain does. The bit-exact
+encoding is in :doc:`spec`.
+
+Ports
+-----
+
+Every output comes from a flop. Valid and data inputs go straight into flops. The ready inputs
+(``enc_axi_awready``, ``enc_axi_wready``, ``dec_axi_arready``, ``smp_ready``) drive the enable of their output
+register and the pop of its FIFO in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, rising edge
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, low active, asynchronous at the pin
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, rising edge
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, low active, asynchronous at the pin
+   * - ``pix_valid``, ``pix_ready``
+     - in, out
+     - 1, 1
+     - pixel port handshake
+   * - ``pix_data``
+     - in
+     - 128
+     - four pixels, pixel ``k`` in bits ``[32k+31:32k]``
+   * - ``pix_last``
+     - in
+     - 1
+     - last beat of a tile
+   * - ``smp_valid``, ``smp_ready``
+     - out, in
+     - 1, 1
+     - sampler port handshake
+   * - ``smp_data``
+     - out
+     - 128
+     - four decoded pixels, same layout as ``pix_data``
+   * - ``smp_last``
+     - out
+     - 1
+     - last beat of a decoded tile
+   * - ``enc_axi_awid``, ``enc_axi_awaddr``
+     - out
+     - 4, 32
+     - write address channel: ID (always 0), byte address
+   * - ``enc_axi_awlen``, ``enc_axi_awsize``, ``enc_axi_awburst``
+     - out
+     - 8, 3, 2
+     - always 3 (four beats), 4 (16 bytes), 1 (INCR)
+   * - ``enc_axi_awvalid``, ``enc_axi_awready``
+     - out, in
+     - 1, 1
+     - write address handshake
+   * - ``enc_axi_wdata``, ``enc_axi_wstrb``, ``enc_axi_wlast``
+     - out
+     - 128, 16, 1
+     - one code a beat, all strobes set, last on the fourth beat
+   * - ``enc_axi_wvalid``, ``enc_axi_wready``
+     - out, in
+     - 1, 1
+     - write data handshake
+   * - ``enc_axi_bid``, ``enc_axi_bresp``
+     - in
+     - 4, 2
+     - write response; ``bid`` is not used
+   * - ``enc_axi_bvalid``, ``enc_axi_bready``
+     - in, out
+     - 1, 1
+     - write response handshake
+   * - ``dec_axi_arid``, ``dec_axi_araddr``
+     - out
+     - 4, 32
+     - read address channel: ID (always 0), byte address
+   * - ``dec_axi_arlen``, ``dec_axi_arsize``, ``dec_axi_arburst``
+     - out
+     - 8, 3, 2
+     - always 3, 4 and 1
+   * - ``dec_axi_arvalid``, ``dec_axi_arready``
+     - out, in
+     - 1, 1
+     - read address handshake
+   * - ``dec_axi_rid``, ``dec_axi_rdata``, ``dec_axi_rresp``, ``dec_axi_rlast``
+     - in
+     - 4, 128, 2, 1
+     - read data; ``rid`` and ``rlast`` are not used
+   * - ``dec_axi_rvalid``, ``dec_axi_rready``
+     - in, out
+     - 1, 1
+     - read data handshake
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB control
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - byte address, write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - read data, ready, error
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable and test mode; both 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains
+
+Pixel port
+----------
+
+A beat is taken on a rising edge of ``clk`` when ``pix_valid`` and ``pix_ready`` are both high. The source may
+pause at any beat. A tile is exactly 256 beats, and ``pix_last`` must be high on the 256th and on no other.
+``pix_ready`` is low while ``CTRL.ENC_EN`` is clear and while the core is in reset. In steady state, with every
+ready of the macro's outputs held high, ``pix_ready`` stays high on every cycle and the port takes one beat a
+cycle without a gap between tiles.
+
+The candidate enables, ``ENC_BASE`` and the tile index are taken when the first beat of a tile is accepted and
+stay with that tile's codes. Changing ``CAND_EN`` or ``ENC_BASE`` in the middle of a tile affects only the
+following tiles.
+
+A ``pix_last`` that disagrees with the beat count is a framing error. It sets ``STATUS.FRAME_ERR`` and counts
+once in ``FRAME_ERRORS``. The tile in progress is dropped (it yields no codes and takes no tile index), and
+beats are dropped up to and including the next beat with ``pix_last`` high. When ``pix_last`` came early, that
+is the offending beat itself, so the next beat starts a new tile. When the 256th beat came without
+``pix_last``, all beats are dropped until one with ``pix_last`` has passed.
+
+Code writes
+-----------
+
+Every block gives one code. The code of block ``b`` of the ``n``-th tile accepted since the core reset
+(``n`` counts from 0) goes to byte address ``ENC_BASE + 1024 n + 16 b``, modulo 2^32. Codes are written in
+order as bursts of four beats (64 bytes, ``b`` a multiple of four). ``ENC_BASE`` is a multiple of 1024, so no
+burst crosses a 4 KB boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+   * - AW before W
+     - a W beat is presented only in a cycle after its burst's AW was accepted
+   * - write bursts outstanding (AW accepted, B not yet received)
+     - at most 8
+   * - order
+     - AW and W follow the code order; W beats are never interleaved between bursts
+   * - B response
+     - ``bready`` is high whenever the core is out of reset; a ``bresp`` other than OKAY sets
+       ``STATUS.BRESP_ERR`` and counts in ``BRESP_ERRORS``, and the codes are not written again
+   * - B latency
+     - at full rate, a write response that arrives up to 100 cycles after the burst's last W beat does not
+       slow the encoder
+
+Code reads and the sampler port
+-------------------------------
+
+While ``CTRL.DEC_EN`` is set, the decoder reads tiles in order from ``DEC_BASE + 1024 m`` (``m`` counts from 0
+after a core reset), as four bursts of four beats each, ``ARADDR = DEC_BASE + 1024 m + 64 t`` for ``t = 0..15``.
+``DEC_BASE`` is taken at the first read of each tile. A burst is requested only when the decoder has room for
+all four codes, so ``rready`` is high whenever the core is out of reset. An ``rresp`` other than OKAY sets
+``STATUS.RRESP_ERR`` and counts in ``RRESP_ERRORS``, and the beat is still decoded. Clearing ``DEC_EN`` stops
+further read requests. Read data already requested is still decoded and streamed.
+
+Each decoded tile is streamed on the sampler port as 256 beats in raster order, with the pixel layout of the
+pixel port and ``smp_last`` on the last beat. Once ``smp_valid`` is high it stays high, with the same data, until
+``smp_ready`` is seen high. With ``smp_ready`` held high and read data arriving in time, a tile streams in 256
+consecutive cycles.
+
+Registers
+---------
+
+The APB port has no wait states: ``pready`` is high in every access phase while ``presetn`` is released, and
+low while the APB domain is in reset. Writes take effect at the end of the access phase and never wait on the
+core, also while the core is held in reset. A read or a write to an address not listed, and a write to a
+read-only register, ends with ``pslverr`` high and changes nothing. Such a read returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x00``
+     - ``CTRL``
+     - RW
+     - ``0x0``
+     - bit 0 ``ENC_EN``, bit 1 ``DEC_EN``
+   * - ``0x04``
+     - ``CAND_EN``
+     - RW
+     - ``0xFF``
+     - bits 7:0, one enable per candidate
+   * - ``0x08``
+     - ``ENC_BASE``
+     - RW
+     - ``0x0``
+     - bits 31:10; bits 9:0 read as zero
+   * - ``0x0C``
+     - ``DEC_BASE``
+     - RW
+     - ``0x0``
+     - bits 31:10; bits 9:0 read as zero
+   * - ``0x10``
+     - ``STATUS``
+     - RO
+     - ``0x0``
+     - bit 0 ``FRAME_ERR``, bit 1 ``BRESP_ERR``, bit 2 ``RRESP_ERR`` (sticky until a core reset)
+   * - ``0x14``
+     - ``ENC_TILES``
+     - RO
+     - ``0x0``
+     - tiles accepted at the pixel port without a framing error
+   * - ``0x18``
+     - ``ENC_CODES``
+     - RO
+     - ``0x0``
+     - W beats accepted
+   * - ``0x1C``
+     - ``DEC_TILES``
+     - RO
+     - ``0x0``
+     - tiles whose last sampler beat was accepted
+   * - ``0x20``
+     - ``FRAME_ERRORS``
+     - RO
+     - ``0x0``
+     - framing errors
+   * - ``0x24``
+     - ``BRESP_ERRORS``
+     - RO
+     - ``0x0``
+     - write responses other than OKAY
+   * - ``0x28``
+     - ``RRESP_ERRORS``
+     - RO
+     - ``0x0``
+     - read beats with a response other than OKAY
+   * - ``0x2C``
+     - ``ID``
+     - RO
+     - ``0x46424331``
+     - block identifier
+
+The counters are 32 bits and wrap. They live in the core domain and are cleared by a core reset. The core
+copies the configuration registers over and over, and pushes the status and counters into a snapshot on the
+APB side, so a write reaches the core and a counter reaches ``prdata`` within 40 ``pclk`` cycles. A register
+write and a core event in the same cycle never conflict, because the two sides own separate registers.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous at the pins and synchronized in their own domains. The core
+reset takes effect within three ``clk`` cycles of ``rst_n`` falling and lasts until three ``clk`` cycles after
+it rises. Both clocks must run while their reset is low.
+
+A core reset alone clears the input and decoded-tile buffers, the candidate pipeline, the AXI4 state, both
+tile counts and every counter and status bit. In reset, ``pix_ready``, ``smp_valid``, ``enc_axi_awvalid``,
+``enc_axi_wvalid``, ``enc_axi_bready``, ``dec_axi_arvalid`` and ``dec_axi_rready`` are low. ``rst_n`` is also
+the reset of the pixel source, the sampler and both AXI4 partners, so bursts open on either AXI4 port are
+abandoned on both sides, as AXI4 defines for ARESETn. The APB registers keep their values, and the core fetches
+them again after its reset.
+
+An APB reset alone returns every register to its reset value and clears the snapshot. The core keeps running
+and takes the new configuration when it next fetches it (``ENC_EN`` and ``DEC_EN`` act then, the enables and
+``ENC_BASE`` at the next tile start).
+
+An access in the first cycle after either reset ends is handled like any other. A pixel beat offered then is
+taken once ``pix_ready`` rises, and an APB transfer is answered as soon as ``pready`` is high.
+
+Test mode
+---------
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` = 1, ``pclk`` is replaced by ``clk``
+inside the macro, so the whole block shifts on one clock. With ``scan_en`` = 1, every flop shifts from
+``scan_in[i]`` to ``scan_out[i]`` along chain ``i``.
