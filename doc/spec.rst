@@ -25,8 +25,6 @@ pixels ``x = 4 (n mod 8) + k``. The tile holds 64 blocks of 4x4 pixels. Block ``
 ``i = 4 r + k`` of the block is pixel ``k`` of that beat. Blocks are encoded and their codes written in the
 order ``b = 0 .. 63``.
 
-In the examples below a pixel is written as ``(R, G, B, A)``.
-
 Candidates
 ----------
 
@@ -229,7 +227,8 @@ The decoder takes the mode from bits ``[2:0]`` and rebuilds each pixel exactly a
 that mode did. Modes 0 and 2 to 7 expand the endpoints (mode 0 takes them as they are), form the palette and
 look up each pixel's index. Mode 1 rebuilds the plane from ``O``, ``H`` and ``V``. Decoding a code that the
 encoder wrote therefore returns exactly the pixels whose error the winning candidate measured. Every 128-bit
-value decodes to some block, so a code read from memory is never rejected.
+value decodes to some block, so a code read from memory is never rejected. The decoder ignores the bits
+above the payload of its mode, and decodes a mode 0 code with ``e0 > e1`` in some channel by the same formulas.
 
 Candidate selection
 -------------------

@@ -1,0 +1,87 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before any design work, by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and
+power plans, and the design's own hazards. Every fault that could be shown with a failing case is listed here
+with its fix. No requirement was eased. Bench runs are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With two lanes a block takes 8 cycles, so the sustained workload gives about 5.3 ready cycles a block
+       against a goal of 4.0, and a reader that reads each row once leaves the second lane phase without data.
+     - serious
+     - The goal is ``16 / LANES`` ready cycles a block (4.0 for four lanes, restated at 8.0 if two are chosen).
+       The reader presents each row for ``4 / LANES`` cycles and the launch register holds it for both phases.
+     - ``test=workload`` (``FIGURE ready_cycles_per_block`` against the goal) and ``test=full_rate``
+       (block interval)
+   * - A ready input registered at the pin lets the W register send code ``4j`` again as the next beat, so
+       WLAST and every later address shift. The same happens on AW, AR and the sampler port.
+     - serious
+     - Outputs come from flops and valid and data inputs go into flops, but each ready input drives its output
+       register's enable and FIFO pop directly, as a port path of 445 ps (AXI4) or 535 ps (sampler).
+     - ``test=workload`` (random W ready), ``test=backpressure`` (random AW, AR and sampler ready), all
+       bit-exact
+   * - A two-entry sampler buffer fed from registered state commits both entries only every other cycle, so a
+       tile takes 384 cycles and the decoder slows to one block every 6 cycles.
+     - serious
+     - Three entries, with credits that count the SRAM reads in flight.
+     - ``test=full_rate`` asserts 256 sampler beats in 256 cycles for every tile
+   * - A core reset in mid-traffic leaves the AXI4 fabric and the pixel source out of step: the next tile's
+       codes land in the old burst, stale responses wrap the outstanding count, and a restarted beat count
+       misframes every later tile.
+     - serious
+     - ``rst_n`` is also ARESETn of both AXI4 ports and the reset of the pixel and sampler links, so the
+       partners reset with the core. ``pix_last`` marks a tile's last beat, and a mismatch is flagged, counted
+       and dropped through the next ``pix_last``.
+     - ``test=core_reset`` (link models reset with the core) and ``test=errors`` (both kinds of framing error)
+   * - APB writes hang while the core is in reset, because a pushed configuration waits for an acknowledge
+       that a core in reset never gives. If software releases the core through the same bus, it deadlocks.
+     - serious
+     - The core pulls the configuration by a four-phase handshake. The APB side loads a held copy on each
+       request, and APB writes never wait. The core pulls again after its own reset.
+     - ``test=core_reset`` (APB writes during the core reset complete at once) and ``test=apb_reset``
+   * - With the slot release seen through a register and a one-entry pin register, the next tile's first beat
+       is written three edges after the slot's last read, so two tiles take 514 cycles (4.016 cycles a block).
+     - serious
+     - The reader hands its slot over from its registered read count when two reads remain and no stall is
+       registered, and the pixel pin register holds two entries.
+     - ``test=full_rate`` asserts ``pix_ready`` high on every cycle in steady state and one block every four
+       cycles across tile boundaries
+   * - At 0.11 um2 a cell the tile could not pay for its flops (about 3,000 scan flops at 0.3645 um2), so a
+       tile at the planned outline would sit at 64 to 72% utilization.
+     - serious
+     - Flops are estimated at 0.3645 um2 and other cells at 0.105 um2. The floorplan is redone from the first
+       synthesis, and the SRAM arrangement follows the core height so that the center meets 52%.
+     - The first synthesis record in ``runs/`` and the floorplan check in CI
+   * - A result valid that stays high for the four cycles of a block sends its code four times.
+     - minor
+     - A tile's result valid is high for one unstalled cycle a block.
+     - Code count against the model in every bench run
+   * - ENC_BASE applied at a different point from CAND_EN lets the last codes of a tile go to the next frame.
+     - minor
+     - A tile's enables, base and index are captured at its first beat and travel with it.
+     - ``test=config`` (base and enables changed between tiles in mid-stream)
+   * - An unaligned base lets a burst cross a 4 KB boundary.
+     - minor
+     - Bits 9:0 of both bases read as zero.
+     - ``test=registers``
+   * - Four outstanding write bursts allow only about 57 cycles of B latency at full rate.
+     - minor
+     - Eight bursts may be outstanding, and the interface states that a B latency of 100 cycles does not slow
+       the encoder.
+     - ``test=backpressure`` (B latency up to 100 cycles)
+   * - The SRAM power is counted twice, once in the fakeram Liberty and once as the 3 mW of the limits.
+     - minor
+     - Kept as margin, so each SRAM counts about 6 mW.
+     - The top's IR run
+   * - The tile's IR run missed the drop along its M5 straps between the top's via stacks.
+     - minor
+     - The M8 pitch is fixed in the implementation notes, and the tile's IR run is fed where those stacks land.
+     - The tile's IR run and the summed drop check
