@@ -1,0 +1,94 @@
+// Four-phase pull of the configuration from the APB registers into the core domain.
+// The core raises request, the APB side loads a held copy of its registers and raises acknowledge,
+// and the core captures the copy once it sees acknowledge, then drops request and starts over.
+// The held copy changes only when acknowledge rises, so it is stable whenever the core samples it.
+module fbc_config_pull (
+  input  logic        pclk,
+  input  logic        prst,
+  input  logic [1:0]  ctrl,
+  input  logic [7:0]  cand_en,
+  input  logic [21:0] enc_base,
+  input  logic [21:0] dec_base,
+
+  input  logic        clk,
+  input  logic        rst,
+  output logic        cfg_enc_en,
+  output logic        cfg_dec_en,
+  output logic [7:0]  cfg_cand_en,
+  output logic [21:0] cfg_enc_base,
+  output logic [21:0] cfg_dec_base
+);
+
+  logic        request;
+  logic        request_seen;
+  logic        acknowledge;
+  logic        acknowledge_seen;
+  logic [1:0]  held_ctrl;
+  logic [7:0]  held_cand_en;
+  logic [21:0] held_enc_base;
+  logic [21:0] held_dec_base;
+
+  // APB side
+  // The synchronizers are never reset, so that either side sees the true state of the other
+  // after its own reset and the handshake restarts from idle.
+  fbc_sync u_request_sync (
+    .clk(pclk),
+    .rst(1'b0),
+    .async_in(request),
+    .sync_out(request_seen)
+  );
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      acknowledge <= 1'b0;
+    end else if (request_seen && !acknowledge) begin
+      acknowledge <= 1'b1;
+    end else if (!request_seen && acknowledge) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!prst && request_seen && !acknowledge) begin
+      held_ctrl <= ctrl;
+      held_cand_en <= cand_en;
+      held_enc_base <= enc_base;
+      held_dec_base <= dec_base;
+    end
+  end
+
+  // Core side
+  fbc_sync u_acknowledge_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .async_in(acknowledge),
+    .sync_out(acknowledge_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request <= 1'b0;
+    end else if (!request && !acknowledge_seen) begin
+      request <= 1'b1;
+    end else if (request && acknowledge_seen) begin
+      request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_enc_en <= 1'b0;
+      cfg_dec_en <= 1'b0;
+      cfg_cand_en <= 8'hFF;
+      cfg_enc_base <= 22'd0;
+      cfg_dec_base <= 22'd0;
+    end else if (request && acknowledge_seen) begin
+      cfg_enc_en <= held_ctrl[0];
+      cfg_dec_en <= held_ctrl[1];
+      cfg_cand_en <= held_cand_en;
+      cfg_enc_base <= held_enc_base;
+      cfg_dec_base <= held_dec_base;
+    end
+  end
+
+endmodule

@@ -1,0 +1,112 @@
+// Four-phase push of the status and counters from the core into a snapshot on the APB side.
+// The core loads a held copy of its counters as it raises request, the APB side copies it into the
+// snapshot and raises acknowledge, and the core drops request once it sees acknowledge. The held copy
+// is loaded only while both handshake signals are low, so it is stable whenever the APB side samples it.
+module fbc_status_push (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [2:0]  status,
+  input  logic [31:0] enc_tiles,
+  input  logic [31:0] enc_codes,
+  input  logic [31:0] dec_tiles,
+  input  logic [31:0] frame_errors,
+  input  logic [31:0] bresp_errors,
+  input  logic [31:0] rresp_errors,
+
+  input  logic        pclk,
+  input  logic        prst,
+  output logic [2:0]  snapshot_status,
+  output logic [31:0] snapshot_enc_tiles,
+  output logic [31:0] snapshot_enc_codes,
+  output logic [31:0] snapshot_dec_tiles,
+  output logic [31:0] snapshot_frame_errors,
+  output logic [31:0] snapshot_bresp_errors,
+  output logic [31:0] snapshot_rresp_errors
+);
+
+  logic        request;
+  logic        request_seen;
+  logic        acknowledge;
+  logic        acknowledge_seen;
+  logic        load;
+  logic [2:0]  held_status;
+  logic [31:0] held_enc_tiles;
+  logic [31:0] held_enc_codes;
+  logic [31:0] held_dec_tiles;
+  logic [31:0] held_frame_errors;
+  logic [31:0] held_bresp_errors;
+  logic [31:0] held_rresp_errors;
+
+  // Core side
+  // The synchronizers are never reset, so that either side sees the true state of the other
+  // after its own reset and the handshake restarts from idle.
+  fbc_sync u_acknowledge_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .async_in(acknowledge),
+    .sync_out(acknowledge_seen)
+  );
+
+  assign load = !rst && !request && !acknowledge_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request <= 1'b0;
+    end else if (load) begin
+      request <= 1'b1;
+    end else if (request && acknowledge_seen) begin
+      request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      held_status <= status;
+      held_enc_tiles <= enc_tiles;
+      held_enc_codes <= enc_codes;
+      held_dec_tiles <= dec_tiles;
+      held_frame_errors <= frame_errors;
+      held_bresp_errors <= bresp_errors;
+      held_rresp_errors <= rresp_errors;
+    end
+  end
+
+  // APB side
+  fbc_sync u_request_sync (
+    .clk(pclk),
+    .rst(1'b0),
+    .async_in(request),
+    .sync_out(request_seen)
+  );
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      acknowledge <= 1'b0;
+    end else if (request_seen && !acknowledge) begin
+      acknowledge <= 1'b1;
+    end else if (!request_seen && acknowledge) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      snapshot_status <= 3'd0;
+      snapshot_enc_tiles <= 32'd0;
+      snapshot_enc_codes <= 32'd0;
+      snapshot_dec_tiles <= 32'd0;
+      snapshot_frame_errors <= 32'd0;
+      snapshot_bresp_errors <= 32'd0;
+      snapshot_rresp_errors <= 32'd0;
+    end else if (request_seen && !acknowledge) begin
+      snapshot_status <= held_status;
+      snapshot_enc_tiles <= held_enc_tiles;
+      snapshot_enc_codes <= held_enc_codes;
+      snapshot_dec_tiles <= held_dec_tiles;
+      snapshot_frame_errors <= held_frame_errors;
+      snapshot_bresp_errors <= held_bresp_errors;
+      snapshot_rresp_errors <= held_rresp_errors;
+    end
+  end
+
+endmodule
