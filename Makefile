@@ -1,0 +1,59 @@
+# masterton-fbc build: model, bench, flow of both levels and sign-off
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all test ci model-test cases sim bench-check early check-floorplan signoff clean
+all: tile-place top-place
+
+include flow/flow.mk
+-include flow/top.mk
+
+# reference model
+model-test:
+	python3 -m pytest -q model
+
+# test vectors, written by tests/gen_cases.py from the model
+cases:
+	python3 tests/gen_cases.py
+
+# local simulation of every bench run with Verilator, outside sign-off
+SIM_BUILD = build/sim
+SIM_RUNS ?= workload full_rate core_reset apb_reset backpressure errors config registers
+sim_files = $(shell python3 -c 'import json; d = json.load(open("designs/fbc_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+$(SIM_BUILD)/Vfbc_tb: $(sim_files) tests/models/fakeram_256x64.v tests/models/asap7_icg.v
+	mkdir -p $(SIM_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module fbc_tb -Mdir $(SIM_BUILD) tests/models/fakeram_256x64.v tests/models/asap7_icg.v \
+	  $(sim_files) > $(SIM_BUILD)/build.log 2>&1 || { tail -30 $(SIM_BUILD)/build.log; false; }
+
+sim: $(SIM_BUILD)/Vfbc_tb
+	@for run in $(SIM_RUNS); do \
+	  $(SIM_BUILD)/Vfbc_tb +test=$$run +period_ns=0.943 > $(SIM_BUILD)/$$run.log 2>&1; \
+	  printf '%-14s %s\n' $$run "$$(tail -1 $(SIM_BUILD)/$$run.log)"; \
+	done
+
+# sign-off subsets that CI runs; each level has its own report folder
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+bench-check:
+	signoff run signoff/fbc_tile.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_fbc_tile
+	signoff run signoff/fbc_top.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_fbc_top
+
+# constraints and taps before routing: the tile on its placed database, the top on its netlist
+early: build/fbc_tile/4_gplace.odb build/fbc_top/1_synth.v
+	signoff run signoff/fbc_tile.toml -j 4 --early build/fbc_tile/4_gplace.odb
+	signoff run signoff/fbc_top.toml -j 4 --early build/fbc_top/1_synth.v
+
+# floorplan and scan targets held against the placed tile and the flow's settings
+check-floorplan: build/fbc_tile/4_gplace.odb
+	openroad -python -no_splash -exit -threads 4 scripts/check_floorplan.py \
+	  --level fbc_tile --odb build/fbc_tile/4_gplace.odb
+
+test: ci
+ci: model-test bench-check ci-flow early check-floorplan
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,60 @@
+# Timing-driven global placement
+source $::env(FLOW_DIR)/common/setup.tcl
+
+# constraints
+if {![check_setup -verbose]} {
+  error "check_setup found unconstrained or unclocked logic"
+}
+
+# macros
+set die [[ord::get_db_block] getDieArea]
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    error "macro [$inst getName] is not fixed"
+  }
+  if {![$die contains [$box getBox]]} {
+    error "macro [$inst getName] lies outside the die"
+  }
+  foreach other $macros {
+    if {[[$box getBox] overlaps [[$other getBBox] getBox]]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+# scan inputs
+# Each scan flop's SI goes to its own QN until the chains are stitched, so the synthesized tie cell
+# does not fan out to every flop.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set scan_in [$inst findITerm SI]
+  $scan_in disconnect
+  $scan_in connect [[$inst findITerm QN] getNet]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      break
+    }
+  }
+}
+
+# ports
+buffer_ports -inputs -outputs
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+set grid_check -floorplanning
+source $::env(FLOW_DIR)/common/check_supply.tcl
+write_db $::env(OUTPUT)
+
+source $::env(FLOW_DIR)/common/report.tcl

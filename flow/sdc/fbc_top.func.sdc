@@ -1,0 +1,94 @@
+# fbc_top, functional mode (ps, fF)
+
+# clk
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# pclk
+# The register block is clocked through the test clock mux, whose output drives apb_clock. The
+# timer's check for registers with several clocks ignores the constant select and would see clk
+# there as well, so pclk is defined again at the mux output as a generated clock.
+create_clock -name pclk_pin -period 5000 [get_ports pclk]
+create_generated_clock -name pclk -source [get_ports pclk] -combinational \
+  [get_pins -of_objects [get_nets apb_clock] -filter "direction == output"]
+set_clock_uncertainty -setup 28 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# mode
+# Scan is off, and the test clock mux passes pclk to the register block.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+# The SRAM has a typical view only, so it carries 10% at every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# pixel input
+set_input_delay {*}$core -max 380 [get_ports {pix_valid pix_data[*] pix_last}]
+set_input_delay {*}$core -min 0 [get_ports {pix_valid pix_data[*] pix_last}]
+set_output_delay {*}$core -max 380 [get_ports pix_ready]
+set_output_delay {*}$core -min 0 [get_ports pix_ready]
+
+# sampler output
+set_input_delay {*}$core -max 380 [get_ports smp_ready]
+set_input_delay {*}$core -min 0 [get_ports smp_ready]
+set_output_delay {*}$core -max 380 [get_ports {smp_valid smp_data[*] smp_last}]
+set_output_delay {*}$core -min 0 [get_ports {smp_valid smp_data[*] smp_last}]
+
+# code write
+set_input_delay {*}$core -max 470 [get_ports -filter "direction == input" enc_axi_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" enc_axi_*]
+set_output_delay {*}$core -max 470 [get_ports -filter "direction == output" enc_axi_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" enc_axi_*]
+
+# code read
+set_input_delay {*}$core -max 470 [get_ports -filter "direction == input" dec_axi_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" dec_axi_*]
+set_output_delay {*}$core -max 470 [get_ports -filter "direction == output" dec_axi_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" dec_axi_*]
+
+# registers
+set_input_delay {*}$apb -max 2500 [get_ports -filter "direction == input" apb_*]
+set_input_delay {*}$apb -min 0 [get_ports -filter "direction == input" apb_*]
+set_output_delay {*}$apb -max 2500 [get_ports -filter "direction == output" apb_*]
+set_output_delay {*}$apb -min 0 [get_ports -filter "direction == output" apb_*]
+
+# clock crossings
+# The configuration and status buses cross through held registers that stay still for the whole
+# request and acknowledge handshake, and only the handshake goes through fbc_sync. Each path is
+# held to one core period, which is less than the synchronizer's two-flop delay in either domain.
+set_max_delay -ignore_clock_latency 943 -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# resets
+# rst_n and presetn are asynchronous at the pins and go only into their reset synchronizers, so
+# each is bounded by one period of its own clock and has no hold check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
+set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# scan
+# Scan data moves only in shift mode, whose constraints time these ports at the shift clock. The
+# delays on scan_en and test_mode matter only where the flow lifts their case analysis.
+set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

@@ -1,0 +1,26 @@
+# Tile power grid, ending in M5 straps that are the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name tile -pins M5
+
+# rails
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+
+# straps
+# A VDD and VSS pair every 10.368 um (216 M5 tracks), the pair centred in the outline. The top's M8
+# straps land on these with via stacks wherever they cross, so it needs only this pitch and the
+# tile's LEF pins.
+set pitch 10.368
+set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
+set pairs [expr {int(($width - 0.312) / $pitch) + 1}]
+set offset [expr {($width - ($pairs - 1) * $pitch - 0.312) / 2}]
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $offset
+
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+
+pdngen

@@ -1,0 +1,207 @@
+# Floorplan and scan targets of a placed level
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--level", required=True, choices=["fbc_tile", "fbc_top"])
+parser.add_argument("--odb", required=True)
+parser.add_argument("--flow", default="flow")
+args = parser.parse_args()
+
+db = odb.dbDatabase.create()
+odb.read_db(db, args.odb)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+limits = tomllib.load(open(f"signoff/{args.level}.limits.toml", "rb"))
+
+failures = []
+lines = []
+
+
+def judge(name, ok, figure):
+    lines.append(f"{'PASS' if ok else 'FAIL'}  {name}: {figure}")
+    if not ok:
+        failures.append(name)
+
+
+def um(value):
+    return value / dbu
+
+
+def layer_number(name):
+    return int(name[1:]) if re.fullmatch(r"M\d", name) else 0
+
+
+def flow_setting(path, name):
+    text = open(path).read()
+    match = re.search(rf"^{re.escape(name)}\s*\??=\s*(\S+)", text, re.M)
+    if match is None:
+        raise SystemExit(f"setting {name} not found in {path}")
+    return match.group(1)
+
+
+def pin_side(bterm):
+    box = bterm.getBBox()
+    sides = []
+    if box.xMax() >= die.xMax():
+        sides.append("east")
+    if box.xMin() <= die.xMin():
+        sides.append("west")
+    if box.yMax() >= die.yMax():
+        sides.append("north")
+    if box.yMin() <= die.yMin():
+        sides.append("south")
+    return sides
+
+
+def signal_bterms():
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        yield bterm
+
+
+# every pin placed, on a routing layer the level may use
+top_layer = limits["routing"]["top_layer"]
+unplaced = []
+high = []
+for bterm in signal_bterms():
+    pins = bterm.getBPins()
+    if not pins or pins[0].getPlacementStatus() == "NONE":
+        unplaced.append(bterm.getName())
+        continue
+    for box in pins[0].getBoxes():
+        if layer_number(box.getTechLayer().getName()) > layer_number(top_layer):
+            high.append(bterm.getName())
+judge("pins placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:4]}")
+judge(f"pins at or below {top_layer}", not high, f"{len(high)} above {high[:4]}")
+
+# routing layers in the flow's settings
+max_layer = flow_setting(f"{args.flow}/flow.mk" if args.level == "fbc_tile" else f"{args.flow}/top.mk",
+                         f"{args.level}_MAX_LAYER")
+judge("flow routing layer", max_layer == top_layer, f"{max_layer} against {top_layer}")
+
+# supply straps up to the supply layer, and the supply pins on it
+supply_layer = limits["routing"]["top_supply_layer"]
+highest = 0
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            layer = box.getTechLayer() if not box.isVia() else None
+            if layer is not None:
+                highest = max(highest, layer_number(layer.getName()))
+judge("supply layer", highest == layer_number(supply_layer), f"M{highest} against {supply_layer}")
+
+# taps
+taps = [inst for inst in block.getInsts() if "TAPCELL" in inst.getMaster().getName()]
+judge("well taps", len(taps) > 0, f"{len(taps)} taps")
+
+# scan flops and chain ports
+flops = [inst for inst in block.getInsts() if re.match(r"(SDF|DFF)", inst.getMaster().getName())]
+plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
+judge("scan flops", flops and not plain, f"{len(flops)} flops, {len(plain)} without scan {plain[:3]}")
+loose = []
+for inst in flops:
+    enable = inst.findITerm("SE")
+    net = enable.getNet() if enable else None
+    if net is None or net.getName() != "scan_en":
+        loose.append(inst.getName())
+judge("scan enable", not loose, f"{len(loose)} scan flops off scan_en {loose[:3]}")
+chains = {"fbc_tile": 2, "fbc_top": 16}[args.level]
+ports_in = [b for b in block.getBTerms() if fnmatch.fnmatch(b.getName(), "scan_in*")]
+ports_out = [b for b in block.getBTerms() if fnmatch.fnmatch(b.getName(), "scan_out*")]
+judge("scan chain ports", len(ports_in) == chains and len(ports_out) == chains,
+      f"{len(ports_in)} in, {len(ports_out)} out, against {chains}")
+
+
+def logic_area(region):
+    total = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.isFiller() or not inst.isPlaced():
+            continue
+        box = inst.getBBox().getBox()
+        if region.contains(box):
+            total += master.getWidth() * master.getHeight()
+    return total
+
+
+if args.level == "fbc_tile":
+    # utilization over the outline
+    target = 0.58
+    utilization = logic_area(die) / die.area()
+    judge("tile utilization", abs(utilization - target) <= 0.015,
+          f"{100 * utilization:.1f}% against {100 * target:.0f}%")
+
+    # every signal pin on the inner (east) edge
+    off_edge = [b.getName() for b in signal_bterms() if pin_side(b) != ["east"]]
+    judge("pins on the east edge", not off_edge, f"{len(off_edge)} elsewhere {off_edge[:4]}")
+
+else:
+    # outline of an 8:1 strip
+    aspect = die.dx() / die.dy()
+    judge("outline 8:1", 7.6 <= aspect <= 8.4, f"{um(die.dx()):.1f} x {um(die.dy()):.1f} um, {aspect:.2f}:1")
+
+    # tiles in one row, west R0 and east MY
+    order = ["u_tile_w3", "u_tile_w2", "u_tile_w1", "u_tile_w0", "u_tile_e0", "u_tile_e1", "u_tile_e2", "u_tile_e3"]
+    tiles = [block.findInst(name) for name in order]
+    missing = [name for name, inst in zip(order, tiles) if inst is None]
+    judge("tiles present", not missing, f"missing {missing}")
+    if missing:
+        tiles = []
+    xs = [inst.getBBox().xMin() for inst in tiles]
+    judge("tiles in order", xs == sorted(xs), "west to east " + " ".join(f"{um(x):.1f}" for x in xs))
+    rows = {inst.getBBox().yMin() for inst in tiles}
+    judge("tiles in one row", len(rows) == 1, f"{len(rows)} distinct rows")
+    wrong = [inst.getName() for inst in tiles
+             if inst.getOrient() != ("R0" if "_w" in inst.getName() else "MY")]
+    judge("tile orientation", not wrong, f"wrong {wrong}")
+
+    # plain channels between neighbours and to the center
+    srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"]
+    judge("SRAM count", len(srams) == 8, f"{len(srams)} SRAMs")
+    if tiles and srams:
+        gaps = [um(tiles[i + 1].getBBox().xMin() - tiles[i].getBBox().xMax()) for i in (0, 1, 2, 4, 5, 6)]
+        center_west = tiles[3].getBBox().xMax()
+        center_east = tiles[4].getBBox().xMin()
+        judge("channels between tiles", all(0 < gap <= 12.0 for gap in gaps),
+              " ".join(f"{gap:.2f}" for gap in gaps) + " um")
+        center = odb.Rect(center_west, die.yMin(), center_east, die.yMax())
+        outside = [s.getName() for s in srams if not center.contains(s.getBBox().getBox())]
+        judge("SRAMs in the center", not outside, f"outside {outside}")
+        sram_area = sum(s.getMaster().getWidth() * s.getMaster().getHeight() for s in srams)
+        core = block.getCoreArea()
+        region = odb.Rect(center_west, core.yMin(), center_east, core.yMax())
+        utilization = (logic_area(region) + sram_area) / region.area()
+        judge("center utilization", utilization <= 0.535,
+              f"{100 * utilization:.1f}% against 52%")
+        orients = sorted(str(s.getOrient()) for s in srams)
+        judge("SRAM orientation", set(orients) <= {"R0", "MY"} and orients.count("MY") == 4,
+              " ".join(orients))
+
+    # pin sides by interface
+    expected = {"pix_*": "north", "smp_*": "north", "enc_axi_*": "south", "dec_axi_*": "south",
+                "clk": "south", "rst_n": "south", "apb_*": "east", "pclk": "east", "presetn": "east",
+                "scan_*": "east", "test_mode": "east"}
+    misplaced = []
+    for bterm in signal_bterms():
+        for pattern, side in expected.items():
+            if fnmatch.fnmatch(bterm.getName(), pattern):
+                if side not in pin_side(bterm):
+                    misplaced.append(bterm.getName())
+                break
+        else:
+            misplaced.append(bterm.getName())
+    judge("pin sides", not misplaced, f"{len(misplaced)} misplaced {misplaced[:4]}")
+
+print("\n".join(lines))
+print(f"{len(lines) - len(failures)} passed, {len(failures)} failed")
+sys.exit(1 if failures else 0)
