@@ -33,7 +33,7 @@ $(SIM_BUILD)/Vfbc_tb: $(sim_files) tests/models/fakeram_256x64.v tests/models/as
 sim: $(SIM_BUILD)/Vfbc_tb
 	@for run in $(SIM_RUNS); do \
 	  $(SIM_BUILD)/Vfbc_tb +test=$$run +period_ns=0.943 > $(SIM_BUILD)/$$run.log 2>&1; \
-	  printf '%-14s %s\n' $$run "$$(tail -1 $(SIM_BUILD)/$$run.log)"; \
+	  printf '%-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/$$run.log | tail -1)"; \
 	done
 
 # sign-off subsets that CI runs; each level has its own report folder

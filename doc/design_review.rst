@@ -50,16 +50,18 @@ with its fix. No requirement was eased. Bench runs are named by their plusargs (
    * - With the slot release seen through a register and a one-entry pin register, the next tile's first beat
        is written three edges after the slot's last read, so two tiles take 514 cycles (4.016 cycles a block).
      - serious
-     - The reader hands its slot over from its registered read count when two reads remain and no stall is
-       registered, and the pixel pin register holds two entries.
-     - ``test=full_rate`` asserts ``pix_ready`` high on every cycle in steady state and one block every four
-       cycles across tile boundaries
+     - The reader releases its slot from registered state at the edge after its last read, the pixel pin
+       register holds two entries, and ``pix_ready`` follows the register's next occupancy, so the writer starts
+       on the freed slot in the next cycle. A release two reads early, as first planned, was dropped because a
+       stall arriving after it would put a read and a write on one slot.
+     - ``test=full_rate`` asserts one block every ``16 / LANES`` cycles across tile boundaries, and with four
+       lanes ``pix_ready`` high on every cycle in steady state
    * - At 0.11 um2 a cell the tile could not pay for its flops (about 3,000 scan flops at 0.3645 um2), so a
        tile at the planned outline would sit at 64 to 72% utilization.
      - serious
      - Flops are estimated at 0.3645 um2 and other cells at 0.105 um2. The floorplan is redone from the first
        synthesis, and the SRAM arrangement follows the core height so that the center meets 52%.
-     - The first synthesis record in ``runs/`` and the floorplan check in CI
+     - The first synthesis record (``runs/first_synthesis.rst``) and the floorplan check in CI
    * - A result valid that stays high for the four cycles of a block sends its code four times.
      - minor
      - A tile's result valid is high for one unstalled cycle a block.

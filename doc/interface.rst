@@ -134,9 +134,10 @@ Pixel port
 
 A beat is taken on a rising edge of ``clk`` when ``pix_valid`` and ``pix_ready`` are both high. The source may
 pause at any beat. A tile is exactly 256 beats, and ``pix_last`` must be high on the 256th and on no other.
-``pix_ready`` is low while ``CTRL.ENC_EN`` is clear and while the core is in reset. In steady state, with every
-ready of the macro's outputs held high, ``pix_ready`` stays high on every cycle and the port takes one beat a
-cycle without a gap between tiles.
+``pix_ready`` is low while ``CTRL.ENC_EN`` is clear and while the core is in reset. With every ready of the
+macro's outputs held high, the port takes a tile's 256 beats within every ``64 x 16 / LANES`` cycles of steady
+state (512 with the two lanes that the macro is built with), at one beat a cycle whenever a slot of the input
+buffer is free.
 
 The candidate enables, ``ENC_BASE`` and the tile index are taken when the first beat of a tile is accepted and
 stay with that tile's codes. Changing ``CAND_EN`` or ``ENC_BASE`` in the middle of a tile affects only the

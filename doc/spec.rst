@@ -241,11 +241,17 @@ candidate number wins. The code written for the block is the winner's.
 Throughput
 ----------
 
-The encoder takes one beat per cycle and completes one block every ``16 / LANES`` cycles, where ``LANES`` is
-the number of pixels each candidate processes per cycle. The macro is built with ``LANES = 4``, so a block takes
-four cycles and a tile 256 cycles. With the AXI4 write ready low on a random third of cycles, the encoder must
-still give one code per at most four W-ready cycles (the figure ``ready_cycles_per_block``, counted from the
-first to the last code of a run).
+Each candidate processes ``LANES`` pixels a cycle, so a block takes ``16 / LANES`` cycles and a tile
+``64 x 16 / LANES`` cycles. The macro is built with ``LANES = 2`` (``rtl/fbc_pkg.sv``), the value whose first
+synthesis came nearest the planned 26,000 cells a tile, so the encoder completes one block every eight cycles
+and one tile every 512 cycles. With the AXI4 write ready low on a random third of cycles it must still give one
+code per at most ``16 / LANES`` W-ready cycles (the figure ``ready_cycles_per_block``, counted from the first
+to the last code of a run).
+
+The pixel port takes beats at one a cycle while a slot of the input buffer is free. With two lanes the reader
+empties a slot in 512 cycles, so in steady state the port fills the free slot in 256 cycles and then waits for
+the reader, and ``pix_ready`` is high about half the time. With four lanes the two rates match and
+``pix_ready`` stays high on every cycle.
 
 The decoder rebuilds one block every four cycles and streams a tile to the sampler in 256 cycles, provided that
 the read data arrive in time and the sampler is ready.

@@ -13,8 +13,8 @@ module fbc_input_buffer (
   input  logic [7:0]   write_address,
   input  logic [127:0] write_data,
 
-  input  logic [7:0]   cfg_cand_en,
-  input  logic [21:0]  cfg_enc_base,
+  input  logic [7:0]   write_cand_en,
+  input  logic [21:0]  write_enc_base,
   input  logic [21:0]  tile_index,
 
   output logic         read_available,
@@ -69,8 +69,8 @@ module fbc_input_buffer (
   // An all-zero enable mask selects candidate 0, so every block gets a code.
   always_ff @(posedge clk) begin
     if (store && write_address == 8'd0) begin
-      slot_mask[write_slot] <= cfg_cand_en == 8'd0 ? 8'h01 : cfg_cand_en;
-      slot_tile_address[write_slot] <= cfg_enc_base + tile_index;
+      slot_mask[write_slot] <= write_cand_en == 8'd0 ? 8'h01 : write_cand_en;
+      slot_tile_address[write_slot] <= write_enc_base + tile_index;
     end
   end
 

@@ -4,6 +4,8 @@
 // beat is checked against the beat count and written to the input buffer at
 // its beat index. A beat that breaks the framing is dropped, and after a
 // missing pix_last so is every beat up to and including the next pix_last.
+// Each entry also keeps the candidate enables and base in effect when it was
+// accepted, since a tile takes its configuration at its first accepted beat.
 module fbc_pixel_in (
   input  logic         clk,
   input  logic         reset,
@@ -14,11 +16,15 @@ module fbc_pixel_in (
   output logic         pix_ready,
   input  logic [127:0] pix_data,
   input  logic         pix_last,
+  input  logic [7:0]   cfg_cand_en,
+  input  logic [21:0]  cfg_enc_base,
 
   output logic         write_valid,
   input  logic         write_ready,
   output logic [7:0]   write_address,
   output logic [127:0] write_data,
+  output logic [7:0]   write_cand_en,
+  output logic [21:0]  write_enc_base,
   output logic [21:0]  tile_index,
 
   output logic         ev_enc_tile,
@@ -27,6 +33,8 @@ module fbc_pixel_in (
 
   wire  [1:0][127:0] entry_data;
   wire  [1:0]   entry_last;
+  wire  [1:0][7:0] entry_cand_en;
+  wire  [1:0][21:0] entry_enc_base;
   logic [1:0]   entry_full;
   logic         push_pointer;
   logic         pop_pointer;
@@ -54,6 +62,8 @@ module fbc_pixel_in (
     logic         entry_clock;
     logic [127:0] stored_data;
     logic         stored_last;
+    logic [7:0]   stored_cand_en;
+    logic [21:0]  stored_enc_base;
 
     assign entry_load = !entry_full[i] && push_pointer == i;
 
@@ -67,10 +77,14 @@ module fbc_pixel_in (
     always_ff @(posedge entry_clock) begin
       stored_data <= pix_data;
       stored_last <= pix_last;
+      stored_cand_en <= cfg_cand_en;
+      stored_enc_base <= cfg_enc_base;
     end
 
     assign entry_data[i] = stored_data;
     assign entry_last[i] = stored_last;
+    assign entry_cand_en[i] = stored_cand_en;
+    assign entry_enc_base[i] = stored_enc_base;
   end
 
   // Head beat check
@@ -86,6 +100,8 @@ module fbc_pixel_in (
 
   assign write_address = beat_count;
   assign write_data = entry_data[pop_pointer];
+  assign write_cand_en = entry_cand_en[pop_pointer];
+  assign write_enc_base = entry_enc_base[pop_pointer];
 
   // Entry state
   always_ff @(posedge clk) begin

@@ -90,6 +90,8 @@ module fbc_top (
   logic                    write_ready;
   logic [7:0]              write_address;
   logic [127:0]            write_data;
+  logic [7:0]              write_cand_en;
+  logic [21:0]             write_enc_base;
   logic [21:0]             tile_index;
 
   logic                    read_available;
@@ -187,10 +189,14 @@ module fbc_top (
     .pix_ready      (pix_ready),
     .pix_data       (pix_data),
     .pix_last       (pix_last),
+    .cfg_cand_en    (cfg_cand_en),
+    .cfg_enc_base   (cfg_enc_base),
     .write_valid    (write_valid),
     .write_ready    (write_ready),
     .write_address  (write_address),
     .write_data     (write_data),
+    .write_cand_en  (write_cand_en),
+    .write_enc_base (write_enc_base),
     .tile_index     (tile_index),
     .ev_enc_tile    (ev_enc_tile),
     .ev_frame_error (ev_frame_error)
@@ -203,8 +209,8 @@ module fbc_top (
     .write_ready       (write_ready),
     .write_address     (write_address),
     .write_data        (write_data),
-    .cfg_cand_en       (cfg_cand_en),
-    .cfg_enc_base      (cfg_enc_base),
+    .write_cand_en     (write_cand_en),
+    .write_enc_base    (write_enc_base),
     .tile_index        (tile_index),
     .read_available    (read_available),
     .read_enable       (read_enable),

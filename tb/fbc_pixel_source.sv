@@ -37,6 +37,7 @@ module fbc_pixel_source
   int beat = 0;
   int tiles_started = 0;
   int beats_accepted = 0;
+  int tile_end_cycle [PLAN_MAX];
   int pause_left = 0;
   int errors = 0;
 
@@ -102,6 +103,7 @@ module fbc_pixel_source
           tiles_started <= tiles_started + 1;
         next_beat = beat + 1;
         if (next_beat == tile_length(tile)) begin
+          tile_end_cycle[tile] <= cycle;
           next_tile = tile + 1;
           next_beat = 0;
         end

@@ -3,6 +3,10 @@
 
 module fbc_tb;
   import fbc_tb_pkg::*;
+  import fbc_pkg::LANES;
+
+  // Cycles a block
+  localparam int BLOCK_CYCLES = 16 / LANES;
 
   // Clocks and resets
   real         period_ns = 0.943;
@@ -467,12 +471,12 @@ module fbc_tb;
     $display("workload: %0d codes, %0d W-ready cycles, %0d decoded tiles", writer.w_count, writer.ready_cycles,
              sink.tiles_done);
     $display("FIGURE ready_cycles_per_block %.2f", figure);
-    if (figure > 4.0)
-      fail($sformatf("ready_cycles_per_block %.2f is above 4.0", figure));
+    if (figure > BLOCK_CYCLES)
+      fail($sformatf("ready_cycles_per_block %.2f is above %0d", figure, BLOCK_CYCLES));
     check_counters(16, 1024, 12, 0, 0, 0, 3'b000);
   endtask
 
-  // Every ready high: no gap at the pixel port, one code every four cycles, 256-cycle sampler tiles
+  // Every ready high: one code a block time, a pixel port that keeps pace, 256-cycle sampler tiles
   task automatic test_full_rate();
     int span;
     int widest;
@@ -481,7 +485,10 @@ module fbc_tb;
     for (int t = 0; t < 8; t++)
       plan_tile(4 + t, 'hFF, 32'h0000_0000);
     source.tiles_released = 8;
-    source.check_ready = 1'b1;
+
+    // With four lanes the port takes a beat every cycle, so pix_ready never falls after the first tile.
+    // With two, the free slot fills at a beat a cycle and pix_ready then waits for the reader.
+    source.check_ready = LANES == 4;
     source.check_from_tile = 1;
     writer.b_latency_min = 100;
     writer.b_latency_max = 100;
@@ -492,17 +499,30 @@ module fbc_tb;
     wait_encoder_done();
     wait_decoder_done();
 
-    // Steady state from the second tile on
+    // Codes from the second tile on
     widest = 0;
     for (int i = 64; i + 64 < writer.codes_expected(); i++) begin
       span = writer.code_cycle[i + 64] - writer.code_cycle[i];
       if (span > widest)
         widest = span;
-      if (span > 256)
-        fail($sformatf("codes %0d to %0d took %0d cycles, expected at most 256", i, i + 64, span));
+      if (span > 64 * BLOCK_CYCLES)
+        fail($sformatf("codes %0d to %0d took %0d cycles, expected at most %0d", i, i + 64, span,
+                       64 * BLOCK_CYCLES));
     end
     $display("full rate: widest span of 64 codes %0d cycles, outstanding bursts at most %0d", widest,
              writer.outstanding_peak);
+
+    // Pixel tiles, each ending within a tile's encoding time of the one before
+    widest = 0;
+    for (int t = 1; t < 8; t++) begin
+      span = source.tile_end_cycle[t] - source.tile_end_cycle[t - 1];
+      if (span > widest)
+        widest = span;
+      if (span > 64 * BLOCK_CYCLES)
+        fail($sformatf("pixel tile %0d ended %0d cycles after tile %0d, expected at most %0d", t, span, t - 1,
+                       64 * BLOCK_CYCLES));
+    end
+    $display("full rate: widest gap between pixel tile ends %0d cycles", widest);
     check_counters(8, 512, 6, 0, 0, 0, 3'b000);
   endtask
 
