@@ -185,6 +185,9 @@ all four codes, so ``rready`` is high whenever the core is out of reset. An ``rr
 ``STATUS.RRESP_ERR`` and counts in ``RRESP_ERRORS``, and the beat is still decoded. Clearing ``DEC_EN`` stops
 further read requests. Read data already requested is still decoded and streamed.
 
+The decoder keeps up to 16 codes, so at full rate read data whose first beat arrives up to 40 cycles after
+its AR was accepted does not slow it.
+
 Each decoded tile is streamed on the sampler port as 256 beats in raster order, with the pixel layout of the
 pixel port and ``smp_last`` on the last beat. Once ``smp_valid`` is high it stays high, with the same data, until
 ``smp_ready`` is seen high. With ``smp_ready`` held high and read data arriving in time, a tile streams in 256

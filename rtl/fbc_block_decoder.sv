@@ -130,7 +130,8 @@ module fbc_block_decoder (
 
   // Palette stage
   // Two mixers serve the eight subset channels, one channel a cycle while the endpoints rotate.
-  // Channels 0 to 2 wait in the mix registers, and channel 3 goes straight into the palette register.
+  // Channels 0 to 2 shift into the mix registers, and channel 3 goes straight into the palette register.
+  // A shift rather than a write at 8*phase, because Yosys dropped the upper bytes of that indexed write.
   for (genvar s = 0; s < 2; s++) begin : g_mix
     fbc_palette_mix u_mix (
       .e0(endpoint[2*s][7:0]),
@@ -141,8 +142,8 @@ module fbc_block_decoder (
 
     always_ff @(posedge clk) begin
       if (advance && (phase != 2'd3)) begin
-        held_color1[s][8*phase +: 8] <= mixed_color1[s];
-        held_color2[s][8*phase +: 8] <= mixed_color2[s];
+        held_color1[s] <= {mixed_color1[s], held_color1[s][23:8]};
+        held_color2[s] <= {mixed_color2[s], held_color2[s][23:8]};
       end
     end
   end

@@ -11,20 +11,7 @@ package fbc_pkg;
   localparam int TAG_START = 4;
   localparam int TAG_MASK_LSB = 5;
 
-  // partition masks by candidate, bit i set for pixel i in subset 1
-  localparam logic [15:0] PARTITION_MASK [8] = '{
-    16'h0000,
-    16'h0000,
-    16'hCCCC,
-    16'hFF00,
-    16'h08CE,
-    16'hEC80,
-    16'h0660,
-    16'h33CC
-  };
-
-  // Icarus rejects array parameters, so logic that must run in the four-state
-  // simulation takes its mask from this function instead.
+  // partition mask by candidate, bit i set for pixel i in subset 1
   function automatic logic [15:0] partition_mask(input logic [2:0] candidate);
     case (candidate)
       3'd2: return 16'hCCCC;

@@ -134,7 +134,15 @@ module fbc_tile #(
 
   assign valid_in = tag[fbc_pkg::TAG_VALID];
   assign enable_in = tag[fbc_pkg::TAG_MASK_LSB + int'(candidate)];
-  assign subset_in = partition[position_in * LANES +: LANES];
+
+  // subset bits of this beat's pixels
+  always_comb begin
+    subset_in = '0;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      if (position_in == POSITION_W'(beat))
+        subset_in = partition[beat * LANES +: LANES];
+    end
+  end
 
   // control pipeline
   always_ff @(posedge control_clk) begin
@@ -252,8 +260,10 @@ module fbc_tile #(
 
   // index collection and code fields
   always_ff @(posedge code_clk) begin
+    // The beats of a block arrive in order, so the indices shift in from the top and position 0
+    // ends in the low bits. Yosys dropped the upper part of an indexed write here.
     if (valid[ERROR_STAGE])
-      index_block[position[ERROR_STAGE] * 2 * LANES +: 2 * LANES] <= index;
+      index_block <= {index, index_block[31:2 * LANES]};
     if (valid[ERROR_STAGE] && position[ERROR_STAGE] == LAST_BEAT)
       code_endpoint <= code_endpoint_next;
     if (valid[ERROR_STAGE + 1] && position[ERROR_STAGE + 1] == LAST_BEAT)
