@@ -38,22 +38,33 @@ sim: $(SIM_BUILD)/Vfbc_tb
 
 # sign-off subsets that CI runs; each level has its own report folder
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
-bench-check:
-	signoff run signoff/fbc_tile.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_fbc_tile
+.PHONY: bench-check-top bench-check-tile
+bench-check-top:
 	signoff run signoff/fbc_top.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_fbc_top
+bench-check-tile:
+	signoff run signoff/fbc_tile.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_fbc_tile
+bench-check: bench-check-top bench-check-tile
 
 # constraints and taps before routing: the tile on its placed database, the top on its netlist
-early: build/fbc_tile/4_gplace.odb build/fbc_top/1_synth.v
+.PHONY: early-tile early-top
+early-tile: build/fbc_tile/4_gplace.odb
 	signoff run signoff/fbc_tile.toml -j 4 --early build/fbc_tile/4_gplace.odb
+early-top: build/fbc_top/1_synth.v
 	signoff run signoff/fbc_top.toml -j 4 --early build/fbc_top/1_synth.v
+early: early-tile early-top
 
 # floorplan and scan targets held against the placed tile and the flow's settings
 check-floorplan: build/fbc_tile/4_gplace.odb
 	openroad -python -no_splash -exit -threads 4 scripts/check_floorplan.py \
 	  --level fbc_tile --odb build/fbc_tile/4_gplace.odb
 
+# CI: the sign-off subsets of both levels and the tile's flow side by side, then the checks on
+# what the flow placed
 test: ci
-ci: model-test bench-check ci-flow early check-floorplan
+ci: model-test
+	$(MAKE) -j 3 --output-sync=target bench-check-top bench-check-tile ci-flow
+	$(MAKE) -j 2 --output-sync=target early-tile check-floorplan
+	$(MAKE) early-top
 
 clean:
 	rm -rf build/*

@@ -108,11 +108,24 @@ judge("well taps", len(taps) > 0, f"{len(taps)} taps")
 flops = [inst for inst in block.getInsts() if re.match(r"(SDF|DFF)", inst.getMaster().getName())]
 plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
 judge("scan flops", flops and not plain, f"{len(flops)} flops, {len(plain)} without scan {plain[:3]}")
+def driven_from_port(net, port):
+    # follow repair buffers back to the port
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
+
+
 loose = []
 for inst in flops:
     enable = inst.findITerm("SE")
-    net = enable.getNet() if enable else None
-    if net is None or net.getName() != "scan_en":
+    if enable is None or not driven_from_port(enable.getNet(), "scan_en"):
         loose.append(inst.getName())
 judge("scan enable", not loose, f"{len(loose)} scan flops off scan_en {loose[:3]}")
 chains = {"fbc_tile": 2, "fbc_top": 16}[args.level]
@@ -122,14 +135,23 @@ judge("scan chain ports", len(ports_in) == chains and len(ports_out) == chains,
       f"{len(ports_in)} in, {len(ports_out)} out, against {chains}")
 
 
+def rect(box):
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def inside(region, box):
+    return (region.xMin() <= box.xMin() and box.xMax() <= region.xMax()
+            and region.yMin() <= box.yMin() and box.yMax() <= region.yMax())
+
+
 def logic_area(region):
     total = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.isFiller() or not inst.isPlaced():
             continue
-        box = inst.getBBox().getBox()
-        if region.contains(box):
+        box = rect(inst.getBBox())
+        if inside(region, box):
             total += master.getWidth() * master.getHeight()
     return total
 
@@ -175,7 +197,7 @@ else:
         judge("channels between tiles", all(0 < gap <= 12.0 for gap in gaps),
               " ".join(f"{gap:.2f}" for gap in gaps) + " um")
         center = odb.Rect(center_west, die.yMin(), center_east, die.yMax())
-        outside = [s.getName() for s in srams if not center.contains(s.getBBox().getBox())]
+        outside = [s.getName() for s in srams if not inside(center, rect(s.getBBox()))]
         judge("SRAMs in the center", not outside, f"outside {outside}")
         sram_area = sum(s.getMaster().getWidth() * s.getMaster().getHeight() for s in srams)
         core = block.getCoreArea()
