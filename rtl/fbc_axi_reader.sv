@@ -42,7 +42,9 @@ module fbc_axi_reader #(
   logic [3:0]         burst_address;
 
   // Burst requests
-  assign load = (!dec_axi_arvalid || dec_axi_arready) && cfg_dec_en && (reserved <= ROOM_LIMIT);
+  // A request is loaded only while none is waiting, so arready clears arvalid and reaches no counter
+  // or adder. A burst every other cycle is still four times what full rate needs.
+  assign load = !dec_axi_arvalid && cfg_dec_en && (reserved <= ROOM_LIMIT);
 
   always_ff @(posedge clk) begin
     if (rst) begin

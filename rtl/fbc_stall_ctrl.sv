@@ -8,7 +8,6 @@ module fbc_stall_ctrl #(
   parameter int FIFO_DEPTH = 8
 ) (
   input  logic       clk,
-  input  logic       reset,
   input  logic [3:0] fifo_count,
   input  logic       code_write,
   output logic       stall_next,
@@ -26,14 +25,14 @@ module fbc_stall_ctrl #(
 
   // Copies
   // The copies are equal by design and each is placed near its own load, so
-  // every copy is kept from being merged in synthesis.
+  // every copy is kept from being merged in synthesis. They take no reset:
+  // the FIFO count is cleared in the first cycle of a reset, so every copy is
+  // low from the second, and the clock gates they feed stay open while the
+  // reset is asserted. This keeps the central reset off the far copies.
   for (genvar i = 0; i < COPIES; i++) begin : g_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      if (reset)
-        stall_copy[i] <= 1'b0;
-      else
-        stall_copy[i] <= stall_next;
+      stall_copy[i] <= stall_next;
     end
   end
 

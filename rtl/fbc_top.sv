@@ -393,7 +393,6 @@ module fbc_top (
 
   fbc_stall_ctrl u_stall_ctrl (
     .clk          (clk),
-    .reset        (core_reset),
     .fifo_count   (fifo_count),
     .code_write   (code_write),
     .stall_next   (stall_next),

@@ -85,10 +85,7 @@ set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # scan
-# Scan data moves only in shift mode, whose constraints time these ports at the shift clock. The
-# delays on scan_en and test_mode matter only where the flow lifts their case analysis.
-set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
+# The chains carry no data in this mode, so their ports have no outside budget and take the
+# whole period.
 set_input_delay {*}$core 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]

@@ -9,6 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Every flop shifts, and the test clock mux gives the register block clk in place of pclk.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# pclk drives only the unselected mux input, so it is held low and carries no clock.
+set_case_analysis 0 [get_ports pclk]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -31,14 +33,14 @@ set_output_delay {*}$core -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
-# They are held at half the shift period like the chains, so that no register input is left
-# untimed while the flops shift.
+# They carry nothing while the chains shift and have no budget in this mode. Each gets a delay
+# against clk so that it is constrained, and its paths are then left untimed.
 set functional_inputs [get_ports {pix_* smp_* enc_axi_* dec_axi_* apb_*} -filter "direction == input"]
 set functional_outputs [get_ports {pix_* smp_* enc_axi_* dec_axi_* apb_*} -filter "direction == output"]
-set_input_delay {*}$core -max 5000 $functional_inputs
-set_input_delay {*}$core -min 0 $functional_inputs
-set_output_delay {*}$core -max 5000 $functional_outputs
-set_output_delay {*}$core -min 0 $functional_outputs
+set_input_delay {*}$core 0 $functional_inputs
+set_output_delay {*}$core 0 $functional_outputs
+set_false_path -from $functional_inputs
+set_false_path -to $functional_outputs
 
 # resets
 # rst_n and presetn are asynchronous at the pins and go only into their reset synchronizers, so

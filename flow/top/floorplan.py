@@ -4,7 +4,6 @@ import os
 import re
 import sys
 
-import odb
 from openroad import Design, Tech
 
 tech = Tech()
@@ -101,7 +100,7 @@ for name in ("u_tile_e0", "u_tile_e1", "u_tile_e2", "u_tile_e3"):
 # channel, and slot 0 above slot 1.
 def role(inst):
     name = inst.getName()
-    buffer = "decoded" if re.search(r"dec", name) else "input"
+    buffer = "decoded" if name.startswith("u_decoder.") else "input"
     slot = int(re.findall(r"\[(\d+)\\?\]", name)[-1])
     half = "high" if "high" in name else "low"
     return buffer, slot, half

@@ -1,8 +1,8 @@
 # fbc_top power grid
 
 # Taps in short rows
-# The tap command leaves rows under 14 um (tile channels, SRAM pin channels) without a tap when it
-# has no room for one, so such a row gets one at its west end.
+# Rows under 14 um (tile channels, SRAM pin channels) can come out of the tap command without a
+# tap, so each such row gets one at its west end.
 set block [ord::get_db_block]
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set tapped {}
@@ -38,8 +38,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Resistance of the top layers
 # The platform gives M8 and M9 none, and the drop analysis stops on them (PSM-0021).
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Top grid
 # Rails in the top's own rows, M5 straps over the center and the channels, and the M8 and M9
@@ -54,13 +54,13 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# Each stack from M8 stops at two rows of cuts, so it closes only a few M6 tracks over a tile.
-# The wider cut pitch keeps V6 and V8 apart as the deck requires.
+# Stacks from M8 carry at most two rows of cuts, so each closes only a few M6 tracks over a tile.
+# The wider cut pitch keeps the V6 and V8 cuts apart as the deck requires.
 add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Tiles
-# Their own M5 straps are the supply pins; stacks from the M8 straps land on them.
+# Their M5 straps are the supply pins, and stacks from the M8 straps land on them.
 define_pdn_grid -macro -name tiles -cells fbc_tile -voltage_domains CORE -grid_over_pg_pins
 add_pdn_connect -grid tiles -layers {M5 M8} -max_rows 2 -cut_pitch {0.114 0.114}
 

@@ -1,0 +1,115 @@
+masterton-fbc implementation
+============================
+
+The macro is hardened at two levels. ``fbc_tile`` is one candidate encoder, hardened once and placed eight
+times. ``fbc_top`` holds the eight tiles and the eight SRAMs as macros, and its own logic: the pixel input and
+input buffer, the block reader, the compare tree, the stall, the code FIFO and AXI4 write master, the decoder
+and the APB registers. This page describes how the function of :doc:`spec` is pipelined, clocked, placed and
+constrained, and derives the main sizes and budgets.
+
+Encoder pipeline
+----------------
+
+A pixel beat is accepted into a two-entry pin register, together with the candidate enables and ``ENC_BASE``
+then in effect in the core. The head beat is checked against the beat count and written to the free slot of
+the input buffer (four ``fakeram_256x64``, pair A for slot 0 and pair B for slot 1, word = tile row x 8 +
+beat). A slot turns full at the edge that writes beat 255 and goes back to the writer at the edge after the
+reader's last read, so a slot is never read and written in one cycle.
+
+The block reader walks the 64 blocks of a full slot. With ``LANES = 2`` it reads one block row every two
+unstalled cycles and presents it for both lane phases, and it reads the SRAM only in a cycle with
+``stall_next`` low, because the fakeram drives X after a cycle without a read. The row and its tag are
+registered into two launch copies, one for each half of the strip, and reach every tile's input register one
+cycle later, so all eight tiles work on the same block in the same cycle.
+
+.. list-table:: Cycles from a block's first row at the tile to its code on the W channel
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - tile input register loads row 0
+     - 0
+   * - ``res_valid`` at the tile's output register
+     - 26
+   * - level-1 compare registers (W3/W2, W1/W0, E0/E1, E2/E3)
+     - 27
+   * - level-2 compare registers (west, east)
+     - 28
+   * - center compare register
+     - 29
+   * - code FIFO
+     - 30
+   * - AXI4 W data register, at the latest
+     - 33
+
+The tile's latency comes from its own pipeline: the fit runs over the block's eight beats, the endpoint stages
+form the quantized endpoints, the direction, ``len2``, the three thresholds (``21``, ``64`` and ``107`` times
+``len2``), the palette and the planar anchors, and each lane then takes seven stages for the offset, the
+projection product, the sum, the index and plane value, the distance, the square and the channel sum. From the
+tile's result registers to the W data register takes at most seven cycles, as the budget allows.
+
+Stall
+-----
+
+The only stall is back-pressure from the eight-entry code FIFO. ``stall_next`` is computed at the center as
+``fifo_count + code_written_this_cycle >= 8`` and registered into eighteen copies at the same edge: one for
+each tile, one for each launch copy, one for each compare node and one for the FIFO write. Each copy is placed
+near its load. A copy holds its group through the enables of the group's clock gates (``enable = !stall |
+reset``), so a reset still acts while the pipeline is stalled. The tiles have no skid buffers. Ready inputs
+never reach ``stall_next``, which depends only on flops.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 943 ps
+     - 10 ns
+   * - ``pclk``
+     - ``pclk``
+     - 5 ns, asynchronous to ``clk``
+     - replaced by ``clk`` in ``fbc_clock_mux`` (``test_mode`` = 1)
+
+Clock uncertainty is 28 ps for setup and 8 ps for hold in both modes, and every path carries 5% derate early
+and late (10% on the SRAMs, whose Liberty is typical only). ``rst_n`` and ``presetn`` are synchronized in their
+own domains by ``fbc_sync`` and are then synchronous, because the ASAP7 scan flops have no asynchronous reset.
+The tiles take a registered copy of the core reset, like the stall.
+
+The configuration crosses from ``pclk`` to ``clk`` by a four-phase pull: the core raises a request, the APB
+side loads a held copy of its registers and acknowledges, and the core captures the copy once the synchronized
+acknowledge arrives. Status and counters cross the other way by a push into a held snapshot. Only the request
+and acknowledge bits cross, each through a two-flop ``fbc_sync``. A reset of either side returns its half of
+both handshakes to idle.
+
+Tile port budgets
+-----------------
+
+The tile's port delays are set from the top's paths at SS, with the 28 ps setup uncertainty inside the
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the tile
+     - derivation
+   * - ``bcast_row``, ``bcast_tag`` (in)
+     - 560 ps
+     - about 60 ps clock-to-output of a launch register and 480 ps for up to 300 um of repeated M6 wire to the
+       farthest tile, so the pin must go almost straight into the input register
+   * - ``stall``, ``rst``, ``cand_id`` (in)
+     - 150 ps
+     - copies placed next to the tile, leaving most of the cycle for the fan-out to the clock-gate enables
+   * - ``res_valid``, ``res_error``, ``res_code`` (out)
+     - 600 ps
+     - a 24-bit compare and a 128-bit select in the level-1 node in the neighbouring channel
+   * - ``scan_*``, ``test_mode``
+     - 470 ps (``func``), 5 ns (``shift``)
+     - shift runs at 100 MHz
