@@ -58,11 +58,13 @@ module fbc_code_fifo #(
   end
 
   // Never written while full, never popped while empty
+`ifndef SYNTHESIS
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(write && count == (POINTER_W + 1)'(DEPTH)));
       assert (!(pop && count == 0));
     end
   end
+`endif
 
 endmodule

@@ -132,11 +132,13 @@ module fbc_input_buffer (
   assign read_data = data_slot ? data_b : data_a;
 
   // Single-ported macros
+`ifndef SYNTHESIS
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(write_a && read_a));
       assert (!(write_b && read_b));
     end
   end
+`endif
 
 endmodule

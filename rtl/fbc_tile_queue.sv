@@ -38,11 +38,13 @@ module fbc_tile_queue (
     end
   end
 
+`ifndef SYNTHESIS
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(push && !pop && count == 2'd2));
       assert (!(pop && count == 2'd0));
     end
   end
+`endif
 
 endmodule

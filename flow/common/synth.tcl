@@ -32,9 +32,6 @@ foreach setting [split [string trim $::env(SYNTH_PARAMS)]] {
 read_slang -D SYNTHESIS --top $design {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
-# assertions stay in simulation
-chformal -remove
-
 # generic synthesis
 # Adders go through a Kogge-Stone carry unit and stay out of the kit's full adder cells, which are slow at SS.
 synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
