@@ -1,0 +1,87 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Setup figures are at SS (0.63 V, 100 C) with 5%
+OCV and 28 ps uncertainty, hold at FF. Before the clock tree, clocks are ideal. Figures that rest on the
+fakeram's typical-only view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - t1, LANES 4
+     - tile
+     - placed
+     - +15.0
+     - 0
+     - -0.9
+     - 0
+     - not run
+     - 38,081
+     - 5,288
+     - :doc:`first_synthesis`
+   * - t2, LANES 2, no margin
+     - tile
+     - placed
+     - -0.6
+     - -0.6
+     - -1.0
+     - 0
+     - not run
+     - 26,447
+     - 3,755
+     - :doc:`first_synthesis`
+   * - t3, LANES 2, 20 ps repair margin
+     - tile
+     - placed
+     - +13.9
+     - 0
+     - -1.0
+     - 0
+     - not run
+     - 26,447
+     - 3,755
+     - :doc:`first_synthesis`
+   * - p1
+     - top
+     - global placement
+     - -279.8
+     - -3,559
+     - not run
+     - not run
+     - not run
+     - 34,012
+     - 5,172
+     - :doc:`top_first_placement`
+   * - p2
+     - top
+     - placed
+     - -238.6
+     - -25,580
+     - -8.7
+     - not run
+     - not run
+     - 35,689
+     - 5,417
+     - :doc:`top_first_placement`
+   * - p3
+     - top
+     - placed
+     - -109.8
+     - -1,101
+     - -9.5
+     - 1,091
+     - not run
+     - 35,355
+     - not recorded
+     - :doc:`top_first_placement`
