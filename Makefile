@@ -10,6 +10,7 @@ all: tile-place top-place
 
 include flow/flow.mk
 -include flow/top.mk
+include scripts/checks.mk
 
 # reference model
 model-test:
@@ -21,7 +22,7 @@ cases:
 
 # local simulation of every bench run with Verilator, outside sign-off
 SIM_BUILD = build/sim
-SIM_RUNS ?= workload full_rate core_reset apb_reset backpressure errors config registers
+SIM_RUNS ?= workload full_rate core_reset apb_reset backpressure errors config registers stalls
 sim_files = $(shell python3 -c 'import json; d = json.load(open("designs/fbc_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 $(SIM_BUILD)/Vfbc_tb: $(sim_files) tests/models/fakeram_256x64.v tests/models/asap7_icg.v

@@ -1,0 +1,123 @@
+# Flat timing of fbc_top with its eight tiles, one mode and one corner a session
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set tiles {u_tile_w3 u_tile_w2 u_tile_w1 u_tile_w0 u_tile_e0 u_tile_e1 u_tile_e2 u_tile_e3}
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+foreach name {TILE_NETLIST TOP_NETLIST TILE_SPEF TOP_SPEF} {
+  if {![file isfile $::env($name)]} {
+    fail "$name: no file $::env($name)"
+  }
+}
+
+# libraries
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+  }
+  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# netlists and parasitics
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design fbc_top
+read_spef $::env(TOP_SPEF)
+foreach tile $tiles {
+  read_spef -path $tile $::env(TILE_SPEF)
+}
+
+# constraints
+# Placed databases have no clock tree, and their estimated parasitics may leave nets out. CLOCKS=ideal
+# times them with ideal clocks and only counts the drivers without parasitics.
+set propagated [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) ne "ideal" : 1}]
+set ::clock_tree_built $propagated
+read_sdc flow/sdc/fbc_top.$mode.sdc
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every gated
+# register untimed in shift mode. We hold scan_en at the scan flops' SE pins instead of the port.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+}
+
+# every loaded net annotated
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found \d+ unannotated drivers.*Found \d+ partially unannotated drivers} $annotation]} {
+  fail "annotation report not understood: [string range $annotation 0 200]"
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set net [expr {[llength [get_ports -quiet $name]] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins $name]]}]
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated] && $propagated} {
+  fail "[llength $unannotated] loaded drivers have no parasitics or only some: [lrange $unannotated 0 4]"
+}
+puts "[llength $unannotated] loaded drivers without parasitics"
+
+# clock_skew.tcl shares the design up to here
+if {[info exists ::design_only]} {
+  return
+}
+
+# whole design
+set failed 0
+puts "flat timing, mode $mode, corner $corner, [expr {$propagated ? {propagated} : {ideal}}] clocks"
+foreach {check side} {setup max hold min} {
+  set wns [worst_slack -$side]
+  set tns [total_negative_slack -$side]
+  puts [format "%-6s WNS %8.1f ps  TNS %10.1f ps" $check $wns $tns]
+  if {$wns < 0} {
+    incr failed
+  }
+}
+
+# paths between the top and its tiles
+if {$mode eq "func"} {
+  set kinds {broadcast {bcast_row[*] bcast_tag[*]} stall stall reset rst compare {res_valid res_error[*] res_code[*]}}
+} else {
+  set kinds {scan_in {scan_in[*]} scan_out {scan_out[*]}}
+}
+puts [format "%-10s %-10s %-6s %9s  %s" tile path check "slack ps" "start -> end"]
+foreach tile $tiles {
+  foreach {kind pins} $kinds {
+    set through [get_pins [lmap pin $pins {string cat $tile/$pin}]]
+    foreach {check side} {setup max hold min} {
+      set paths [find_timing_paths -through $through -path_delay $side -group_path_count 1]
+      if {![llength $paths]} {
+        fail "no $check path through $tile $pins"
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      puts [format "%-10s %-10s %-6s %9.1f  %s -> %s" $tile $kind $check $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      if {$slack < 0} {
+        incr failed
+      }
+    }
+  }
+}
+
+# worst paths in full
+report_checks -path_delay max -format full_clock -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -format full_clock -fields {fanout cap slew} -digits 1
+
+if {$failed} {
+  fail "$failed negative slacks"
+}
+puts "FLAT PASS"
