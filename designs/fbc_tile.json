@@ -80,7 +80,8 @@
       "+test=backpressure +seed=3",
       "+test=errors",
       "+test=config",
-      "+test=registers"
+      "+test=registers",
+      "+test=stalls"
     ],
     "timescale": "1ns/1ps"
   },

@@ -29,3 +29,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+[[coverage.exclude]]
+module = "fbc_apb_slave"
+text = ["default: ;"]
+reason = "a write reaches the case only at one of the four writable offsets, each with its own item, so the default item is never taken"

@@ -49,6 +49,9 @@ module fbc_axi_write_slave
   int          awready_percent = 100;
   int          wready_high = 1;
   int          wready_of = 1;
+  logic        wready_paced = 1'b0;
+  int          wready_period = 1;
+  int          paced_from = 0;
   int          b_latency_min = 1;
   int          b_latency_max = 1;
   int          b_hold_percent = 0;
@@ -208,7 +211,10 @@ module fbc_axi_write_slave
 
       // Readies for the next cycle
       awready <= chance(random_state, awready_percent);
-      wready <= int'(next_random(random_state) % wready_of) < wready_high;
+      if (wready_paced)
+        wready <= int'(cycle) >= paced_from && (int'(cycle) - paced_from) % wready_period == 0;
+      else
+        wready <= int'(next_random(random_state) % wready_of) < wready_high;
 
       aw_count <= next_aw;
       w_count <= next_w;

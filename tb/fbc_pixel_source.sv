@@ -25,6 +25,7 @@ module fbc_pixel_source
   framing_t tile_framing [PLAN_MAX];
   int       tile_cut [PLAN_MAX];
   int       tiles_released = 0;
+  int       last_beats_released = PLAN_MAX;
   int       idle_percent = 0;
   int       pause_percent = 0;
   int       pause_max = 0;
@@ -114,6 +115,7 @@ module fbc_pixel_source
       // Next offer, holding an offered beat until it is taken
       if (!(pix_valid && !pix_ready)) begin
         offer = next_tile < tile_count && next_tile < tiles_released && next_pause == 0
+                && !(next_tile >= last_beats_released && beat_last(next_tile, next_beat))
                 && !chance(random_state, idle_percent);
         pix_valid <= offer;
         if (offer) begin

@@ -26,10 +26,15 @@ module fbc_tb;
     end
   end
 
+  // pclk can be stopped for test mode, in which clk runs the register block
+  logic pclk_stopped = 1'b0;
+  logic test_mode = 1'b0;
+  logic apb_clock;
+
   initial begin
     #1.3;
     forever begin
-      pclk = 1'b1;
+      pclk = !pclk_stopped;
       #2.5;
       pclk = 1'b0;
       #2.5;
@@ -38,6 +43,8 @@ module fbc_tb;
 
   always_ff @(posedge clk)
     cycle <= cycle + 1;
+
+  assign apb_clock = test_mode ? clk : pclk;
 
   // Ports
   logic         pix_valid;
@@ -138,21 +145,37 @@ module fbc_tb;
     .apb_pready      (pready),
     .apb_pslverr     (pslverr),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (16'h0000),
     .scan_out        (scan_out)
   );
 
   // Link partners, all reset by rst_n like the core
+  logic         source_valid;
+  logic [127:0] source_data;
+  logic         source_last;
+
   fbc_pixel_source source (
     .clk       (clk),
     .rst_n     (rst_n),
     .cycle     (cycle),
-    .pix_valid (pix_valid),
+    .pix_valid (source_valid),
     .pix_ready (pix_ready),
-    .pix_data  (pix_data),
-    .pix_last  (pix_last)
+    .pix_data  (source_data),
+    .pix_last  (source_last)
   );
+
+  // The pixel inputs change after the falling edge of clk, so that a beat counts only when the
+  // port takes it on the rising edge
+  initial
+    {pix_valid, pix_data, pix_last} = '0;
+
+  always @(posedge clk) begin
+    #(period_ns * 0.6);
+    pix_valid = source_valid;
+    pix_data = source_data;
+    pix_last = source_last;
+  end
 
   fbc_sampler_sink sink (
     .clk       (clk),
@@ -206,7 +229,7 @@ module fbc_tb;
   );
 
   fbc_apb_master apb (
-    .pclk    (pclk),
+    .pclk    (apb_clock),
     .presetn (presetn),
     .psel    (psel),
     .penable (penable),
@@ -550,6 +573,25 @@ module fbc_tb;
 
     start_up(8'hFF, 32'h0100_0000, 32'h0200_0000, 2'b11);
 
+    // A short reset while blocks are in the tiles, after which the tiles are sent again. Four cycles
+    // low let the core reset act before the partners leave theirs.
+    trigger = 4 * draw(test_random, 8, 20) + 1;
+    forever begin
+      @(posedge clk);
+      if (writer.w_count >= trigger)
+        break;
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    $display("short core reset at cycle %0d: code %0d, pixel tile %0d beat %0d", cycle, writer.w_count, source.tile,
+             source.beat);
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    clear_plans();
+    for (int t = 0; t < 6; t++)
+      plan_tile(t, 'hFF, 32'h0100_0000);
+    source.tiles_released = 6;
+
     // Reset in the middle of a write burst
     trigger = 4 * draw(test_random, 25, 45) + 2;
     forever begin
@@ -801,7 +843,79 @@ module fbc_tb;
     check_counters(17, 17 * 64, 10, 0, 0, 0, 3'b000);
   endtask
 
-  // Register map, access errors and counter latency
+  // Stalls at every phase of the tile pipeline, each candidate enabled alone.
+  // A stall only starts in the cycle after a code enters the FIFO, so with blocks back to back it
+  // always finds the tiles in the same state. We therefore hold back the last pixel beat of each tile
+  // and release it a set time after a paced W beat, which leaves a gap of 1 to 7 cycles between two
+  // tiles' blocks and moves the stall across the endpoint and index stages of the new tile.
+  task automatic test_stalls();
+    localparam int GAPS = 7;
+    localparam int TILES = 8 * GAPS + 1;
+    int masks [TILES];
+    int release_code;
+
+    watchdog_cycles = 60000;
+    for (int t = 0; t < TILES; t++) begin
+      masks[t] = 1 << ((t == 0 ? 0 : t - 1) / GAPS);
+      plan_tile(3, masks[t], 32'h4000_0000);
+    end
+    source.tiles_released = 2;
+    source.last_beats_released = 1;
+    writer.wready_high = 3;
+    writer.wready_of = 4;
+    writer.wready_period = 12;
+    writer.b_latency_min = 1;
+    writer.b_latency_max = 10;
+
+    start_up(8'h01, 32'h4000_0000, 32'h3000_0000, 2'b01);
+    for (int t = 1; t < TILES; t++) begin
+      forever begin
+        @(posedge clk);
+        if (source.tiles_started > t)
+          break;
+      end
+
+      // Configuration of the following tile
+      if (t + 1 < TILES && masks[t + 1] != masks[t]) begin
+        apb_write(REG_CAND_EN, 32'(masks[t + 1]));
+        wait_pclk(40);
+      end
+      source.tiles_released = t + 2;
+
+      // W low for 100 cycles, which fills the FIFO, then one beat every 12 cycles, so that each
+      // beat lets the tiles run up to the next code and stall again
+      release_code = 64 * t - 12;
+      forever begin
+        @(posedge clk);
+        if (writer.w_count >= release_code - 12)
+          break;
+      end
+      writer.paced_from = cycle + 100;
+      writer.wready_paced = 1'b1;
+      forever begin
+        @(posedge clk);
+        if (writer.w_count >= release_code)
+          break;
+      end
+
+      // Released 10 cycles after the W beat of code 64 t - 12, the last beat arrives one cycle
+      // after the reader has finished the previous tile. Each tile of a candidate adds a cycle.
+      wait_clk(10 + (t - 1) % GAPS);
+      source.last_beats_released = t + 1;
+      forever begin
+        @(posedge clk);
+        if (writer.w_count >= 64 * t + 2)
+          break;
+      end
+      writer.wready_paced = 1'b0;
+    end
+
+    source.last_beats_released = PLAN_MAX;
+    wait_encoder_done();
+    check_counters(TILES, TILES * 64, 0, 0, 0, 0, 3'b000);
+  endtask
+
+  // Register map, access errors, counter latency and test mode
   task automatic test_registers();
     logic [11:0] unmapped [10] = '{12'h030, 12'h03C, 12'h040, 12'h100, 12'h204, 12'h408, 12'h80C, 12'hFFC,
                                    12'h001, 12'h006};
@@ -931,6 +1045,19 @@ module fbc_tb;
     if (source.beats_accepted != 512)
       fail("pixel beats taken after ENC_EN was cleared");
     apb_check(REG_STATUS, 32'h0, "STATUS");
+
+    // Test mode with pclk stopped, both clocks low at each switch
+    @(negedge pclk);
+    pclk_stopped = 1'b1;
+    @(negedge clk);
+    test_mode = 1'b1;
+    apb_write(REG_CAND_EN, 32'hC3);
+    apb_check(REG_CAND_EN, 32'hC3, "CAND_EN in test mode");
+    apb_check(REG_ID, BLOCK_ID, "ID in test mode");
+    @(negedge clk);
+    test_mode = 1'b0;
+    pclk_stopped = 1'b0;
+    apb_check(REG_CAND_EN, 32'hC3, "CAND_EN after test mode");
   endtask
 
   // Test selection
@@ -960,6 +1087,7 @@ module fbc_tb;
       "errors":       test_errors();
       "config":       test_config();
       "registers":    test_registers();
+      "stalls":       test_stalls();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
