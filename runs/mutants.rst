@@ -1,0 +1,53 @@
+Mutants and coverage
+====================
+
+``signoff run signoff/fbc_top.toml --only mutants`` draws 30 mutants over all modules and 20 in control logic.
+The first passing draw left three survivors, all in the tiles:
+
+.. code-block:: none
+
+   survivor 4 (all): rtl/fbc_clock_gate.sv:9: ... test_enable inverted at pin SE of
+                     u_tile_w3.u_endpoints.g_gate[3].u_gate.u_icg
+   survivor 13 (all): rtl/fbc_tile_lane.sv:80: 'projection > $signed({1'b0, subset_threshold[0]})'
+                      stuck at 1, in the logic of u_tile_w2.g_lane[0].u_lane.index
+   survivor 108 (control): rtl/fbc_tile.sv:103: u_tile_e2.u_code_gate.enable stuck at 1
+
+Survivors 4 and 108 clock a tile register group during a stall. Random W back-pressure never exposed them,
+because a stall starts only in the cycle after a code enters the FIFO, and with blocks back to back every stall
+then finds the tiles in the same state (218 stall starts in one probe run, all in that state). Only a gap of one
+to seven cycles in the block stream moves later blocks against it. The run ``test=stalls`` makes those gaps on
+purpose: every candidate is enabled alone, W ready is paced so that the pipeline runs to one code and stalls
+again, and each tile's last beat is released at a chosen offset. Both mutants now fail that run. A second draw
+(``--seed 2``) left two more, a pixel entry clocked on the falling edge and a stale valid after a short reset,
+and the pixel inputs now change late in the cycle and the core-reset runs add a four-cycle reset with blocks in
+flight.
+
+.. list-table:: Final draws
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control
+     - survivors
+   * - seed 1
+     - 28 of 30
+     - 20 of 20
+     - 12, 15
+   * - seed 2
+     - 30 of 30
+     - 20 of 20
+     - none
+
+The two survivors of seed 1 cannot change a port:
+
+- 12 is survivor 13 above, renumbered. ``u_tile_w2`` is the planar candidate, whose rebuilt pixel is the plane
+  value and whose code carries ``V`` where the indices would be, so the index never reaches an output. The
+  proof ran out of time on the whole design.
+- 15 holds the stall copy of the center compare node at 0. A stall starts one cycle after a code write and
+  results come at least eight cycles apart, so the level-2 and center registers are empty whenever the
+  pipeline is stalled. A probe over 7,863 stall cycles (``stalls`` and the three ``backpressure`` runs) found
+  none with a valid result there. That node's stall hold does no work at the two-lane rate.
+
+Coverage over all runs is 99.9% of lines (728 of 729) and 99.7% of branches (358 of 359) at the top and 100% in
+the tile. The one excluded item is the default of the APB write decode in ``fbc_apb_slave``, which a write
+reaches only at the four writable offsets, each with its own case item.
