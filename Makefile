@@ -38,7 +38,7 @@ sim: $(SIM_BUILD)/Vfbc_tb
 	done
 
 # sign-off subsets that CI runs; each level has its own report folder
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: bench-check-top bench-check-tile
 bench-check-top:
 	signoff run signoff/fbc_top.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_fbc_top
@@ -66,6 +66,26 @@ ci: model-test
 	$(MAKE) -j 3 --output-sync=target bench-check-top bench-check-tile ci-flow
 	$(MAKE) -j 2 --output-sync=target early-tile check-floorplan
 	$(MAKE) early-top
+
+# full sign-off from a clean checkout: both levels to GDS, the command on each, then the own checks.
+# Every step runs even after an earlier one failed, and the target fails if any did.
+SIGNOFF_STEPS = signoff-tile signoff-top check-scan check-reset-x check-flat-timing check-skew check-targets \
+  check-floorplan-final
+.PHONY: $(SIGNOFF_STEPS) check-floorplan-final
+signoff-tile:
+	$(MAKE) tile-final tile-views
+	signoff run signoff/fbc_tile.toml -j 4 --out build/signoff/fbc_tile
+signoff-top: signoff-tile
+	$(MAKE) top-final
+	signoff run signoff/fbc_top.toml -j 4 --out build/signoff/fbc_top
+check-floorplan-final:
+	openroad -python -no_splash -exit -threads 4 scripts/check_floorplan.py --level fbc_tile --odb build/fbc_tile/7_final.odb
+	openroad -python -no_splash -exit -threads 4 scripts/check_floorplan.py --level fbc_top --odb build/fbc_top/7_final.odb
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; false; else echo "every sign-off step passed"; fi
 
 clean:
 	rm -rf build/*
