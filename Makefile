@@ -50,8 +50,21 @@ bench-check: bench-check-top bench-check-tile
 .PHONY: early-tile early-top
 early-tile: build/fbc_tile/4_gplace.odb
 	signoff run signoff/fbc_tile.toml -j 4 --early build/fbc_tile/4_gplace.odb
-early-top: build/fbc_top/1_synth.v
-	signoff run signoff/fbc_top.toml -j 4 --early build/fbc_top/1_synth.v
+early-top: build/ci_top/1_synth.v
+	signoff run signoff/fbc_top.toml -j 4 --early build/ci_top/1_synth.v
+
+# The top's netlist for CI, with the tile as a port-only black box written from its RTL, so that CI
+# needs no tile views. The full flow synthesizes the top against the placed tile's Liberty instead.
+build/ci_top/fbc_tile_stub.v: $(fbc_tile_RTL) scripts/tile_stub.tcl
+	mkdir -p $(@D)
+	$(call run_logged,env PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES='$(fbc_tile_RTL)' OUTPUT=$@ \
+	  yosys -c scripts/tile_stub.tcl,$(@D)/stub.log)
+
+build/ci_top/1_synth.v: build/ci_top/fbc_tile_stub.v $(filter-out rtl/fbc_tile.sv,$(call design_files,designs/fbc_top.json))
+	$(call run_logged,env DESIGN=fbc_top BUILD_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE='$(DONT_USE)' \
+	  EXTRA_LIBS_SS=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(fbc_top_SYNTH) \
+	  RTL_FILES='$(filter-out rtl/fbc_tile.sv,$(call design_files,designs/fbc_top.json)) $<' \
+	  yosys -c flow/common/synth.tcl,$(@D)/synth.log)
 early: early-tile early-top
 
 # floorplan and scan targets held against the placed tile and the flow's settings

@@ -12,8 +12,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 create_clock -name pclk_pin -period 5000 [get_ports pclk]
 create_generated_clock -name pclk -source [get_ports pclk] -combinational \
   [get_pins -of_objects [get_nets apb_clock] -filter "direction == output"]
-set_clock_uncertainty -setup 28 [get_clocks pclk]
-set_clock_uncertainty -hold 8 [get_clocks pclk]
+set_clock_uncertainty -setup 28 [get_clocks {pclk_pin pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {pclk_pin pclk}]
 
 # mode
 # Scan is off, and the test clock mux passes pclk to the register block.
