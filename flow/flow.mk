@@ -4,7 +4,18 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads 4 -exit
 
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG*
+# SDFHx2 and SDFHx3 have a D pin that the detailed router finds no access point for (DRT-0073), so
+# timing repair must not size scan flops up to them.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_*
+
+# clock tree buffers, fill and the kit's cell layouts
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The filler placer wants fill of each threshold flavour in the design.
+FILL_CELLS = $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# Detailed routing may take more threads when nothing else runs.
+ROUTE_THREADS ?= 4
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -26,6 +37,9 @@ FORCE:
 #   LEVEL_LEFS, LEVEL_LIBS_SS, LEVEL_LIBS_FF, LEVEL_TYPICAL_MACROS   macro views
 #   LEVEL_MAX_LAYER, LEVEL_FREE_INPUTS      top routing layer, inputs left out of case analysis
 #   LEVEL_SYNTH, LEVEL_FLOORPLAN_SETTINGS, LEVEL_PLACE              settings by stage
+# and may set (defaults below):
+#   LEVEL_SCAN_SCRIPT, LEVEL_SCAN, LEVEL_CTS, LEVEL_ROUTE            later stages
+#   LEVEL_GDS, LEVEL_EMPTY_CELLS            macro layouts, and masters that may stay without one
 # $(1) level, $(2) short name for the targets
 define level_flow
 $(1)_BUILD ?= build/$(1)
@@ -33,7 +47,13 @@ $(1)_ENV := DESIGN=$(1) BUILD_DIR=$$($(1)_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PL
   SDC_FILE=$$($(1)_SDC) EXTRA_LEFS='$$($(1)_LEFS)' EXTRA_LIBS_SS='$$($(1)_LIBS_SS)' \
   EXTRA_LIBS_FF='$$($(1)_LIBS_FF)' TYPICAL_MACROS='$$($(1)_TYPICAL_MACROS)' DONT_USE='$(DONT_USE)' \
   MIN_LAYER=M2 MAX_LAYER=$$($(1)_MAX_LAYER) FREE_INPUTS='$$($(1)_FREE_INPUTS)'
-$(1)_SETUP := flow/common/setup.tcl $$($(1)_SDC)
+$(1)_SETUP := flow/common/setup.tcl flow/common/constraints.tcl $$($(1)_SDC)
+$(1)_SCAN_SCRIPT ?= flow/common/scan_stitch.py
+$(1)_SCAN ?= SCAN_CHAINS=2
+$(1)_CTS ?= CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS='$(CTS_BUFFERS)' SETUP_MARGIN=10 HOLD_MARGIN=15
+$(1)_ROUTE ?= ROUTE_ADJUSTMENTS='M2 0.6 M3 0.45 M4 0.15 M5 0.15'
+$(1)_GDS ?=
+$(1)_EMPTY_CELLS ?=
 
 # synthesis
 $$($(1)_BUILD)/1_synth.stamp: FORCE
@@ -90,19 +110,87 @@ $$($(1)_BUILD)/$(1)_place.png: $$($(1)_BUILD)/5_place.odb
 	  $(OPENROAD) flow/common/image.tcl,$$($(1)_BUILD)/image.log)
 	@test -f $$@
 
+# scan chains
+$$($(1)_BUILD)/5_1_scan.stamp: $$($(1)_BUILD)/5_place.odb FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_SETUP) $$($(1)_SCAN_SCRIPT) flow/common/check_supply.tcl \
+	  flow/common/report.tcl,$$($(1)_ENV) $$($(1)_SCAN))
+
+$$($(1)_BUILD)/5_1_scan.odb: $$($(1)_BUILD)/5_1_scan.stamp
+	$$(call run_logged,env $$($(1)_ENV) $$($(1)_SCAN) STAGE=5_1_scan INPUT=$$($(1)_BUILD)/5_place.odb OUTPUT=$$@ \
+	  $(OPENROAD_PYTHON) $$($(1)_SCAN_SCRIPT),$$($(1)_BUILD)/5_1_scan.log)
+	@grep -h "^chain" $$($(1)_BUILD)/5_1_scan.log
+
+# clock tree and repair
+$$($(1)_BUILD)/6_cts.stamp: $$($(1)_BUILD)/5_1_scan.odb FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_SETUP) flow/common/cts.tcl flow/common/check_supply.tcl \
+	  flow/common/report.tcl,$$($(1)_ENV) $$($(1)_CTS))
+
+$$($(1)_BUILD)/6_cts.odb: $$($(1)_BUILD)/6_cts.stamp
+	$$(call run_logged,env $$($(1)_ENV) $$($(1)_CTS) STAGE=6_cts INPUT=$$($(1)_BUILD)/5_1_scan.odb OUTPUT=$$@ \
+	  $(OPENROAD) flow/common/cts.tcl,$$($(1)_BUILD)/6_cts.log)
+	@head -8 $$($(1)_BUILD)/6_cts.rpt
+
+# global route
+$$($(1)_BUILD)/7_1_groute.stamp: $$($(1)_BUILD)/6_cts.odb FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_SETUP) flow/common/global_route.tcl flow/common/check_supply.tcl \
+	  flow/common/report.tcl,$$($(1)_ENV) $$($(1)_CTS) $$($(1)_ROUTE))
+
+$$($(1)_BUILD)/7_1_groute.odb: $$($(1)_BUILD)/7_1_groute.stamp
+	$$(call run_logged,env $$($(1)_ENV) $$($(1)_CTS) $$($(1)_ROUTE) STAGE=7_1_groute INPUT=$$($(1)_BUILD)/6_cts.odb \
+	  OUTPUT=$$@ $(OPENROAD) flow/common/global_route.tcl,$$($(1)_BUILD)/7_1_groute.log)
+	@head -8 $$($(1)_BUILD)/7_1_groute.rpt
+
+# fill and detailed route
+$$($(1)_BUILD)/7_2_route.stamp: $$($(1)_BUILD)/7_1_groute.odb FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_SETUP) flow/common/detail_route.tcl flow/common/check_supply.tcl \
+	  flow/common/report.tcl,$$($(1)_ENV) $$($(1)_ROUTE) FILL_CELLS='$(FILL_CELLS)')
+
+$$($(1)_BUILD)/7_2_route.odb: $$($(1)_BUILD)/7_2_route.stamp
+	$$(call run_logged,env $$($(1)_ENV) $$($(1)_ROUTE) FILL_CELLS='$(FILL_CELLS)' STAGE=7_2_route \
+	  INPUT=$$($(1)_BUILD)/7_1_groute.odb OUTPUT=$$@ \
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/common/detail_route.tcl,$$($(1)_BUILD)/7_2_route.log)
+	@head -9 $$($(1)_BUILD)/7_2_route.rpt
+
+$$($(1)_BUILD)/$(1)_route.png: $$($(1)_BUILD)/7_2_route.odb
+	$$(call run_logged,env INPUT=$$< OUTPUT=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/common/image.tcl,$$($(1)_BUILD)/image.log)
+	@test -f $$@
+
+# final database, DEF, netlist and parasitics
+$$($(1)_BUILD)/7_final.stamp: $$($(1)_BUILD)/7_2_route.odb FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_SETUP) flow/common/final.tcl flow/common/check_supply.tcl \
+	  flow/common/report.tcl,$$($(1)_ENV))
+
+$$($(1)_BUILD)/7_final.odb: $$($(1)_BUILD)/7_final.stamp
+	$$(call run_logged,env $$($(1)_ENV) STAGE=7_final INPUT=$$($(1)_BUILD)/7_2_route.odb OUTPUT=$$@ \
+	  $(OPENROAD) flow/common/final.tcl,$$($(1)_BUILD)/7_final.log)
+	@head -9 $$($(1)_BUILD)/7_final.rpt
+
+$$($(1)_BUILD)/7_final.gds: $$($(1)_BUILD)/7_final.odb flow/common/gds.py
+	$$(call run_logged,env DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) CELL_GDS='$(CELL_GDS) $$($(1)_GDS)' \
+	  EMPTY_CELLS='$$($(1)_EMPTY_CELLS)' INPUT=$$($(1)_BUILD)/7_final.def OUTPUT=$$@ klayout -zz -r flow/common/gds.py,$$($(1)_BUILD)/7_final_gds.log)
+	@tail -1 $$($(1)_BUILD)/7_final_gds.log
+
 # views for the level above, one corner a session
-$$($(1)_BUILD)/views/$(1)_%.lib: $$($(1)_BUILD)/5_place.odb flow/common/views.tcl $$($(1)_SETUP)
+$$($(1)_BUILD)/views/$(1)_%.lib: $$($(1)_BUILD)/7_final.odb flow/common/views.tcl $$($(1)_SETUP)
 	$$(call run_logged,env $$($(1)_ENV) CORNERS=$$* INPUT=$$< $(OPENROAD) flow/common/views.tcl,$$($(1)_BUILD)/views_$$*.log)
 
 $$($(1)_BUILD)/views/$(1).lef: $$($(1)_BUILD)/views/$(1)_ss.lib
 	@test -f $$@
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-gplace $(2)-place $(2)-views
+.PHONY: $(2)-synth $(2)-floorplan $(2)-gplace $(2)-place $(2)-scan $(2)-cts $(2)-route $(2)-final $(2)-views \
+  $(2)-signoff
 $(2)-synth: $$($(1)_BUILD)/1_synth.v
 $(2)-floorplan: $$($(1)_BUILD)/3_pdn.odb
 $(2)-gplace: $$($(1)_BUILD)/4_gplace.odb
 $(2)-place: $$($(1)_BUILD)/5_place.odb $$($(1)_BUILD)/$(1)_place.png
+$(2)-scan: $$($(1)_BUILD)/5_1_scan.odb
+$(2)-cts: $$($(1)_BUILD)/6_cts.odb
+$(2)-route: $$($(1)_BUILD)/7_2_route.odb $$($(1)_BUILD)/$(1)_route.png
+$(2)-final: $$($(1)_BUILD)/7_final.gds
 $(2)-views: $$($(1)_BUILD)/views/$(1).lef $$($(1)_BUILD)/views/$(1)_ss.lib $$($(1)_BUILD)/views/$(1)_ff.lib
+$(2)-signoff: $$($(1)_BUILD)/7_final.gds
+	signoff run signoff/$(1).toml -j 4 --out build/signoff/$(1)
 endef
 
 # tile

@@ -53,10 +53,10 @@ module fbc_tile #(
   logic enable_in;
   logic [POSITION_W-1:0] position_in;
   logic [LANES-1:0] subset_in;
-  logic valid [1:SUM_STAGE];
-  logic enable [1:SUM_STAGE];
-  logic [POSITION_W-1:0] position [1:SUM_STAGE];
-  logic [LANES-1:0] subset [1:SUM_STAGE];
+  logic valid [0:SUM_STAGE];
+  logic enable [0:SUM_STAGE];
+  logic [POSITION_W-1:0] position [0:SUM_STAGE];
+  logic [LANES-1:0] subset [0:SUM_STAGE];
   logic [LANES-1:0][3:0][7:0] beat_in;
   logic [DELAY_GATES-1:0] delay_clk;
 
@@ -145,12 +145,14 @@ module fbc_tile #(
   end
 
   // control pipeline
+  // Stage 0 is the input register's own beat, so register k keeps index k in the netlist too.
+  assign valid[0] = valid_in;
+  assign enable[0] = enable_in;
+  assign position[0] = position_in;
+  assign subset[0] = subset_in;
+
   always_ff @(posedge control_clk) begin
-    valid[1] <= valid_in && !rst;
-    enable[1] <= enable_in;
-    position[1] <= position_in;
-    subset[1] <= subset_in;
-    for (int k = 2; k <= SUM_STAGE; k++) begin
+    for (int k = 1; k <= SUM_STAGE; k++) begin
       valid[k] <= valid[k-1] && !rst;
       enable[k] <= enable[k-1];
       position[k] <= position[k-1];

@@ -30,6 +30,24 @@ puts $stream "flops $flops"
 puts $stream "slvt [format %.1f [expr {100.0 * $slvt / $cells}]] %"
 puts $stream "cell area [format %.1f $area] um2"
 puts $stream "utilization [format %.1f [expr {100 * $area / $core_area}]] %"
+
+# routing
+if {[info exists overflow]} {
+  puts $stream "global route overflow $overflow"
+}
+if {[info exists drc_count]} {
+  puts $stream "router DRC violations $drc_count"
+}
+
+# insertion delay
+# Mean clock arrival at the flops, which the level above balances its own tree against.
+if {[info exists clock_tree_built] && $clock_tree_built} {
+  foreach clock [all_clocks] {
+    foreach corner $corners {
+      puts $stream "clock insertion [get_name $clock] $corner [format %.1f [mean_clock_arrival [get_name $clock] $corner]] ps"
+    }
+  }
+}
 close $stream
 
 report_design_area >> $report

@@ -1,9 +1,10 @@
-# Abstract and timing views of a placed block, one corner a session
+# Abstract and timing views of a routed block, one corner a session
 # write_timing_model counts an input's driving cell into every arc, the clock's too, so the SDC is
 # read here without its set_driving_cell.
 proc set_driving_cell {args} {}
+set clock_tree_built 1
 source $::env(FLOW_DIR)/common/setup.tcl
-estimate_parasitics -placement
+read_spef [file rootname $::env(INPUT)].spef
 
 set corner $::env(CORNERS)
 set views $::env(BUILD_DIR)/views
