@@ -278,7 +278,9 @@ write and a core event in the same cycle never conflict, because the two sides o
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous at the pins and synchronized in their own domains. The core
+``rst_n`` and ``presetn`` are asynchronous at the pins and synchronized in their own domains. Each must stay
+low for at least two cycles of its own clock. A core reset of a single cycle reaches the tiles one cycle after
+the top, so a result loaded in that cycle could leave as a stale code. The core
 reset takes effect within three ``clk`` cycles of ``rst_n`` falling and lasts until three ``clk`` cycles after
 it rises. Both clocks must run while their reset is low.
 

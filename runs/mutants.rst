@@ -51,3 +51,21 @@ The two survivors of seed 1 cannot change a port:
 Coverage over all runs is 99.9% of lines (728 of 729) and 99.7% of branches (358 of 359) at the top and 100% in
 the tile. The one excluded item is the default of the APB write decode in ``fbc_apb_slave``, which a write
 reaches only at the four writable offsets, each with its own case item.
+
+The tile's own draw (``signoff run signoff/fbc_tile.toml --only mutants``) first left two survivors in its
+control logic: a tile result valid not cleared by the reset, and a reset during a stall that does not open one
+delay-line clock gate. The core-reset runs now also reset the core while the pipeline is stalled with a block
+in every stage, and at each cycle of a block as its code leaves, and then check every code and address from
+tile index 0. The first survivor fails both seeds. After the pipeline arrays were renumbered, the draw gave 29
+of 30 and 19 of 20, with two survivors that cannot reach a port:
+
+- the reset term of ``g_delay_gate[1]`` stuck at 0. The reset clears every valid bit of the control pipeline,
+  so the beats it leaves behind in the delay line belong to no block, and the tiles then receive only whole
+  blocks from beat 0. A probe compared every output of the top cycle by cycle with and without the mutant over
+  about 75,000 cycles (both core-reset seeds, ``stalls`` and ``backpressure``) and found them equal.
+- the constant ``8'hff`` of ``masked_low`` in ``fbc_tile_fit`` becoming ``8'hfe``. It can only turn a subset's
+  low end from 255 into 254. Candidate 0 never masks subset 0, and every other use passes the quantizer, where
+  ``q(254) = q(255) = 31``.
+
+The same runs showed that a core reset only one cycle long lets a stale code out, because the tiles leave
+reset one cycle after the top. The interface now requires each reset to stay low for at least two cycles.

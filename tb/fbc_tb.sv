@@ -150,14 +150,24 @@ module fbc_tb;
     .scan_out        (scan_out)
   );
 
-  // Link partners, all reset by rst_n like the core
+  // Link partners, all reset by rst_n like the core. They take it through two flops, as the core
+  // does, so that both sides enter and leave reset at the same edges also when rst_n is low for
+  // only two cycles.
+  logic [1:0]   link_reset_sync = 2'b00;
+  logic         link_rst_n;
+
+  always_ff @(posedge clk)
+    link_reset_sync <= {link_reset_sync[0], rst_n};
+
+  assign link_rst_n = link_reset_sync[1];
+
   logic         source_valid;
   logic [127:0] source_data;
   logic         source_last;
 
   fbc_pixel_source source (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (link_rst_n),
     .cycle     (cycle),
     .pix_valid (source_valid),
     .pix_ready (pix_ready),
@@ -179,7 +189,7 @@ module fbc_tb;
 
   fbc_sampler_sink sink (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (link_rst_n),
     .cycle     (cycle),
     .smp_valid (smp_valid),
     .smp_ready (smp_ready),
@@ -189,7 +199,7 @@ module fbc_tb;
 
   fbc_axi_write_slave writer (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (link_rst_n),
     .cycle   (cycle),
     .awid    (awid),
     .awaddr  (awaddr),
@@ -211,7 +221,7 @@ module fbc_tb;
 
   fbc_axi_read_slave reader (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (link_rst_n),
     .cycle   (cycle),
     .arid    (arid),
     .araddr  (araddr),
@@ -549,12 +559,21 @@ module fbc_tb;
     check_counters(8, 512, 6, 0, 0, 0, 3'b000);
   endtask
 
+  // rst_n low at exactly the given number of rising edges of clk, back once the partners are out
+  task automatic pulse_core_reset(int edges);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (edges) @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge link_rst_n);
+  endtask
+
   // Core reset alone in mid-traffic, then an access in the first cycle after it
   task automatic test_core_reset();
     int images [4] = '{5, 7, 8, 9};
     int trigger;
 
-    watchdog_cycles = 15000;
+    watchdog_cycles = 30000;
     for (int t = 0; t < 6; t++)
       plan_tile(t, 'hFF, 32'h0100_0000);
     source.tiles_released = 6;
@@ -573,8 +592,7 @@ module fbc_tb;
 
     start_up(8'hFF, 32'h0100_0000, 32'h0200_0000, 2'b11);
 
-    // A short reset while blocks are in the tiles, after which the tiles are sent again. Four cycles
-    // low let the core reset act before the partners leave theirs.
+    // A short reset while blocks are in the tiles, after which the tiles are sent again
     trigger = 4 * draw(test_random, 8, 20) + 1;
     forever begin
       @(posedge clk);
@@ -631,6 +649,60 @@ module fbc_tb;
     wait_encoder_done();
     wait_decoder_done();
     check_counters(4, 256, 3, 0, 0, 0, 3'b000);
+
+    // All candidates again from the next tile
+    apb_write(REG_CAND_EN, 32'hFF);
+    wait_pclk(40);
+
+    // Reset during a stall, in the middle of the second of three more tiles. With W ready low the
+    // FIFO's eight codes are made within about 70 cycles, so after 100 the pipeline is stalled with
+    // a block in every stage of the tiles.
+    for (int t = 0; t < 3; t++)
+      plan_tile(t, 'hFF, 32'hFFFF_0000);
+    source.tiles_released = 7;
+    sink.tile_goal = 1;
+    trigger = 320 + 4 * draw(test_random, 4, 12) + draw(test_random, 0, 3);
+    forever begin
+      @(posedge clk);
+      if (writer.w_count >= trigger)
+        break;
+    end
+    writer.wready_high = 0;
+    wait_clk(draw(test_random, 100, 140));
+    $display("core reset in a stall at cycle %0d: code %0d, pixel tile %0d beat %0d", cycle, writer.w_count,
+             source.tile, source.beat);
+    pulse_core_reset(2);
+
+    // Reset in the cycle a result is valid. With every ready high the codes leave at the tile rate,
+    // so a W beat fixes the phase of the results, and the delays from it cover every cycle of a
+    // block. rst_n is low at two edges only, so the top leaves reset while the tiles are still in it.
+    // Each reset, the one in the stall included, is followed by a whole tile and part of the next.
+    writer.awready_percent = 100;
+    writer.wready_high = 1;
+    writer.wready_of = 1;
+    for (int delay = 0; delay < BLOCK_CYCLES; delay++) begin
+      clear_plans();
+      plan_tile(delay, 'hFF, 32'hFFFF_0000);
+      plan_tile(delay + 4, 'hFF, 32'hFFFF_0000);
+      source.tiles_released = 2;
+      forever begin
+        @(posedge clk);
+        if (writer.w_count >= 72 && wvalid && wready)
+          break;
+      end
+      wait_clk(delay);
+      $display("core reset %0d cycles after a W beat at cycle %0d: code %0d", delay, cycle, writer.w_count);
+      pulse_core_reset(2);
+    end
+
+    // Tile indices from 0 again after the last
+    clear_plans();
+    plan_tile(10, 'hFF, 32'hFFFF_0000);
+    plan_tile(11, 'hFF, 32'hFFFF_0000);
+    source.tiles_released = 2;
+    wait_encoder_done();
+    wait_decoder_done();
+    check_counters(2, 128, 1, 0, 0, 0, 3'b000);
   endtask
 
   // APB reset alone in mid-traffic: defaults, then reprogram and go on
