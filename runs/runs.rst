@@ -85,3 +85,25 @@ fakeram's typical-only view are estimates.
      - 35,355
      - not recorded
      - :doc:`top_first_placement`
+   * - t4, routed
+     - tile
+     - 7_final (extracted)
+     - +27.4
+     - 0
+     - +9.5
+     - 0
+     - 0 router, 149 deck
+     - 30,052
+     - 4,096
+     - :doc:`tile_first_signoff`
+   * - p4, two-lane tile views
+     - top
+     - placed
+     - +28.9
+     - 0
+     - -6.1
+     - 1,116 (estimate)
+     - not run
+     - 35,463
+     - 5,483
+     - :doc:`top_first_placement`

@@ -53,5 +53,10 @@ The AR register of the decoder now loads only while no request waits, so ``dec_a
 the clock gates they feed stay open while it lasts. Both changes passed every bench run.
 
 A global-route estimate of run 3 gave a total overflow of 1,091 (M6 569, M4 348, M2 174), horizontal, over
-tiles W0 and E0 where the compare-tree buses cross. With the two-lane tile the strip is shorter, and the next
-placement starts from that outline.
+tiles W0 and E0 where the compare-tree buses cross.
+
+Run 4 used the routed two-lane tile's views (71.28 x 90.99 um) and the RTL with both fixes. Solving the 8:1
+strip for a center at 52% gave a die of 859.68 x 107.46 um (core 857.52 x 105.30 um) with a center 207.28 um
+wide. Placed, setup met at SS with +28.9 ps and no TNS, hold at FF was -6.1 ps before the clock tree, and the
+center sat at 45.7% (``make top-place``). The global-route estimate still showed an overflow of 1,116 and a
+setup WNS of -60.0 ps after it, which the clock-tree and routing stages take on.
