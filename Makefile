@@ -100,5 +100,22 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; false; else echo "every sign-off step passed"; fi
 
+# hand-off views of both levels: GDS, LEF, Liberty by corner, scan-inserted netlist, SPEF and SDC
+HANDOFF = build/handoff
+VIEW_CORNERS = ss tt ff
+.PHONY: handoff
+handoff: tile-final top-final
+	$(MAKE) $(foreach corner,$(VIEW_CORNERS),build/fbc_tile/views/fbc_tile_$(corner).lib)
+	for corner in $(VIEW_CORNERS); do \
+	  $(call run_logged,env $(fbc_top_ENV) CORNERS=$$corner INPUT=build/fbc_top/7_final.odb \
+	    $(OPENROAD) flow/common/views.tcl,build/fbc_top/views_$$corner.log) || exit 1; \
+	done
+	for level in fbc_tile fbc_top; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp build/$$level/7_final.gds build/$$level/7_final.v build/$$level/7_final.spef build/$$level/views/* \
+	    flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	ls -l $(HANDOFF)/*
+
 clean:
 	rm -rf build/*
