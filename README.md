@@ -1,0 +1,79 @@
+# masterton-fbc
+
+masterton-fbc is a fixed-rate 4:1 framebuffer compressor for the render output path of a mobile GPU. It takes
+32x32 RGBA8 tiles on a 128-bit pixel port, encodes each 4x4 block into a 128-bit code by running eight candidate
+encoders side by side and keeping the one with the least squared error, and writes the codes out over AXI4. A
+decoder in the same macro reads codes back over AXI4 and streams decoded tiles to the texture sampler. The macro
+is hardened in ASAP7 at 1.06 GHz (943 ps) as an 8:1 strip of eight candidate tiles around a center that holds
+the top logic and eight 256x64 SRAMs.
+
+![routed tile](doc/images/fbc_tile_route.png)
+
+*The routed candidate tile, 71.28 x 90.99 um; its eight copies stand in one row with the center between W0 and E0.*
+
+**Status: not signed off.** Both levels are placed at full size on their designed floorplans within the
+period (tile +19.6 ps, top +28.9 ps at SS before the clock tree). The tile is routed and has been through the
+full sign-off, which left the RTL pairing of registers, IR drop, one DRC rule and the run record open
+(`runs/tile_first_signoff.rst`). The top's clock tree and routing are not finished. Open items stand in
+`signoff/pending`.
+
+## Targets and results
+
+Figures name the run that gave them; the run records are in `runs/`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile routed: setup +27.4 ps, hold +9.5 ps, both modes; top placed: setup +28.9 ps, hold -6.1 ps before the tree | tile: `signoff run` full, commit ca58752; top: `make top-place`, commit 96cf6df RTL |
+| throughput | one block every 16/LANES = 8 cycles; at most 8 W-ready cycles a block with W ready low a third of the time | 5.40 W-ready cycles a block; one code every 8 cycles at full rate | bench `test=workload`, `test=full_rate` |
+| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,454 synthesized, 30,081 placed; top 33,746 synthesized | tile sign-off `size`; `make build/ci_top/1_synth.v` |
+| outline | 8:1 strip | 859.68 x 107.46 um (8.0:1), tile 71.28 x 90.99 um | `make top-floorplan` |
+| utilization | tiles 58%, top 52% | tile 58.1% placed (63.8% routed, with 2,100 hold buffers); center 45.7% placed | `make tile-place`, `make top-place` |
+| channels | at most 12 um | 9.99 to 10.04 um | top floorplan |
+| layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5 | tile sign-off `routing` |
+| Vt | SLVT at most 32% of cells | tile 0.7% | tile `7_final.rpt` |
+| skew | 100 ps across the hierarchy | tile alone 51 ps; flat not yet measured | tile sign-off `clocks` |
+| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.93% VDD, 0.90% VSS: open | `signoff run --only power,ir` on the routed tile |
+| DRC, LVS | kit deck, no new rule class | tile LVS pass; DRC 149 `V0.M1.AUX.3` markers: open | tile sign-off |
+| coverage | 90% lines and branches | 100% and 100% (top and tile) | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | `signoff --only mutants` |
+
+
+## Documents
+
+| document | contents |
+|---|---|
+| [doc/spec.rst](doc/spec.rst) | the bit-exact encoding, code layout, selection and throughput |
+| [doc/interface.rst](doc/interface.rst) | ports, APB registers, AXI4 rules and what a reset of each domain does |
+| [doc/implementation.rst](doc/implementation.rst) | pipeline, stall, clocks, floorplan, budgets |
+| [doc/integration.rst](doc/integration.rst) | what the chip must provide: resets of the link partners, port timing, power, scan |
+| [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the runs that cover them |
+| [runs/runs.rst](runs/runs.rst) | the table of runs and a record of each run that decided something |
+
+## Tools
+
+The flow needs these tools on the PATH: `signoff` (the sign-off command, which judges both levels), `yosys`
+with `read_slang`, `openroad`, `sta`, `verilator`, `iverilog`, `klayout` and `python3` with pytest. The ASAP7
+platform is read at run time from `$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`). Nothing of the kit
+is copied into the repository.
+
+## Test command
+
+```
+bash .ci/run
+```
+
+It runs the model's unit tests, `signoff run --only lock,design,bench,mutants` on both levels, the tile's flow
+through global placement, `signoff run --early` on both levels and the floorplan check (`make ci`).
+
+## Building
+
+| target | what it does |
+|---|---|
+| `make sim` | every bench run in Verilator, results in `build/sim/` |
+| `make cases` | test vectors from the reference model (`tests/gen_cases.py`) |
+| `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level |
+| `make tile-final`, `make top-final` | scan, clock tree, routing, fill and GDS of a level |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on the tile and the top and the project's own checks |
+
+Each stage saves a database under `build/<level>/` and reruns only when the content of its inputs changes.
+`build/` is not part of the repository.
