@@ -1,10 +1,14 @@
 include = "signoff/fbc_tile.limits.toml"
 design = "designs/fbc_tile.json"
 
+# the tile's build folder; another one is judged with -D build=FOLDER
+[vars]
+build = "build/fbc_tile"
+
 [files]
-synth = "build/fbc_tile/1_synth.v"
-odb = "build/fbc_tile/7_final.odb"
-gds = "build/fbc_tile/7_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/7_final.odb"
+gds = "$build/7_final.gds"
 
 [[mode]]
 name = "func"
