@@ -113,3 +113,67 @@ period.
    * - ``scan_*``, ``test_mode``
      - 470 ps (``func``), 5 ns (``shift``)
      - shift runs at 100 MHz
+
+Floorplan
+---------
+
+The strip's proportions are fixed at 8:1, and its height follows from the area that the center needs. The tile
+is 71.28 x 90.99 um: 336 rows of 0.27 um plus half a row above and below, and a width of 58% of the
+synthesized cell area rounded to 0.432 um, a step common to the site (0.054 um) and the M5 tracks (0.048 um), so
+that a mirrored copy stays on both grids. The center holds the eight SRAMs (8 x 16.72 x 42 um = 5,618 um2) and
+the top's own cells (5,175 um2 after synthesis, plus 10% for repair), at 52%:
+
+.. code-block:: none
+
+   center area   = (5,618 + 1.10 x 5,175) / 0.52          = 21,751 um2
+   die width     = 8 x die height                          (8:1)
+   center width  = die width - 8 tiles - 8 channels of 10 um - margins
+   center width x core height >= 21,751 um2              -> core height 105.30 um (390 rows)
+
+This gives a die of 859.68 x 107.46 um, a core of 857.52 x 105.30 um (1.08 um margin on every side) and a
+center 207.28 um wide. The tiles stand in one row, W3 to W0 unrotated and E0 to E3 mirrored (MY), so that every
+tile's pins face the center, with plain channels of 9.99 to 10.04 um between them. The core is taller than
+90 um, so each SRAM buffer is a pair of columns of two stacked macros, facing across a 10 um pin channel: the
+input buffer west of the center's middle under the pixel pins, the decoded-tile buffer east of it under the
+sampler pins. Rows keep a 2 um halo around every macro.
+
+.. list-table:: Pins of the top
+   :header-rows: 1
+
+   * - group
+     - edge and layer
+   * - ``pix_*``
+     - north, west half, M5
+   * - ``smp_*``
+     - north, east half, M5
+   * - ``enc_axi_*``
+     - south, west half, M5
+   * - ``dec_axi_*``
+     - south, east half, M5
+   * - ``clk``, ``rst_n``
+     - south, middle, M5
+   * - ``apb_*``, ``pclk``, ``presetn``, ``scan_*``, ``test_mode``
+     - east, M6
+
+The tile's 306 pins are on M4 along its east edge, every sixth track, in data-flow order from north to south:
+the broadcast row and tag, the controls with ``clk`` in the middle, then the results.
+
+Power grid
+----------
+
+The tile has M1 and M2 rails and VDD/VSS strap pairs on M5, 0.12 um wide and one pair every 10.368 um, which
+are its supply pins. The top has rails in its own rows, M5 straps every 5.4 um over the center and the channels,
+M8 straps 1.6 um wide with VDD and VSS alternating every 5.76 um (11.52 um for each rail), and M9 straps 1.6 um
+wide every 21.6 um, which carry the macro's supply pins. M6 and M7 carry no straps, so the buses over the tiles
+can use them. Via stacks from M8 land on the tiles' M5 straps and on the SRAMs' M4 pins, with at most two rows
+of cuts so that each closes only a few M6 tracks over a tile. The tile's own IR analysis is fed at the points
+where those stacks land, every 11.52 um along each strap, so that the two analyses together cover the whole path.
+The specification's 3% is shared as 0.75% in the tile and 2.25% at the top.
+
+Clock tree
+----------
+
+Inside the tile the clock reaches the flops 190.4 ps after the pin at SS and 113.2 ps at FF, with 51 ps of skew
+(the routed tile's sign-off run). The top's tree must therefore reach each tile's ``clk`` pin about 190 ps before
+the mean arrival at its own registers, so that flops at both levels see the same edge. The core clock enters at
+the south center and runs along the strip through buffers in the channels.
