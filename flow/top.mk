@@ -1,35 +1,145 @@
-# Top level: eight placed tiles and eight SRAMs as macros around the top's own logic
+# Top level: eight hardened tiles and eight SRAMs as macros around the top's own logic
 
-# tile views from the tile flow
-TILE_VIEWS ?= build/fbc_tile/views
+# Tile views and layout come from the tile flow. They are read here but never rebuilt from this
+# file, so each stage hashes them into its stamp instead of naming them as prerequisites.
+TILE_BUILD ?= build/fbc_tile
+TILE_VIEWS ?= $(TILE_BUILD)/views
+TILE_VIEW_FILES = $(TILE_VIEWS)/fbc_tile.lef $(TILE_VIEWS)/fbc_tile_ss.lib $(TILE_VIEWS)/fbc_tile_ff.lib
 
+# Mean clock arrival at the tile's flops behind its clk pin, which the top's tree leads by
+TILE_REPORT = $(firstword $(wildcard $(TILE_BUILD)/7_final.rpt $(TILE_BUILD)/6_cts.rpt))
+TILE_INSERTION = $(shell sed -n 's/^clock insertion clk ss \([0-9.]*\) ps/\1/p' $(TILE_REPORT))
+
+fbc_top_BUILD = build/fbc_top
 # The tile stands as a macro from its views, so its own module stays out of the top's synthesis.
-fbc_top_RTL ?= $(filter-out rtl/fbc_tile.sv,$(call design_files,designs/fbc_top.json))
+fbc_top_RTL = $(filter-out rtl/fbc_tile.sv,$(call design_files,designs/fbc_top.json))
 fbc_top_SDC = flow/sdc/fbc_top.func.sdc
-fbc_top_FLOORPLAN = flow/top/floorplan.py
-fbc_top_PINS = flow/top/pins.py
-fbc_top_PDN = flow/top/pdn.tcl
 fbc_top_LEFS = $(TILE_VIEWS)/fbc_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 fbc_top_LIBS_SS = $(TILE_VIEWS)/fbc_tile_ss.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 fbc_top_LIBS_FF = $(TILE_VIEWS)/fbc_tile_ff.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-fbc_top_TYPICAL_MACROS = fakeram_256x64
 fbc_top_MAX_LAYER = M7
 # scan_en keeps its case analysis here. Freed, it would be timed into every tile against the
 # tile's own scan budget, which no mode of the top asks for.
 fbc_top_FREE_INPUTS =
+
+fbc_top_ENV := DESIGN=fbc_top BUILD_DIR=$(fbc_top_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+  SDC_FILE=$(fbc_top_SDC) EXTRA_LEFS='$(fbc_top_LEFS)' EXTRA_LIBS_SS='$(fbc_top_LIBS_SS)' \
+  EXTRA_LIBS_FF='$(fbc_top_LIBS_FF)' TYPICAL_MACROS=fakeram_256x64 DONT_USE='$(DONT_USE)' \
+  MIN_LAYER=M2 MAX_LAYER=$(fbc_top_MAX_LAYER) FREE_INPUTS='$(fbc_top_FREE_INPUTS)'
+fbc_top_SETUP = flow/common/setup.tcl flow/common/constraints.tcl $(fbc_top_SDC) $(TILE_VIEW_FILES) \
+  flow/common/check_supply.tcl flow/common/report.tcl flow/top/report.tcl
+
+# settings by stage
 fbc_top_SYNTH = SYNTH_PARAMS= ABC_DELAY=800 SCAN_ENABLE=scan_en
-fbc_top_FLOORPLAN_SETTINGS = UTILIZATION=0.52 REPAIR_GROWTH=1.10 CHANNEL_WIDTH=10 SRAM_CHANNEL_WIDTH=10
-fbc_top_PLACE = PLACE_DENSITY=0.62
+fbc_top_FLOORPLAN = UTILIZATION=0.52 REPAIR_GROWTH=1.10 CHANNEL_WIDTH=10 SRAM_CHANNEL_WIDTH=10
+fbc_top_PLACE = PLACE_DENSITY=0.60
+fbc_top_SCAN = SCAN_CHAINS=16 TILE_CHAINS=$(TILE_BUILD)/scan_chains.txt
+fbc_top_CTS = CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L CTS_BUFFERS='$(CTS_BUFFERS)' TRUNK_BUFFER=BUFx12_ASAP7_75t_L LEAF_BUFFER=BUFx4_ASAP7_75t_L \
+  PAD_BUFFER=BUFx2_ASAP7_75t_L TILE_INSERTION=$(TILE_INSERTION) SETUP_MARGIN=10 HOLD_MARGIN=15
+fbc_top_ROUTE = ROUTE_ADJUSTMENTS='M2 0.6 M3 0.45 M4 0.2 M5 0.2 M6 0.1 M7 0.1'
+fbc_top_GDS = $(CELL_GDS) $(TILE_BUILD)/7_final.gds
 
-$(eval $(call level_flow,fbc_top,top))
+B = $(fbc_top_BUILD)
 
-# The top needs the tile's views before its synthesis.
-$(fbc_top_BUILD)/1_synth.stamp: $(fbc_top_LEFS) $(fbc_top_LIBS_SS) $(fbc_top_LIBS_FF)
+# $(1) stage, $(2) input database, $(3) script, $(4) settings
+define top_stage
+$(B)/$(1).stamp: $(2) FORCE
+	@mkdir -p $(B)
+	@$$(call stamp,$$@,$(2) $(fbc_top_SETUP) $(3),$(fbc_top_ENV) $(4))
+
+$(B)/$(1).odb: $(B)/$(1).stamp
+	$$(call run_logged,env $(fbc_top_ENV) $(4) STAGE=$(1) INPUT=$(2) OUTPUT=$$@ \
+	  $(if $(filter %.py,$(3)),$$(OPENROAD_PYTHON),$$(OPENROAD)) $(firstword $(3)),$(B)/$(1).log)
+	@echo "$(1) $$$$(date +%H:%M) $$$$(grep -h -E '^(setup WNS ss|hold WNS ff|global route overflow|router DRC)' $(B)/$(1).rpt | tr '\n' ' ')" >> $(B)/PROGRESS.txt
+	@head -12 $(B)/$(1).rpt
+endef
+
+# synthesis
+$(B)/1_synth.stamp: FORCE
+	@mkdir -p $(B)
+	@$(call stamp,$@,$(fbc_top_RTL) flow/common/synth.tcl $(fbc_top_LIBS_SS),$(fbc_top_ENV) $(fbc_top_SYNTH))
+
+$(B)/1_synth.v: $(B)/1_synth.stamp
+	$(call run_logged,env $(fbc_top_ENV) $(fbc_top_SYNTH) RTL_FILES='$(fbc_top_RTL)' TMPDIR=/tmp \
+	  yosys -c flow/common/synth.tcl,$(B)/1_synth.log)
+	@grep -E "Chip area|cells$$" $(B)/synth_stat.txt | tail -2
+
+# outline, macros and pins
+$(B)/2_floorplan.stamp: $(B)/1_synth.v FORCE
+	@$(call stamp,$@,$< $(fbc_top_SETUP) flow/top/floorplan.py flow/top/pins.py,$(fbc_top_ENV) $(fbc_top_FLOORPLAN))
+
+$(B)/2_floorplan.odb: $(B)/2_floorplan.stamp
+	$(call run_logged,env $(fbc_top_ENV) $(fbc_top_FLOORPLAN) INPUT=$(B)/1_synth.v OUTPUT=$(B)/2_outline.odb \
+	  $(OPENROAD_PYTHON) flow/top/floorplan.py,$(B)/2_floorplan.log)
+	$(call run_logged,env $(fbc_top_ENV) INPUT=$(B)/2_outline.odb OUTPUT=$@ \
+	  $(OPENROAD_PYTHON) flow/top/pins.py,$(B)/2_pins.log)
+	@grep -h "^floorplan\|pins on" $(B)/2_floorplan.log $(B)/2_pins.log
+
+# taps and grid
+$(B)/3_pdn.stamp: $(B)/2_floorplan.odb FORCE
+	@$(call stamp,$@,$< $(fbc_top_SETUP) flow/common/pdn.tcl flow/top/pdn.tcl,$(fbc_top_ENV))
+
+$(B)/3_pdn.odb: $(B)/3_pdn.stamp
+	$(call run_logged,env $(fbc_top_ENV) PDN_SCRIPT=flow/top/pdn.tcl INPUT=$(B)/2_floorplan.odb OUTPUT=$@ \
+	  $(OPENROAD) flow/common/pdn.tcl,$(B)/3_pdn.log)
+
+# placement, scan, clock tree and routing
+$(eval $(call top_stage,4_gplace,$(B)/3_pdn.odb,flow/top/global_place.tcl flow/top/regions.tcl,$(fbc_top_PLACE)))
+$(eval $(call top_stage,5_place,$(B)/4_gplace.odb,flow/top/place.tcl,$(fbc_top_PLACE)))
+$(eval $(call top_stage,5_1_scan,$(B)/5_place.odb,flow/top/scan.py $(TILE_BUILD)/scan_chains.txt,$(fbc_top_SCAN)))
+$(eval $(call top_stage,6_cts,$(B)/5_1_scan.odb,flow/top/cts.tcl,$(fbc_top_CTS)))
+$(eval $(call top_stage,7_1_groute,$(B)/6_cts.odb,flow/top/global_route.tcl flow/common/global_route.tcl,$(fbc_top_CTS) $(fbc_top_ROUTE)))
+$(eval $(call top_stage,7_2_route,$(B)/7_1_groute.odb,flow/top/detail_route.tcl flow/common/detail_route.tcl,$(fbc_top_ROUTE) FILL_CELLS='$(FILL_CELLS)'))
+$(eval $(call top_stage,7_final,$(B)/7_2_route.odb,flow/top/final.tcl flow/common/final.tcl,))
+
+# Detailed routing alone may take more threads.
+$(B)/7_2_route.odb: OPENROAD = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 # paths between the top and its tiles, by tile and kind
-$(fbc_top_BUILD)/5_place_paths.rpt: $(fbc_top_BUILD)/5_place.odb flow/top/paths.tcl
-	$(call run_logged,env $(fbc_top_ENV) CORNERS=ss INPUT=$< OUTPUT=$@ $(OPENROAD) flow/top/paths.tcl,$(fbc_top_BUILD)/paths.log)
+$(B)/5_place_paths.rpt: $(B)/5_place.odb flow/top/paths.tcl
+	$(call run_logged,env $(fbc_top_ENV) CORNERS=ss INPUT=$< OUTPUT=$@ $(OPENROAD) flow/top/paths.tcl,$(B)/paths.log)
 	@head -33 $@
 
-.PHONY: top-paths
-top-paths: $(fbc_top_BUILD)/5_place_paths.rpt
+# GDS with the tile's layout merged. The kit has no layout of fakeram_256x64, which stays a
+# black box.
+$(B)/7_final_gds.stamp: $(B)/7_final.odb FORCE
+	@$(call stamp,$@,$< flow/common/gds.py $(fbc_top_GDS),EMPTY_CELLS=fakeram_256x64)
+
+$(B)/7_final.gds: $(B)/7_final_gds.stamp
+	$(call run_logged,env DESIGN=fbc_top PLATFORM_DIR=$(PLATFORM_DIR) CELL_GDS='$(fbc_top_GDS)' \
+	  EMPTY_CELLS=fakeram_256x64 INPUT=$(B)/7_final.def OUTPUT=$@ klayout -zz -r flow/common/gds.py,$(B)/7_final_gds.log)
+	@tail -1 $(B)/7_final_gds.log
+
+# Typical view of the tile for sign-off's typical corner, written like the tile's own views
+TILE_TYPICAL = $(B)/tile_views/views/fbc_tile_tt.lib
+$(B)/tile_views.stamp: FORCE
+	@mkdir -p $(B)
+	@$(call stamp,$@,$(TILE_BUILD)/7_final.odb $(TILE_BUILD)/7_final.spef flow/common/views.tcl flow/common/setup.tcl \
+	  flow/common/constraints.tcl flow/sdc/fbc_tile.func.sdc,)
+
+$(TILE_TYPICAL): $(B)/tile_views.stamp
+	$(call run_logged,env DESIGN=fbc_tile BUILD_DIR=$(B)/tile_views FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=flow/sdc/fbc_tile.func.sdc EXTRA_LEFS= EXTRA_LIBS_TT= TYPICAL_MACROS= DONT_USE='$(DONT_USE)' \
+	  MIN_LAYER=M2 MAX_LAYER=M5 FREE_INPUTS=scan_en CORNERS=tt INPUT=$(TILE_BUILD)/7_final.odb \
+	  $(OPENROAD) flow/common/views.tcl,$(B)/tile_views.log)
+
+# layout picture
+$(B)/fbc_top_route.png: $(B)/7_final.gds flow/top/image.py
+	$(call run_logged,env PLATFORM_DIR=$(PLATFORM_DIR) INPUT=$< OUTPUT=$@ $(PYTHON_EXE) flow/top/image.py,$(B)/image.log)
+
+.PHONY: top-synth top-floorplan top-gplace top-place top-paths top-scan top-cts top-route top-final top-signoff \
+  check-floorplan-top
+top-synth: $(B)/1_synth.v
+top-floorplan: $(B)/3_pdn.odb
+top-gplace: $(B)/4_gplace.odb
+top-place: $(B)/5_place.odb $(B)/5_place_paths.rpt
+top-paths: $(B)/5_place_paths.rpt
+top-scan: $(B)/5_1_scan.odb
+top-cts: $(B)/6_cts.odb
+top-route: $(B)/7_2_route.odb
+top-final: $(B)/7_final.gds $(B)/fbc_top_route.png
+top-signoff: top-final $(TILE_TYPICAL)
+	signoff run signoff/fbc_top.toml -j 4 --out build/signoff/fbc_top
+
+check-floorplan-top: $(B)/5_place.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level fbc_top --odb $<

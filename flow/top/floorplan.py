@@ -99,9 +99,13 @@ for name in ("u_tile_e0", "u_tile_e1", "u_tile_e2", "u_tile_e3"):
 # (bits 63:0) stand west and the high halves east, with their pin edges facing across the logic
 # channel, and slot 0 above slot 1.
 def role(inst):
-    name = inst.getName()
+    name = inst.getName().replace("\\", "")
     buffer = "decoded" if name.startswith("u_decoder.") else "input"
-    slot = int(re.findall(r"\[(\d+)\\?\]", name)[-1])
+    # slot 0 is g_slot[0] in the decoder and pair A in the input buffer
+    match = re.search(r"g_slot\[(\d)\]|u_sram_([ab])_", name)
+    if match is None:
+        sys.exit(f"floorplan: no slot in the SRAM name {name}")
+    slot = int(match.group(1)) if match.group(1) else "ab".index(match.group(2))
     half = "high" if "high" in name else "low"
     return buffer, slot, half
 

@@ -1,0 +1,260 @@
+# Clock tree: register tree, trunk to the tiles, then repair against the built tree
+source $::env(FLOW_DIR)/common/setup.tcl
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macros off the clock net
+# Left on it, the tiles and SRAMs would get a macro tree of their own, unbalanced against the
+# flops. The tiles take the trunk below and the SRAMs hang on the register tree's leaves.
+set clock_net [$block findNet clk]
+set tiles {}
+set srams {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  switch [[$inst getMaster] getName] {
+    fbc_tile { lappend tiles $inst }
+    fakeram_256x64 { lappend srams $inst }
+    default { continue }
+  }
+  $iterm disconnect
+}
+if {[llength $tiles] != 8 || [llength $srams] != 8} {
+  error "found [llength $tiles] tiles and [llength $srams] SRAMs on clk"
+}
+
+# register tree
+# The test clock mux is held against repair, but the tree builder must rewire its inputs.
+set clock_mux [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets apb_clock] \
+  -filter "direction == output"]]]
+$clock_mux setDoNotTouch 0
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+$clock_mux setDoNotTouch 1
+
+# The tree builder clones the mux like a clock gate, and the registers behind a clone lose the
+# generated clock pclk that the SDC puts on the mux output. Each clone's branch goes back on the
+# mux itself.
+set mux_net [[$clock_mux findITerm Y] getNet]
+foreach inst [$block getInsts] {
+  if {![string match "clone_*_[$clock_mux getName]" [$inst getName]]} continue
+  set clone_net [[$inst findITerm Y] getNet]
+  foreach iterm [$clone_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $mux_net
+  }
+  puts "clock: [$inst getName] merged back into [$clock_mux getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $clone_net
+}
+
+# SRAMs on the nearest leaf
+# A leaf is a tree buffer that drives flops and is reached from the root through buffers alone,
+# so no clock gate stands between the SRAM and the tree.
+set leaves {}
+set front [list $clock_net]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {[lsearch -exact $leaves $net] < 0 && $net ne $clock_net} { lappend leaves $net }
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend next $output }
+      }
+    }
+  }
+  set front $next
+}
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  set box [$pin getBBox]
+  set best ""
+  foreach net $leaves {
+    lassign [[driver $net] getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts "clock: [$sram getName] on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its driver"
+}
+
+# Trunk to the tiles
+# It leaves the clock pin at the south center ahead of the register tree's root and runs west and
+# east through the channels at the height of the tiles' clk pins. Each channel holds one trunk
+# buffer, which drives the next one out and a leaf buffer beside the pin of the tile that faces
+# that channel, so the trunk itself never sees a tile's 34 fF clock pin.
+set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+set leaf_master [[ord::get_db] findMaster $::env(LEAF_BUFFER)]
+proc add_buffer {master name x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+set clock_pin [[$block findBTerm clk] getBBox]
+set root_net [clock_net clk_trunk]
+add_buffer $trunk_master clk_trunk_root [expr {double([$clock_pin xMin]) / $dbu}] 2.0 $clock_net $root_net
+foreach side {w e} {
+  set previous $root_net
+  foreach index {0 1 2 3} {
+    set pin [[$block findInst u_tile_$side$index] findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {($side eq "w" ? [$box xMax] + 4.5 * $dbu : [$box xMin] - 5.5 * $dbu) / double($dbu)}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    set trunk [clock_net clk_trunk_$side$index]
+    add_buffer $trunk_master clk_trunk_$side$index $x [expr {$y + 1.0}] $previous $trunk
+    set leaf [clock_net clk_tile_$side$index]
+    add_buffer $leaf_master clk_leaf_$side$index $x [expr {$y - 1.0}] $trunk $leaf
+    $pin connect $leaf
+    set previous $trunk
+  }
+}
+detailed_placement
+
+# Constraints against the built tree
+# Port budgets count from the mean arrival at the flops, which only the built tree gives.
+set clock_tree_built 1
+source $::env(FLOW_DIR)/common/constraints.tcl
+estimate_parasitics -placement
+
+# Balance
+# The tiles' flops sit TILE_INSERTION behind their clk pins, so each pin must see the clock that
+# much ahead of the top's mean. A pin that is early gets a chain of delay buffers in front of its
+# leaf, and when the far tiles are already late, a chain in front of the register tree's root
+# delays the top instead. Chains go in a round at a time, sized from the measured gaps.
+set insertion $::env(TILE_INSERTION)
+set tile_pins [lmap tile $tiles { string cat [$tile getName] /clk }]
+
+# Arrival midway between early and late, as the top's mean counts it. With SS and FF loaded, the
+# late arrival is SS's and the early one FF's, each with its 5% derate.
+proc arrival {pin corner} {
+  if {$corner eq "ss"} {
+    return [expr {[get_property [get_pins $pin] arrival_max_rise] / 1.05}]
+  }
+  return [expr {[get_property [get_pins $pin] arrival_min_rise] / 0.95}]
+}
+
+set delay_buffers 0
+proc chain_in_front {loads count prefix} {
+  set block [ord::get_db_block]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::env(PAD_BUFFER) -load_pins [get_pins $loads] \
+      -buffer_name ${prefix}_$::delay_buffers -net_name $prefix
+    incr ::delay_buffers
+    set loads [list [[driver [[[$block findInst [file dirname [lindex $loads 0]]] findITerm A] getNet]] getName]/A]
+  }
+  return $loads
+}
+
+# The top's delay goes in front of every root that the tree builder made on clk, the clock
+# gates' tree as well as the registers', and leaves only the trunk ahead of it.
+set top_roots {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] getName] ne "clk_trunk_root" && [$iterm isInputSignal]} {
+    lappend top_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+
+# Each round sizes its chains from the delay a buffer added in the round before. Both kinds of
+# chain use the same cell, so one step serves both; 18 ps is a BUFx2 driving its like at SS.
+set step 18.0
+set register_delays 0
+set pad_count 0
+for {set round 0} {$round < 6} {incr round} {
+  set mean [mean_clock_arrival clk ss]
+  set arrivals [lmap pin $tile_pins { arrival $pin ss }]
+  if {$register_delays} {
+    set step [expr {max(5.0, ($mean - $last_mean) / $register_delays)}]
+  }
+  if {$pad_count} {
+    set gained [tcl::mathop::+ {*}[lmap a $arrivals b $last_arrivals { expr {$a - $b} }]]
+    set step [expr {max(5.0, $gained / $pad_count)}]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set due [expr {$mean - $insertion}]
+  puts "clock: round $round, register mean [format %.1f $mean] ps, tile pins [format %.1f $earliest]\
+    to [format %.1f $latest] ps, due at [format %.1f $due] ps"
+  set last_mean $mean
+  set last_arrivals $arrivals
+  set register_delays 0
+  set pad_count 0
+  if {$latest > $due + 8} {
+    set register_delays [expr {int(ceil(($latest - $due) / $step))}]
+    set top_roots [chain_in_front $top_roots $register_delays clk_register_delay]
+  } elseif {$earliest < $due - 8} {
+    foreach pin $tile_pins arrival $arrivals {
+      set count [expr {int(round(($due - $arrival) / $step))}]
+      if {$count <= 0} continue
+      set tile [file dirname $pin]
+      chain_in_front [list [[driver [[[$block findInst $tile] findITerm clk] getNet]] getName]/A] $count clk_pad_$tile
+      incr pad_count $count
+    }
+  } else {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -setup -corner ss
+report_clock_skew -hold -corner ff
+foreach corner {ss ff} {
+  set mean [mean_clock_arrival clk $corner]
+  foreach pin $tile_pins {
+    puts "clock: $corner [format %-14s $pin] [format %6.1f [arrival $pin $corner]] ps, register mean [format %.1f $mean] ps"
+  }
+}
+puts "clock: $delay_buffers delay buffers"
+
+# setup at SS, hold at FF
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(FLOW_DIR)/common/check_supply.tcl
+write_db $::env(OUTPUT)
+
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/top/report.tcl
+set stream [open $::env(BUILD_DIR)/$::env(STAGE).rpt a]
+foreach corner {ss ff} {
+  set registers {}
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend registers [arrival [get_full_name $pin] $corner]
+    }
+  }
+  puts $stream "clock arrival $corner top registers [format %.1f [tcl::mathfunc::min {*}$registers]] to\
+    [format %.1f [tcl::mathfunc::max {*}$registers]] ps, mean [format %.1f [mean_clock_arrival clk $corner]] ps"
+  foreach pin $tile_pins {
+    puts $stream "clock arrival $corner $pin [format %.1f [arrival $pin $corner]] ps"
+  }
+}
+close $stream

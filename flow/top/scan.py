@@ -1,0 +1,214 @@
+# Top scan chains, each through a sixteenth of the top's flops and then one tile chain
+import os
+import re
+
+import odb
+import openroad
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.evalTclString(f"source {os.environ['FLOW_DIR']}/common/setup.tcl")
+block = design.getBlock()
+db = design.getDb()
+dbu = block.getDbUnitsPerMicron()
+buffer_master = db.findMaster("BUFx2_ASAP7_75t_L")
+chains = int(os.environ["SCAN_CHAINS"])
+
+# Tiles by candidate, two chains each
+tile_names = ["u_tile_w3", "u_tile_w2", "u_tile_w1", "u_tile_w0", "u_tile_e0", "u_tile_e1", "u_tile_e2", "u_tile_e3"]
+tiles = [block.findInst(name) for name in tile_names]
+if None in tiles or chains != 2 * len(tiles):
+    raise SystemExit(f"scan.py: {chains} chains for tiles {tile_names}")
+
+tile_lengths = {}
+for line in open(os.environ["TILE_CHAINS"]):
+    match = re.match(r"chain (\d+) \S+ \S+ (\d+) flops", line)
+    if match:
+        tile_lengths[int(match.group(1))] = int(match.group(2))
+if sorted(tile_lengths) != [0, 1]:
+    raise SystemExit(f"scan.py: tile chains {sorted(tile_lengths)} in {os.environ['TILE_CHAINS']}")
+
+
+def center(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+
+
+def pin_center(iterm):
+    box = iterm.getBBox()
+    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+
+
+# Units of the chain order
+# A synchronizer's first stage is followed at once by its second, so that its output feeds that
+# flop alone and no chain ends on it.
+def second_stage(first):
+    # the flop whose D the first stage drives, directly or through a few inverters and buffers
+    nets = [first.findITerm("QN").getNet()]
+    for _ in range(4):
+        following = []
+        for net in nets:
+            for iterm in net.getITerms():
+                master = iterm.getInst().getMaster().getName()
+                if master.startswith("SDFH") and iterm.getMTerm().getName() == "D":
+                    return iterm.getInst()
+                if master.startswith(("INV", "BUF")) and iterm.isInputSignal():
+                    following.append(iterm.getInst().findITerm("Y").getNet())
+        nets = following
+    return None
+
+
+flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+units = []
+paired = set()
+for name, inst in flops.items():
+    if not name.endswith("first_stage_reg"):
+        continue
+    second = second_stage(inst)
+    if second is None:
+        raise SystemExit(f"scan.py: no second stage after {name}")
+    units.append([inst, second])
+    paired |= {name, second.getName()}
+units += [[inst] for name, inst in flops.items() if name not in paired]
+print(f"scan: {len(flops)} top flops, {len(paired) // 2} synchronizers")
+
+
+def unit_center(unit):
+    xs, ys = zip(*(center(inst) for inst in unit))
+    return sum(xs) / len(xs), sum(ys) / len(ys)
+
+
+# Groups by location
+# Chains 0 to 7 end in the west tiles and 8 to 15 in the east ones, so the flops are cut into
+# sixteen groups from west to east, and each chain takes the group on its tile's side.
+units.sort(key=lambda unit: (unit_center(unit)[0], unit_center(unit)[1], unit[0].getName()))
+groups = [[] for _ in range(chains)]
+count = 0
+for unit in units:
+    index = min(chains - 1, count * chains // len(flops))
+    groups[index].append(unit)
+    count += len(unit)
+
+
+def serpentine(group, westward):
+    # Vertical strips of 10 um walked up and down in turn, toward the tile
+    strip = 10.0
+    keyed = {}
+    for unit in group:
+        x, y = unit_center(unit)
+        keyed.setdefault(int(x // strip), []).append((y, unit))
+    order = []
+    for position, column in enumerate(sorted(keyed, reverse=westward)):
+        upward = position % 2 == 0
+        order += [unit for _, unit in sorted(keyed[column], key=lambda item: item[0] if upward else -item[0])]
+    return [inst for unit in order for inst in unit]
+
+
+def add_buffer(name, location, input_net, output_net):
+    inst = odb.dbInst_create(block, buffer_master, name)
+    inst.setLocation(round(location[0] * dbu), round(location[1] * dbu))
+    inst.setPlacementStatus("PLACED")
+    inst.findITerm("A").connect(input_net)
+    inst.findITerm("Y").connect(output_net)
+    return inst
+
+
+def port_location(bterm):
+    box = bterm.getBBox()
+    x = min(max(box.xMin(), block.getCoreArea().xMin()), block.getCoreArea().xMax() - buffer_master.getWidth())
+    y = min(max(box.yMin(), block.getCoreArea().yMin()), block.getCoreArea().yMax() - buffer_master.getHeight())
+    return x / dbu, y / dbu
+
+
+orders = []
+for index in range(chains):
+    tile = tiles[index // 2]
+    tile_chain = index % 2
+    order = serpentine(groups[index], westward=index < chains // 2)
+
+    # scan input port into the first flop
+    in_term = block.findBTerm(f"scan_in[{index}]")
+    in_net = in_term.getNet()
+    if in_net is None:
+        in_net = odb.dbNet_create(block, in_term.getName())
+        in_term.connect(in_net)
+    if list(in_net.getITerms()):
+        raise SystemExit(f"scan.py: {in_term.getName()} already drives logic")
+    previous = odb.dbNet_create(block, f"scan_head_{index}")
+    add_buffer(f"scan_in_buffer_{index}", port_location(in_term), in_net, previous)
+
+    # top flops, then the tile chain
+    for inst in order:
+        scan_in = inst.findITerm("SI")
+        scan_in.disconnect()
+        scan_in.connect(previous)
+        previous = inst.findITerm("QN").getNet()
+    tile_in = tile.findITerm(f"scan_in[{tile_chain}]")
+    if tile_in.getNet() is not None:
+        raise SystemExit(f"scan.py: {tile.getName()}/scan_in[{tile_chain}] is already connected")
+    tile_in.connect(previous)
+    tile_out = tile.findITerm(f"scan_out[{tile_chain}]")
+    if tile_out.getNet() is not None:
+        raise SystemExit(f"scan.py: {tile.getName()}/scan_out[{tile_chain}] is already connected")
+    tail = odb.dbNet_create(block, f"scan_tail_{index}")
+    tile_out.connect(tail)
+
+    # scan output port, in place of the RTL's tie, which may drive other constant ports too
+    out_term = block.findBTerm(f"scan_out[{index}]")
+    out_net = out_term.getNet()
+    drivers = [iterm for iterm in out_net.getITerms() if iterm.isOutputSignal()]
+    port_buffer = (len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("BUF")
+                   and len(list(out_net.getBTerms())) == 1)
+    if port_buffer:
+        drivers[0].getInst().findITerm("A").disconnect()
+        drivers[0].getInst().findITerm("A").connect(tail)
+    else:
+        out_term.disconnect()
+        name = out_term.getName() if block.findNet(out_term.getName()) is None else f"scan_out_port_{index}"
+        port_net = odb.dbNet_create(block, name)
+        out_term.connect(port_net)
+        add_buffer(f"scan_out_buffer_{index}", port_location(out_term), tail, port_net)
+    orders.append((tile, tile_chain, order))
+
+# Tie outputs left without a load go.
+for inst in list(block.getInsts()):
+    if not inst.getMaster().getName().startswith("TIE"):
+        continue
+    output = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()][0]
+    net = output.getNet()
+    if net is None or (len(list(net.getITerms())) == 1 and not list(net.getBTerms())):
+        odb.dbInst_destroy(inst)
+        if net is not None:
+            odb.dbNet_destroy(net)
+
+lengths = [len(order) for _, _, order in orders]
+if max(lengths) - min(lengths) > 2:
+    raise SystemExit(f"scan.py: top segments of {lengths} flops")
+for tile, tile_chain, order in orders:
+    last = order[-1].getName()
+    if last.endswith("first_stage_reg"):
+        raise SystemExit(f"scan.py: a chain ends on {last}")
+
+# chain order, scan input first; QN feeds the next SI, so the data is inverted at every flop
+with open(os.path.join(os.environ["BUILD_DIR"], "scan_chains.txt"), "w") as stream:
+    for index, (tile, tile_chain, order) in enumerate(orders):
+        total = len(order) + tile_lengths[tile_chain]
+        stream.write(f"chain {index} scan_in[{index}] scan_out[{index}] {total} flops\n")
+        for inst in order:
+            stream.write(inst.getName().replace("\\", "") + "\n")
+        stream.write(f"{tile.getName()} chain {tile_chain} {tile_lengths[tile_chain]} flops\n")
+        wire = sum(abs(center(a)[0] - center(b)[0]) + abs(center(a)[1] - center(b)[1]) for a, b in zip(order, order[1:]))
+        print(f"chain {index}: {len(order)} top flops, {wire:.0f} um between them, then {tile.getName()}"
+              f" chain {tile_chain} ({tile_lengths[tile_chain]} flops), {total} in all")
+
+# Long chain nets between the ports, the center and the tiles get repeaters, then everything new
+# is legalized.
+design.evalTclString("estimate_parasitics -placement")
+design.evalTclString("repair_design")
+design.evalTclString("detailed_placement")
+design.evalTclString("check_placement -verbose")
+design.evalTclString(f"source {os.environ['FLOW_DIR']}/common/check_supply.tcl")
+design.evalTclString("estimate_parasitics -placement")
+design.writeDb(os.environ["OUTPUT"])
+design.evalTclString(f"source {os.environ['FLOW_DIR']}/common/report.tcl")
+design.evalTclString(f"source {os.environ['FLOW_DIR']}/top/report.tcl")
