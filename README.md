@@ -38,6 +38,13 @@ Figures name the run that gave them; the run records are in `runs/`.
 | mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | `signoff --only mutants` |
 
 
+## RTL freeze
+
+The RTL is frozen at commit `ca58752`, after the last changes that the runs called for (the slice writes that
+Yosys elaborated wrongly, the decoder's AR path, the stall copies' reset, the configuration capture and the
+tile's pipeline numbering). From here an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
+
 ## Documents
 
 | document | contents |
