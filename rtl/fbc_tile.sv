@@ -146,10 +146,12 @@ module fbc_tile #(
 
   // control pipeline
   // Stage 0 is the input register's own beat, so register k keeps index k in the netlist too.
-  assign valid[0] = valid_in;
-  assign enable[0] = enable_in;
-  assign position[0] = position_in;
-  assign subset[0] = subset_in;
+  always_comb begin
+    valid[0] = valid_in;
+    enable[0] = enable_in;
+    position[0] = position_in;
+    subset[0] = subset_in;
+  end
 
   always_ff @(posedge control_clk) begin
     for (int k = 1; k <= SUM_STAGE; k++) begin
