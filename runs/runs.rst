@@ -107,3 +107,36 @@ fakeram's typical-only view are estimates.
      - 35,463
      - 5,483
      - :doc:`top_first_placement`
+   * - t5, arrays renumbered
+     - tile
+     - 7_final (extracted)
+     - +28.0
+     - 0
+     - +9.8
+     - 0
+     - 0 router
+     - 30,206
+     - 4,110
+     - :doc:`tile_first_signoff`
+   * - p5, channel trunk
+     - top
+     - 6_cts
+     - +6.0
+     - 0
+     - +14.6
+     - not run
+     - not run
+     - 46,489
+     - 6,490
+     - :doc:`top_clock_tree`
+   * - p6
+     - top
+     - 7_1_groute, repaired
+     - +10.3
+     - not recorded
+     - repair running
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_clock_tree`

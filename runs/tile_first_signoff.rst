@@ -91,3 +91,17 @@ the tile's supply pins, so the top's grid has to be built again with them.
 The 149 ``V0.M1.AUX.3`` markers lie inside standard cells (``OR2x2``, ``AO21x1``, ``BUFx8``, most of them
 flipped MX). The routed DEF holds no M1 wire besides the VIA12 landings on cell pins, so those landings next to
 a cell's own V0 are the likely cause. That is not yet confirmed, and the markers are not yet mended.
+
+Rebuilt tile
+------------
+
+The tile was rebuilt from synthesis with the renumbered arrays (``make tile-final tile-views
+fbc_tile_BUILD=build/tile2``) and judged with ``signoff run signoff/fbc_tile.toml -D build=build/tile2``. It
+came out at setup +28.0 ps and hold +9.8 ps (``7_final.rpt``), 30,206 cells, 4,110 um2 and 63.6%, with the
+clock 200.4 ps behind the pin at SS. In that run rtl (its one failing item was the pending row that no
+longer applied), structure, lock, design, bench, coverage, gatesim, equiv, size, placement, grid, routing,
+LVS, crossings, power, parasitics, corners, slack, clocks, electrical, sdc, constrained and exceptions passed.
+The drop was 0.954% on VDD and 0.893% on VSS, now worst at clock buffers inside the tile
+(``clkbuf_leaf_24_g_delay_gate[1].u_gate.gated_clk`` at 10.5, 46.8 um), so the straps themselves are too thin
+for the tile's 11.4 mW, not only the edges. The DRC, mutant and record checks of that run had not finished
+when the work stopped.
