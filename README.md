@@ -13,9 +13,10 @@ the top logic and eight 256x64 SRAMs.
 
 **Status: not signed off.** Both levels are placed at full size on their designed floorplans within the
 period (tile +19.6 ps, top +28.9 ps at SS before the clock tree). The tile is routed and has been through the
-full sign-off, which left the RTL pairing of registers, IR drop, one DRC rule and the run record open
-(`runs/tile_first_signoff.rst`). The top's clock tree and routing are not finished. Open items stand in
-`signoff/pending`.
+full sign-off: IR drop (0.954% against 0.75%), one DRC rule and the run record are open
+(`runs/tile_first_signoff.rst`). The top has its clock tree (setup +6.0 ps, hold +14.6 ps) and a global route
+with no overflow, and its detailed routing and full sign-off are still to come (`runs/top_clock_tree.rst`).
+Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,7 +24,7 @@ Figures name the run that gave them; the run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile routed: setup +27.4 ps, hold +9.5 ps, both modes; top placed: setup +28.9 ps, hold -6.1 ps before the tree | tile: `signoff run` full, commit ca58752; top: `make top-place`, commit 96cf6df RTL |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile routed: setup +28.0 ps, hold +9.8 ps, both modes (sign-off slack passed); top after its clock tree: setup +6.0 ps, hold +14.6 ps | tile: `signoff run -D build=build/tile2`, RTL of commit ca58752; top: `make top-cts` |
 | throughput | one block every 16/LANES = 8 cycles; at most 8 W-ready cycles a block with W ready low a third of the time | 5.40 W-ready cycles a block; one code every 8 cycles at full rate | bench `test=workload`, `test=full_rate` |
 | size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,454 synthesized, 30,081 placed; top 33,746 synthesized | tile sign-off `size`; `make build/ci_top/1_synth.v` |
 | outline | 8:1 strip | 859.68 x 107.46 um (8.0:1), tile 71.28 x 90.99 um | `make top-floorplan` |
@@ -31,8 +32,8 @@ Figures name the run that gave them; the run records are in `runs/`.
 | channels | at most 12 um | 9.99 to 10.04 um | top floorplan |
 | layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5 | tile sign-off `routing` |
 | Vt | SLVT at most 32% of cells | tile 0.7% | tile `7_final.rpt` |
-| skew | 100 ps across the hierarchy | tile alone 51 ps; flat not yet measured | tile sign-off `clocks` |
-| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.93% VDD, 0.90% VSS: open | `signoff run --only power,ir` on the routed tile |
+| skew | 100 ps across the hierarchy | tile alone 51 ps; flat not yet measured, and far-channel flops of the top arrive about 170 ps after the mean | tile sign-off `clocks`; `runs/top_clock_tree.rst` |
+| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.954% VDD, 0.893% VSS: open; top not yet run | tile sign-off, rebuilt tile |
 | DRC, LVS | kit deck, no new rule class | tile LVS pass; DRC 149 `V0.M1.AUX.3` markers: open | tile sign-off |
 | coverage | 90% lines and branches | 100% and 100% (top and tile) | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | `signoff --only mutants` |
