@@ -103,5 +103,7 @@ longer applied), structure, lock, design, bench, coverage, gatesim, equiv, size,
 LVS, crossings, power, parasitics, corners, slack, clocks, electrical, sdc, constrained and exceptions passed.
 The drop was 0.954% on VDD and 0.893% on VSS, now worst at clock buffers inside the tile
 (``clkbuf_leaf_24_g_delay_gate[1].u_gate.gated_clk`` at 10.5, 46.8 um), so the straps themselves are too thin
-for the tile's 11.4 mW, not only the edges. The DRC, mutant and record checks of that run had not finished
-when the work stopped.
+for the tile's 11.4 mW, not only the edges. The run ended ``SIGNOFF FAIL fbc_tile``: 23 passed, rtl
+failed only on its now stale pending row (since removed), and ir, drc and record stayed open. The deck again
+found 149 ``V0.M1.AUX.3`` markers (on 36 of the die's 80 windows), and the mutants passed with the two
+survivors argued in :doc:`mutants`.
