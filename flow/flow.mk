@@ -156,13 +156,18 @@ $$($(1)_BUILD)/$(1)_route.png: $$($(1)_BUILD)/7_2_route.odb
 	  $(OPENROAD) flow/common/image.tcl,$$($(1)_BUILD)/image.log)
 	@test -f $$@
 
+# VIA12 pads turned along the cells' horizontal M1 pin stubs
+$$($(1)_BUILD)/7_3_via12.odb: $$($(1)_BUILD)/7_2_route.odb flow/common/via12_fix.py
+	$$(call run_logged,env INPUT=$$< OUTPUT=$$@ $(OPENROAD_PYTHON) flow/common/via12_fix.py,$$($(1)_BUILD)/7_3_via12.log)
+	@tail -1 $$($(1)_BUILD)/7_3_via12.log
+
 # final database, DEF, netlist and parasitics
-$$($(1)_BUILD)/7_final.stamp: $$($(1)_BUILD)/7_2_route.odb FORCE
+$$($(1)_BUILD)/7_final.stamp: $$($(1)_BUILD)/7_3_via12.odb FORCE
 	@$$(call stamp,$$@,$$< $$($(1)_SETUP) flow/common/final.tcl flow/common/check_supply.tcl \
 	  flow/common/report.tcl,$$($(1)_ENV))
 
 $$($(1)_BUILD)/7_final.odb: $$($(1)_BUILD)/7_final.stamp
-	$$(call run_logged,env $$($(1)_ENV) STAGE=7_final INPUT=$$($(1)_BUILD)/7_2_route.odb OUTPUT=$$@ \
+	$$(call run_logged,env $$($(1)_ENV) STAGE=7_final INPUT=$$($(1)_BUILD)/7_3_via12.odb OUTPUT=$$@ \
 	  $(OPENROAD) flow/common/final.tcl,$$($(1)_BUILD)/7_final.log)
 	@head -9 $$($(1)_BUILD)/7_final.rpt
 

@@ -90,7 +90,10 @@ $(eval $(call top_stage,5_1_scan,$(B)/5_place.odb,flow/top/scan.py $(TILE_BUILD)
 $(eval $(call top_stage,6_cts,$(B)/5_1_scan.odb,flow/top/cts.tcl,$(fbc_top_CTS)))
 $(eval $(call top_stage,7_1_groute,$(B)/6_cts.odb,flow/top/global_route.tcl flow/common/global_route.tcl,$(fbc_top_CTS) $(fbc_top_ROUTE)))
 $(eval $(call top_stage,7_2_route,$(B)/7_1_groute.odb,flow/top/detail_route.tcl flow/common/detail_route.tcl,$(fbc_top_ROUTE) FILL_CELLS='$(FILL_CELLS)'))
-$(eval $(call top_stage,7_final,$(B)/7_2_route.odb,flow/top/final.tcl flow/common/final.tcl,))
+$(B)/7_3_via12.odb: $(B)/7_2_route.odb flow/common/via12_fix.py
+	$(call run_logged,env INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/common/via12_fix.py,$(B)/7_3_via12.log)
+	@tail -1 $(B)/7_3_via12.log
+$(eval $(call top_stage,7_final,$(B)/7_3_via12.odb,flow/top/final.tcl flow/common/final.tcl,))
 
 # Detailed routing alone may take more threads.
 $(B)/7_2_route.odb: OPENROAD = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit

@@ -84,38 +84,67 @@ reason = "scan chains are stitched by the flow after placement"
 
 # The tile is fed where the top's M8 straps (VDD and VSS in turn, 11.52 um apart for each rail) cross
 # its M5 straps and land on them by via stacks. Points are in the tile's frame, as placed at the top.
+# The lists are written by scripts/tile_power_sources.py from the top's grid.
 [power]
 sources.VDD = [
-  ["M5", 4.572, 8.136], ["M5", 14.940, 8.136], ["M5", 25.308, 8.136], ["M5", 35.676, 8.136],
-  ["M5", 46.044, 8.136], ["M5", 56.412, 8.136], ["M5", 66.780, 8.136], ["M5", 4.572, 19.656],
-  ["M5", 14.940, 19.656], ["M5", 25.308, 19.656], ["M5", 35.676, 19.656], ["M5", 46.044, 19.656],
-  ["M5", 56.412, 19.656], ["M5", 66.780, 19.656], ["M5", 4.572, 31.176], ["M5", 14.940, 31.176],
-  ["M5", 25.308, 31.176], ["M5", 35.676, 31.176], ["M5", 46.044, 31.176], ["M5", 56.412, 31.176],
-  ["M5", 66.780, 31.176], ["M5", 4.572, 42.696], ["M5", 14.940, 42.696], ["M5", 25.308, 42.696],
-  ["M5", 35.676, 42.696], ["M5", 46.044, 42.696], ["M5", 56.412, 42.696], ["M5", 66.780, 42.696],
-  ["M5", 4.572, 54.216], ["M5", 14.940, 54.216], ["M5", 25.308, 54.216], ["M5", 35.676, 54.216],
-  ["M5", 46.044, 54.216], ["M5", 56.412, 54.216], ["M5", 66.780, 54.216], ["M5", 4.572, 65.736],
-  ["M5", 14.940, 65.736], ["M5", 25.308, 65.736], ["M5", 35.676, 65.736], ["M5", 46.044, 65.736],
-  ["M5", 56.412, 65.736], ["M5", 66.780, 65.736], ["M5", 4.572, 77.256], ["M5", 14.940, 77.256],
-  ["M5", 25.308, 77.256], ["M5", 35.676, 77.256], ["M5", 46.044, 77.256], ["M5", 56.412, 77.256],
-  ["M5", 66.780, 77.256], ["M5", 4.572, 88.776], ["M5", 14.940, 88.776], ["M5", 25.308, 88.776],
-  ["M5", 35.676, 88.776], ["M5", 46.044, 88.776], ["M5", 56.412, 88.776], ["M5", 66.780, 88.776],
+  ["M5", 1.980, 8.136], ["M5", 7.164, 8.136], ["M5", 12.348, 8.136], ["M5", 17.532, 8.136],
+  ["M5", 22.716, 8.136], ["M5", 27.900, 8.136], ["M5", 33.084, 8.136], ["M5", 38.268, 8.136],
+  ["M5", 43.452, 8.136], ["M5", 48.636, 8.136], ["M5", 53.820, 8.136], ["M5", 59.004, 8.136],
+  ["M5", 64.188, 8.136], ["M5", 69.372, 8.136], ["M5", 1.980, 19.656], ["M5", 7.164, 19.656],
+  ["M5", 12.348, 19.656], ["M5", 17.532, 19.656], ["M5", 22.716, 19.656], ["M5", 27.900, 19.656],
+  ["M5", 33.084, 19.656], ["M5", 38.268, 19.656], ["M5", 43.452, 19.656], ["M5", 48.636, 19.656],
+  ["M5", 53.820, 19.656], ["M5", 59.004, 19.656], ["M5", 64.188, 19.656], ["M5", 69.372, 19.656],
+  ["M5", 1.980, 31.176], ["M5", 7.164, 31.176], ["M5", 12.348, 31.176], ["M5", 17.532, 31.176],
+  ["M5", 22.716, 31.176], ["M5", 27.900, 31.176], ["M5", 33.084, 31.176], ["M5", 38.268, 31.176],
+  ["M5", 43.452, 31.176], ["M5", 48.636, 31.176], ["M5", 53.820, 31.176], ["M5", 59.004, 31.176],
+  ["M5", 64.188, 31.176], ["M5", 69.372, 31.176], ["M5", 1.980, 42.696], ["M5", 7.164, 42.696],
+  ["M5", 12.348, 42.696], ["M5", 17.532, 42.696], ["M5", 22.716, 42.696], ["M5", 27.900, 42.696],
+  ["M5", 33.084, 42.696], ["M5", 38.268, 42.696], ["M5", 43.452, 42.696], ["M5", 48.636, 42.696],
+  ["M5", 53.820, 42.696], ["M5", 59.004, 42.696], ["M5", 64.188, 42.696], ["M5", 69.372, 42.696],
+  ["M5", 1.980, 54.216], ["M5", 7.164, 54.216], ["M5", 12.348, 54.216], ["M5", 17.532, 54.216],
+  ["M5", 22.716, 54.216], ["M5", 27.900, 54.216], ["M5", 33.084, 54.216], ["M5", 38.268, 54.216],
+  ["M5", 43.452, 54.216], ["M5", 48.636, 54.216], ["M5", 53.820, 54.216], ["M5", 59.004, 54.216],
+  ["M5", 64.188, 54.216], ["M5", 69.372, 54.216], ["M5", 1.980, 65.736], ["M5", 7.164, 65.736],
+  ["M5", 12.348, 65.736], ["M5", 17.532, 65.736], ["M5", 22.716, 65.736], ["M5", 27.900, 65.736],
+  ["M5", 33.084, 65.736], ["M5", 38.268, 65.736], ["M5", 43.452, 65.736], ["M5", 48.636, 65.736],
+  ["M5", 53.820, 65.736], ["M5", 59.004, 65.736], ["M5", 64.188, 65.736], ["M5", 69.372, 65.736],
+  ["M5", 1.980, 77.256], ["M5", 7.164, 77.256], ["M5", 12.348, 77.256], ["M5", 17.532, 77.256],
+  ["M5", 22.716, 77.256], ["M5", 27.900, 77.256], ["M5", 33.084, 77.256], ["M5", 38.268, 77.256],
+  ["M5", 43.452, 77.256], ["M5", 48.636, 77.256], ["M5", 53.820, 77.256], ["M5", 59.004, 77.256],
+  ["M5", 64.188, 77.256], ["M5", 69.372, 77.256], ["M5", 1.980, 88.776], ["M5", 7.164, 88.776],
+  ["M5", 12.348, 88.776], ["M5", 17.532, 88.776], ["M5", 22.716, 88.776], ["M5", 27.900, 88.776],
+  ["M5", 33.084, 88.776], ["M5", 38.268, 88.776], ["M5", 43.452, 88.776], ["M5", 48.636, 88.776],
+  ["M5", 53.820, 88.776], ["M5", 59.004, 88.776], ["M5", 64.188, 88.776], ["M5", 69.372, 88.776],
 ]
 sources.VSS = [
-  ["M5", 4.380, 2.376], ["M5", 14.748, 2.376], ["M5", 25.116, 2.376], ["M5", 35.484, 2.376],
-  ["M5", 45.852, 2.376], ["M5", 56.220, 2.376], ["M5", 66.588, 2.376], ["M5", 4.380, 13.896],
-  ["M5", 14.748, 13.896], ["M5", 25.116, 13.896], ["M5", 35.484, 13.896], ["M5", 45.852, 13.896],
-  ["M5", 56.220, 13.896], ["M5", 66.588, 13.896], ["M5", 4.380, 25.416], ["M5", 14.748, 25.416],
-  ["M5", 25.116, 25.416], ["M5", 35.484, 25.416], ["M5", 45.852, 25.416], ["M5", 56.220, 25.416],
-  ["M5", 66.588, 25.416], ["M5", 4.380, 36.936], ["M5", 14.748, 36.936], ["M5", 25.116, 36.936],
-  ["M5", 35.484, 36.936], ["M5", 45.852, 36.936], ["M5", 56.220, 36.936], ["M5", 66.588, 36.936],
-  ["M5", 4.380, 48.456], ["M5", 14.748, 48.456], ["M5", 25.116, 48.456], ["M5", 35.484, 48.456],
-  ["M5", 45.852, 48.456], ["M5", 56.220, 48.456], ["M5", 66.588, 48.456], ["M5", 4.380, 59.976],
-  ["M5", 14.748, 59.976], ["M5", 25.116, 59.976], ["M5", 35.484, 59.976], ["M5", 45.852, 59.976],
-  ["M5", 56.220, 59.976], ["M5", 66.588, 59.976], ["M5", 4.380, 71.496], ["M5", 14.748, 71.496],
-  ["M5", 25.116, 71.496], ["M5", 35.484, 71.496], ["M5", 45.852, 71.496], ["M5", 56.220, 71.496],
-  ["M5", 66.588, 71.496], ["M5", 4.380, 83.016], ["M5", 14.748, 83.016], ["M5", 25.116, 83.016],
-  ["M5", 35.484, 83.016], ["M5", 45.852, 83.016], ["M5", 56.220, 83.016], ["M5", 66.588, 83.016],
+  ["M5", 1.596, 2.376], ["M5", 6.780, 2.376], ["M5", 11.964, 2.376], ["M5", 17.148, 2.376],
+  ["M5", 22.332, 2.376], ["M5", 27.516, 2.376], ["M5", 32.700, 2.376], ["M5", 37.884, 2.376],
+  ["M5", 43.068, 2.376], ["M5", 48.252, 2.376], ["M5", 53.436, 2.376], ["M5", 58.620, 2.376],
+  ["M5", 63.804, 2.376], ["M5", 68.988, 2.376], ["M5", 1.596, 13.896], ["M5", 6.780, 13.896],
+  ["M5", 11.964, 13.896], ["M5", 17.148, 13.896], ["M5", 22.332, 13.896], ["M5", 27.516, 13.896],
+  ["M5", 32.700, 13.896], ["M5", 37.884, 13.896], ["M5", 43.068, 13.896], ["M5", 48.252, 13.896],
+  ["M5", 53.436, 13.896], ["M5", 58.620, 13.896], ["M5", 63.804, 13.896], ["M5", 68.988, 13.896],
+  ["M5", 1.596, 25.416], ["M5", 6.780, 25.416], ["M5", 11.964, 25.416], ["M5", 17.148, 25.416],
+  ["M5", 22.332, 25.416], ["M5", 27.516, 25.416], ["M5", 32.700, 25.416], ["M5", 37.884, 25.416],
+  ["M5", 43.068, 25.416], ["M5", 48.252, 25.416], ["M5", 53.436, 25.416], ["M5", 58.620, 25.416],
+  ["M5", 63.804, 25.416], ["M5", 68.988, 25.416], ["M5", 1.596, 36.936], ["M5", 6.780, 36.936],
+  ["M5", 11.964, 36.936], ["M5", 17.148, 36.936], ["M5", 22.332, 36.936], ["M5", 27.516, 36.936],
+  ["M5", 32.700, 36.936], ["M5", 37.884, 36.936], ["M5", 43.068, 36.936], ["M5", 48.252, 36.936],
+  ["M5", 53.436, 36.936], ["M5", 58.620, 36.936], ["M5", 63.804, 36.936], ["M5", 68.988, 36.936],
+  ["M5", 1.596, 48.456], ["M5", 6.780, 48.456], ["M5", 11.964, 48.456], ["M5", 17.148, 48.456],
+  ["M5", 22.332, 48.456], ["M5", 27.516, 48.456], ["M5", 32.700, 48.456], ["M5", 37.884, 48.456],
+  ["M5", 43.068, 48.456], ["M5", 48.252, 48.456], ["M5", 53.436, 48.456], ["M5", 58.620, 48.456],
+  ["M5", 63.804, 48.456], ["M5", 68.988, 48.456], ["M5", 1.596, 59.976], ["M5", 6.780, 59.976],
+  ["M5", 11.964, 59.976], ["M5", 17.148, 59.976], ["M5", 22.332, 59.976], ["M5", 27.516, 59.976],
+  ["M5", 32.700, 59.976], ["M5", 37.884, 59.976], ["M5", 43.068, 59.976], ["M5", 48.252, 59.976],
+  ["M5", 53.436, 59.976], ["M5", 58.620, 59.976], ["M5", 63.804, 59.976], ["M5", 68.988, 59.976],
+  ["M5", 1.596, 71.496], ["M5", 6.780, 71.496], ["M5", 11.964, 71.496], ["M5", 17.148, 71.496],
+  ["M5", 22.332, 71.496], ["M5", 27.516, 71.496], ["M5", 32.700, 71.496], ["M5", 37.884, 71.496],
+  ["M5", 43.068, 71.496], ["M5", 48.252, 71.496], ["M5", 53.436, 71.496], ["M5", 58.620, 71.496],
+  ["M5", 63.804, 71.496], ["M5", 68.988, 71.496], ["M5", 1.596, 83.016], ["M5", 6.780, 83.016],
+  ["M5", 11.964, 83.016], ["M5", 17.148, 83.016], ["M5", 22.332, 83.016], ["M5", 27.516, 83.016],
+  ["M5", 32.700, 83.016], ["M5", 37.884, 83.016], ["M5", 43.068, 83.016], ["M5", 48.252, 83.016],
+  ["M5", 53.436, 83.016], ["M5", 58.620, 83.016], ["M5", 63.804, 83.016], ["M5", 68.988, 83.016],
 ]
 
 [[macro]]
