@@ -68,8 +68,9 @@ with its fix. No requirement was eased. Bench runs are named by their plusargs (
      - Code count against the model in every bench run
    * - ENC_BASE applied at a different point from CAND_EN lets the last codes of a tile go to the next frame.
      - minor
-     - A tile's enables, base and index are captured at its first beat and travel with it.
-     - ``test=config`` (base and enables changed between tiles in mid-stream)
+     - A tile's enables and index are captured at its first beat and travel with it. The base is taken once a
+       frame, at its start (see the frame rows below).
+     - ``test=config`` (enables changed between tiles in mid-stream, base changed between frames)
    * - An unaligned base lets a burst cross a 4 KB boundary.
      - minor
      - Bits 9:0 of both bases read as zero.
@@ -87,3 +88,40 @@ with its fix. No requirement was eased. Bench runs are named by their plusargs (
      - minor
      - The M8 pitch is fixed in the implementation notes, and the tile's IR run is fed where those stacks land.
      - The tile's IR run and the summed drop check
+
+A second review of the plan, against the design as built, worked four more cases. Three held for the plan and
+are listed below. The fourth, a slot handed over two reads early so that a stall puts writes on the reader's
+last rows, no longer applies, because the built reader releases its slot only after its last read (row six
+above). It is shown by ``test=stalls``, whose stalls are aimed at slot handovers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Nothing starts a new frame. The tile index runs on from one image to the next, so a second frame is
+       written beyond its buffer, and the decoder prefetches two tiles past the end of an image, which the
+       sampler then receives first for the next image.
+     - serious
+     - Each direction gets a tile count and a start (``ENC_COUNT``, ``DEC_COUNT``, ``START``). A start takes
+       the base and the count and clears the index. The port closes after the frame's last ``pix_last``, and
+       the decoder reads exactly the frame's tiles and then waits for the next start.
+     - ``test=config`` (eight encoder frames, decoder frames, starts in mid-frame, open bits) and
+       ``test=registers``
+   * - An early ``pix_last`` drops the tile in progress, and a dropped tile took no index, so every later tile
+       of the frame landed 1 KB too low.
+     - serious
+     - Every ``pix_last`` that leaves the pin register advances the index, whether its tile was stored or
+       dropped. After an early ``pix_last`` the next beat starts a new tile.
+     - ``test=errors`` (tile 5 ends early, tile 6 lands at 6 KB) and the model's framing test
+   * - With W ready high on two thirds of cycles, a design that needs six cycles a block still scores 4.0, and
+       the code FIFO almost never fills, so the global stall is hardly exercised.
+     - serious
+     - The workload run stays. ``test=full_rate`` holds W ready high and fails above ``16 / LANES`` cycles a
+       block, and a long-stall run holds W ready low for random spans of 50 to 400 cycles.
+     - ``test=full_rate`` and ``test=stalls`` (W ready low for 50 to 400 cycles, every code checked, handovers
+       held past 512 cycles, which only a full FIFO causes)
+

@@ -10,8 +10,9 @@ constrained, and derives the main sizes and budgets.
 Encoder pipeline
 ----------------
 
-A pixel beat is accepted into a two-entry pin register, together with the candidate enables and ``ENC_BASE``
-then in effect in the core. The head beat is checked against the beat count and written to the free slot of
+A pixel beat is accepted into a two-entry pin register, together with the candidate enables then in effect
+in the core. ``ENC_BASE`` and the tile count are taken once a frame, when its start is applied, and the tile
+index counts every ``pix_last`` that leaves the pin register. The head beat is checked against the beat count and written to the free slot of
 the input buffer (four ``fakeram_256x64``, pair A for slot 0 and pair B for slot 1, word = tile row x 8 +
 beat). A slot turns full at the edge that writes beat 255 and goes back to the writer at the edge after the
 reader's last read, so a slot is never read and written in one cycle.

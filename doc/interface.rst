@@ -134,28 +134,45 @@ Pixel port
 
 A beat is taken on a rising edge of ``clk`` when ``pix_valid`` and ``pix_ready`` are both high. The source may
 pause at any beat. A tile is exactly 256 beats, and ``pix_last`` must be high on the 256th and on no other.
-``pix_ready`` is low while ``CTRL.ENC_EN`` is clear and while the core is in reset. With every ready of the
-macro's outputs held high, the port takes a tile's 256 beats within every ``64 x 16 / LANES`` cycles of steady
-state (512 with the two lanes that the macro is built with), at one beat a cycle whenever a slot of the input
-buffer is free.
 
-The candidate enables, ``ENC_BASE`` and the tile index are taken when the first beat of a tile is accepted and
-stay with that tile's codes. Changing ``CAND_EN`` or ``ENC_BASE`` in the middle of a tile affects only the
-following tiles.
+Tiles are sent in encoder frames. Software writes ``ENC_BASE`` and ``ENC_COUNT`` and then writes 1 to
+``START`` bit 0. The frame opens when the start is applied and closes when the port has accepted the beat
+that carries its ``ENC_COUNT``-th ``pix_last``. After that the port accepts nothing until the next start. An
+``ENC_COUNT`` of 0 gives a frame that is closed at once. ``pix_ready`` is high only while ``CTRL.ENC_EN`` is
+set, an encoder frame is open, no start is waiting to be applied and the pin register has room. Clearing
+``ENC_EN`` lowers ``pix_ready`` and keeps the frame as it is, and setting it again resumes the frame.
+
+With every ready of the macro's outputs held high, the port takes a tile's 256 beats within every
+``64 x 16 / LANES`` cycles of steady state (512 with the two lanes that the macro is built with), at one beat
+a cycle whenever a slot of the input buffer is free.
+
+A start first stops the port, so the beats accepted up to then belong to the old frame. Once they have been
+written to the input buffer or dropped, the start is applied. It clears the tile index and the framing state
+(the beat count and any dropping after a missing ``pix_last``), takes ``ENC_BASE`` and ``ENC_COUNT`` and
+opens the frame. A tile that was only partly received when the start was applied is abandoned. It yields no
+codes and is not a framing error, and the next beat accepted is beat 0 of a new tile. ``ENC_BASE`` and
+``ENC_COUNT`` are taken only when a start is applied, so writing them in the middle of a frame affects the
+next frame. The candidate enables are taken when the first beat of a tile is accepted and stay with that
+tile's codes, so changing ``CAND_EN`` in the middle of a tile affects only the following tiles.
 
 A ``pix_last`` that disagrees with the beat count is a framing error. It sets ``STATUS.FRAME_ERR`` and counts
-once in ``FRAME_ERRORS``. The tile in progress is dropped (it yields no codes and takes no tile index), and
-beats are dropped up to and including the next beat with ``pix_last`` high. When ``pix_last`` came early, that
-is the offending beat itself, so the next beat starts a new tile. When the 256th beat came without
-``pix_last``, all beats are dropped until one with ``pix_last`` has passed.
+once in ``FRAME_ERRORS``, and the tile in progress is dropped (it yields no codes). When ``pix_last`` came
+early, on beat ``k < 256`` of the tile, that beat ends the dropped tile and the next beat starts a new one.
+When the 256th beat came without ``pix_last``, beats are dropped up to and including the next beat with
+``pix_last`` high. A dropped tile still ends with a ``pix_last``, so it uses up its tile index and counts
+toward ``ENC_COUNT`` like a stored one. A frame whose source left out a ``pix_last`` therefore stays open,
+and software that sees ``FRAME_ERR`` with ``ENC_OPEN`` still set starts the next frame.
 
 Code writes
 -----------
 
-Every block gives one code. The code of block ``b`` of the ``n``-th tile accepted since the core reset
-(``n`` counts from 0) goes to byte address ``ENC_BASE + 1024 n + 16 b``, modulo 2^32. Codes are written in
-order as bursts of four beats (64 bytes, ``b`` a multiple of four). ``ENC_BASE`` is a multiple of 1024, so no
-burst crosses a 4 KB boundary.
+Every block of a stored tile gives one code. The tile index ``n`` counts the beats with ``pix_last`` that the
+port accepted in the frame before the tile, from 0 at the start, whether the tiles that they ended were stored
+or dropped. The code of block ``b`` of tile ``n`` goes to byte address ``ENC_BASE + 1024 n + 16 b``, modulo
+2^32, with the ``ENC_BASE`` of the frame. For example, when tile 5 of a frame ends early on its beat 200,
+tile 6 is written at ``ENC_BASE`` + 6 KB and tile 7 at ``ENC_BASE`` + 7 KB. Codes are written in order as
+bursts of four beats (64 bytes, ``b`` a multiple of four). ``ENC_BASE`` is a multiple of 1024, so no burst
+crosses a 4 KB boundary.
 
 .. list-table::
    :header-rows: 1
@@ -178,12 +195,21 @@ burst crosses a 4 KB boundary.
 Code reads and the sampler port
 -------------------------------
 
-While ``CTRL.DEC_EN`` is set, the decoder reads tiles in order from ``DEC_BASE + 1024 m`` (``m`` counts from 0
-after a core reset), as four bursts of four beats each, ``ARADDR = DEC_BASE + 1024 m + 64 t`` for ``t = 0..15``.
-``DEC_BASE`` is taken at the first read of each tile. A burst is requested only when the decoder has room for
-all four codes, so ``rready`` is high whenever the core is out of reset. An ``rresp`` other than OKAY sets
-``STATUS.RRESP_ERR`` and counts in ``RRESP_ERRORS``, and the beat is still decoded. Clearing ``DEC_EN`` stops
-further read requests. Read data already requested is still decoded and streamed.
+Codes are read in decoder frames. Software writes ``DEC_BASE`` and ``DEC_COUNT`` and then writes 1 to
+``START`` bit 1. While ``CTRL.DEC_EN`` is set and a decoder frame is open, the decoder reads the frame's tiles
+in order, each as four bursts of four beats, with ``ARADDR = DEC_BASE + 1024 m + 64 t`` for ``t = 0..15``.
+The tile number ``m`` counts from 0 at the start. After exactly ``DEC_COUNT`` tiles the frame is closed and
+nothing more is requested until the next start.
+
+A start takes effect at the next tile boundary of the read requests. The rest of a tile whose first burst was
+already requested is still requested, and then ``m`` returns to 0 and ``DEC_BASE`` and ``DEC_COUNT`` are taken.
+They are taken only then, so writing them in the middle of a frame affects the next frame. Clearing ``DEC_EN``
+stops further read requests and keeps the frame as it is, and setting it again resumes the frame. Tiles
+already requested are decoded and streamed in order.
+
+A burst is requested only when the decoder has room for all four codes, so ``rready`` is high whenever the
+core is out of reset. An ``rresp`` other than OKAY sets ``STATUS.RRESP_ERR`` and counts in
+``RRESP_ERRORS``, and the beat is still decoded.
 
 The decoder keeps up to 16 codes, so at full rate read data whose first beat arrives up to 40 cycles after
 its AR was accepted does not slow it.
@@ -199,7 +225,8 @@ Registers
 The APB port has no wait states: ``pready`` is high in every access phase while ``presetn`` is released, and
 low while the APB domain is in reset. Writes take effect at the end of the access phase and never wait on the
 core, also while the core is held in reset. A read or a write to an address not listed, and a write to a
-read-only register, ends with ``pslverr`` high and changes nothing. Such a read returns 0.
+read-only register, ends with ``pslverr`` high and changes nothing. Such a read returns 0. ``START`` is
+write-only and reads as 0 without an error.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +260,8 @@ read-only register, ends with ``pslverr`` high and changes nothing. Such a read 
      - ``STATUS``
      - RO
      - ``0x0``
-     - bit 0 ``FRAME_ERR``, bit 1 ``BRESP_ERR``, bit 2 ``RRESP_ERR`` (sticky until a core reset)
+     - bit 0 ``FRAME_ERR``, bit 1 ``BRESP_ERR``, bit 2 ``RRESP_ERR`` (sticky until a core reset),
+       bit 3 ``ENC_OPEN``, bit 4 ``DEC_OPEN`` (frame state of the core)
    * - ``0x14``
      - ``ENC_TILES``
      - RO
@@ -269,11 +297,38 @@ read-only register, ends with ``pslverr`` high and changes nothing. Such a read 
      - RO
      - ``0x46424331``
      - block identifier
+   * - ``0x30``
+     - ``ENC_COUNT``
+     - RW
+     - ``0x0``
+     - bits 21:0, tiles in an encoder frame
+   * - ``0x34``
+     - ``DEC_COUNT``
+     - RW
+     - ``0x0``
+     - bits 21:0, tiles in a decoder frame
+   * - ``0x38``
+     - ``START``
+     - WO
+     - none
+     - bit 0 starts an encoder frame, bit 1 a decoder frame, when written with 1
 
 The counters are 32 bits and wrap. They live in the core domain and are cleared by a core reset. The core
 copies the configuration registers over and over, and pushes the status and counters into a snapshot on the
 APB side, so a write reaches the core and a counter reaches ``prdata`` within 40 ``pclk`` cycles. A register
 write and a core event in the same cycle never conflict, because the two sides own separate registers.
+
+A write of 1 to a ``START`` bit leaves a pending start on the APB side, and a 0 bit does nothing. The next
+copy that the core takes carries the pending start, and the pending bit clears as that copy is taken. The
+copy holds every register as written before the ``START`` write, so the base and count written before
+``START`` go with that start. A register written after ``START`` still goes with it when the copy had not yet
+been taken, which is possible for up to 40 ``pclk`` cycles. Two starts written before the core takes the
+first count as one.
+
+``ENC_OPEN`` is set from the cycle in which an encoder start reaches the core until its frame closes, and
+``DEC_OPEN`` from the cycle in which a decoder start reaches the core until the last burst of tile
+``DEC_COUNT - 1`` has been requested. While a start waits to be applied its bit is set, also when its count is
+0.
 
 Resets
 ------
@@ -284,16 +339,19 @@ the top, so a result loaded in that cycle could leave as a stale code. The core
 reset takes effect within three ``clk`` cycles of ``rst_n`` falling and lasts until three ``clk`` cycles after
 it rises. Both clocks must run while their reset is low.
 
-A core reset alone clears the input and decoded-tile buffers, the candidate pipeline, the AXI4 state, both
-tile counts and every counter and status bit. In reset, ``pix_ready``, ``smp_valid``, ``enc_axi_awvalid``,
+A core reset alone clears the input and decoded-tile buffers, the candidate pipeline, the AXI4 state, every
+counter and status bit, and closes both frames. In reset, ``pix_ready``, ``smp_valid``, ``enc_axi_awvalid``,
 ``enc_axi_wvalid``, ``enc_axi_bready``, ``dec_axi_arvalid`` and ``dec_axi_rready`` are low. ``rst_n`` is also
 the reset of the pixel source, the sampler and both AXI4 partners, so bursts open on either AXI4 port are
 abandoned on both sides, as AXI4 defines for ARESETn. The APB registers keep their values, and the core fetches
-them again after its reset.
+them again after its reset. Since both frames are closed, no beat is taken and no code is read until software
+starts a frame. A start can be lost if the core is reset after its copy was taken and before the core captured
+it, so after a core reset software checks ``STATUS.ENC_OPEN`` and ``DEC_OPEN`` and starts again.
 
-An APB reset alone returns every register to its reset value and clears the snapshot. The core keeps running
-and takes the new configuration when it next fetches it (``ENC_EN`` and ``DEC_EN`` act then, the enables and
-``ENC_BASE`` at the next tile start).
+An APB reset alone returns every register to its reset value and clears the snapshot and any pending start.
+The core keeps running with its frames as they are and takes the new configuration when it next fetches it
+(``ENC_EN`` and ``DEC_EN`` act then, ``CAND_EN`` at the next tile start, and the bases and counts only with
+the next start).
 
 An access in the first cycle after either reset ends is handled like any other. A pixel beat offered then is
 taken once ``pix_ready`` rises, and an APB transfer is answered as soon as ``pready`` is high.

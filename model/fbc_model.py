@@ -253,3 +253,51 @@ def decode_tile(codes):
         for r in range(4):
             beats[beat_of(bx, by, r)] = make_beat(block[4 * r:4 * r + 4])
     return beats
+
+
+# Encoder frames
+
+TILE_BEATS = 256
+
+
+def frame_tiles(tiles, count=None):
+    """Stored tiles of one encoder frame, from the start on.
+
+    Each entry of tiles is (beats, lasts): a run of beats from the source and the positions in it that
+    carry pix_last. Returns (stored, framing_errors, still_open), where stored holds (entry, index) for
+    each tile written at ENC_BASE + 1024 index, named by the entry that holds its first beat.
+    """
+    stored = []
+    errors = 0
+    index = 0
+    beat = 0
+    first_entry = 0
+    dropping = False
+    for entry, (beats, lasts) in enumerate(tiles):
+        for position in range(beats):
+            # The port takes nothing once the frame's last tile has ended
+            if count is not None and index == count:
+                return stored, errors, False
+            last = position in lasts
+
+            if dropping:
+                if last:
+                    dropping = False
+                    index += 1
+                continue
+
+            if beat == 0:
+                first_entry = entry
+            beat += 1
+            if last:
+                if beat == TILE_BEATS:
+                    stored.append((first_entry, index))
+                else:
+                    errors += 1
+                index += 1
+                beat = 0
+            elif beat == TILE_BEATS:
+                errors += 1
+                dropping = True
+                beat = 0
+    return stored, errors, count is None or index < count

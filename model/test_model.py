@@ -14,6 +14,7 @@ from model.fbc_model import (
     encode_block,
     encode_candidate,
     encode_tile,
+    frame_tiles,
     expand5,
     make_beat,
     make_pixel,
@@ -239,3 +240,42 @@ def test_tile_matches_blocks():
     assert codes == [encode_block(block, 0xA5)[0] for block in blocks]
     decoded = tile_blocks(decode_tile(codes))
     assert decoded == [decode_code(code) for code in codes]
+
+
+# Tile index within a frame
+
+def good_tile():
+    return (256, {255})
+
+
+def test_early_last_keeps_its_index():
+    tiles = [good_tile()] * 5 + [(200, {199})] + [good_tile()] * 2
+    stored, errors, still_open = frame_tiles(tiles, count=8)
+    assert stored == [(0, 0), (1, 1), (2, 2), (3, 3), (4, 4), (6, 6), (7, 7)]
+    assert errors == 1
+    assert not still_open
+
+
+def test_missing_last_advances_once():
+    tiles = [good_tile(), (256, set()), (12, {11}), good_tile(), good_tile()]
+    stored, errors, still_open = frame_tiles(tiles, count=4)
+    assert stored == [(0, 0), (3, 2), (4, 3)]
+    assert errors == 1
+    assert not still_open
+
+
+def test_missing_last_swallows_the_next_tile():
+    tiles = [(256, set()), good_tile(), good_tile()]
+    stored, errors, still_open = frame_tiles(tiles, count=3)
+    assert stored == [(2, 1)]
+    assert errors == 1
+    assert still_open
+
+
+def test_frame_ends_on_its_count():
+    tiles = [good_tile(), (1, {0}), good_tile(), good_tile()]
+    stored, errors, still_open = frame_tiles(tiles, count=3)
+    assert stored == [(0, 0), (2, 2)]
+    assert errors == 1
+    assert not still_open
+    assert frame_tiles(tiles, count=0) == ([], 0, False)

@@ -19,8 +19,11 @@ module fbc_apb_slave (
   output logic [7:0]  cand_en,
   output logic [21:0] enc_base,
   output logic [21:0] dec_base,
+  output logic [21:0] enc_count,
+  output logic [21:0] dec_count,
+  output logic [1:0]  start_write,
 
-  input  logic [2:0]  snapshot_status,
+  input  logic [4:0]  snapshot_status,
   input  logic [31:0] snapshot_enc_tiles,
   input  logic [31:0] snapshot_enc_codes,
   input  logic [31:0] snapshot_dec_tiles,
@@ -43,8 +46,8 @@ module fbc_apb_slave (
   // Address decode
   assign in_window = (apb_paddr[11:6] == 6'd0) && (apb_paddr[1:0] == 2'd0);
   assign index = apb_paddr[5:2];
-  assign mapped = in_window && (index <= 4'd11);
-  assign writable = in_window && (index <= 4'd3);
+  assign mapped = in_window && (index <= 4'd14);
+  assign writable = in_window && (index <= 4'd3 || (index >= 4'd12 && index <= 4'd14));
   assign access_error = apb_pwrite ? !writable : !mapped;
 
   always_comb begin
@@ -55,7 +58,7 @@ module fbc_apb_slave (
         4'd1: read_value = {24'd0, cand_en};
         4'd2: read_value = {enc_base, 10'd0};
         4'd3: read_value = {dec_base, 10'd0};
-        4'd4: read_value = {29'd0, snapshot_status};
+        4'd4: read_value = {27'd0, snapshot_status};
         4'd5: read_value = snapshot_enc_tiles;
         4'd6: read_value = snapshot_enc_codes;
         4'd7: read_value = snapshot_dec_tiles;
@@ -63,6 +66,8 @@ module fbc_apb_slave (
         4'd9: read_value = snapshot_bresp_errors;
         4'd10: read_value = snapshot_rresp_errors;
         4'd11: read_value = BLOCK_ID;
+        4'd12: read_value = {10'd0, enc_count};
+        4'd13: read_value = {10'd0, dec_count};
         default: read_value = 32'd0;
       endcase
     end
@@ -97,15 +102,22 @@ module fbc_apb_slave (
       cand_en <= 8'hFF;
       enc_base <= 22'd0;
       dec_base <= 22'd0;
+      enc_count <= 22'd0;
+      dec_count <= 22'd0;
     end else if (write_enable) begin
       case (index)
         4'd0: ctrl <= apb_pwdata[1:0];
         4'd1: cand_en <= apb_pwdata[7:0];
         4'd2: enc_base <= apb_pwdata[31:10];
         4'd3: dec_base <= apb_pwdata[31:10];
+        4'd12: enc_count <= apb_pwdata[21:0];
+        4'd13: dec_count <= apb_pwdata[21:0];
         default: ;
       endcase
     end
   end
+
+  // START is not stored here. Its bits become pending starts in the configuration pull.
+  assign start_write = (write_enable && index == 4'd14) ? apb_pwdata[1:0] : 2'b00;
 
 endmodule

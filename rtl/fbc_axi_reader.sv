@@ -1,7 +1,7 @@
-// AXI4 read master of the decoder. It requests four-beat bursts of codes in tile order while decoding is
-// enabled, and only when the code FIFO has room for the whole burst, counting the codes already requested
-// and not yet popped. R beats are registered at the pins and go straight into the FIFO, so rready only
-// follows the reset.
+// AXI4 read master of the decoder. It requests the tiles of a decoder frame as four-beat bursts in order
+// while decoding is enabled, and only when the code FIFO has room for the whole burst, counting the codes
+// already requested and not yet popped. A start takes effect at the next tile boundary of the requests.
+// R beats are registered at the pins and go straight into the FIFO, so rready only follows the reset.
 module fbc_axi_reader #(
   parameter int CODE_DEPTH = 16
 ) (
@@ -9,6 +9,9 @@ module fbc_axi_reader #(
   input  logic         rst,
   input  logic         cfg_dec_en,
   input  logic [21:0]  cfg_dec_base,
+  input  logic [21:0]  cfg_dec_count,
+  input  logic         dec_start,
+  output logic         dec_open,
 
   output logic [3:0]   dec_axi_arid,
   output logic [31:0]  dec_axi_araddr,
@@ -41,10 +44,18 @@ module fbc_axi_reader #(
   logic [21:0]        tile_address;
   logic [3:0]         burst_address;
 
+  logic               start_waiting;
+  logic               apply;
+  logic               frame_open;
+  logic               frame_last;
+  logic               tile_allowed;
+  logic [21:0]        tiles_left;
+
   // Burst requests
   // A request is loaded only while none is waiting, so arready clears arvalid and reaches no counter
   // or adder. A burst every other cycle is still four times what full rate needs.
-  assign load = !dec_axi_arvalid && cfg_dec_en && (reserved <= ROOM_LIMIT);
+  assign tile_allowed = (burst != 4'd0) || (frame_open && !start_waiting && !dec_start);
+  assign load = !dec_axi_arvalid && cfg_dec_en && (reserved <= ROOM_LIMIT) && tile_allowed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,7 +67,9 @@ module fbc_axi_reader #(
     end
   end
 
-  // The base is taken at the first burst of each tile and kept for its other fifteen.
+  // Addresses
+  // cfg_dec_base changes only with a decoder start, and no tile begins between the start pulse and its
+  // apply, so a tile's first burst always sees the base of its own frame.
   always_ff @(posedge clk) begin
     if (load) begin
       if (burst == 4'd0) begin
@@ -69,14 +82,39 @@ module fbc_axi_reader #(
   always_ff @(posedge clk) begin
     if (rst) begin
       burst <= 4'd0;
-      tile <= 22'd0;
     end else if (load) begin
       burst <= burst + 4'd1;
-      if (burst == 4'd15) begin
+    end
+  end
+
+  // Decoder frame
+  // A start waits for the tile in progress to be requested in full.
+  assign apply = start_waiting && (burst == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_waiting <= 1'b0;
+      frame_open <= 1'b0;
+      frame_last <= 1'b0;
+      tiles_left <= 22'd0;
+      tile <= 22'd0;
+    end else begin
+      start_waiting <= (start_waiting || dec_start) && !apply;
+      if (apply) begin
+        frame_open <= cfg_dec_count != 22'd0;
+        frame_last <= cfg_dec_count == 22'd1;
+        tiles_left <= cfg_dec_count;
+        tile <= 22'd0;
+      end else if (load && burst == 4'd15) begin
+        frame_open <= !frame_last;
+        frame_last <= tiles_left == 22'd2;
+        tiles_left <= tiles_left - 22'd1;
         tile <= tile + 22'd1;
       end
     end
   end
+
+  assign dec_open = frame_open || start_waiting;
 
   assign dec_axi_arid = 4'd0;
   assign dec_axi_araddr = {tile_address, burst_address, 6'd0};

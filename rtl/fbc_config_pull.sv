@@ -2,6 +2,7 @@
 // The core raises request, the APB side loads a held copy of its registers and raises acknowledge,
 // and the core captures the copy once it sees acknowledge, then drops request and starts over.
 // The held copy changes only when acknowledge rises, so it is stable whenever the core samples it.
+// A START write rides on the next copy as a pending start and gives a one-cycle pulse in the core.
 module fbc_config_pull (
   input  logic        pclk,
   input  logic        prst,
@@ -9,6 +10,9 @@ module fbc_config_pull (
   input  logic [7:0]  cand_en,
   input  logic [21:0] enc_base,
   input  logic [21:0] dec_base,
+  input  logic [21:0] enc_count,
+  input  logic [21:0] dec_count,
+  input  logic [1:0]  start_write,
 
   input  logic        clk,
   input  logic        rst,
@@ -16,17 +20,27 @@ module fbc_config_pull (
   output logic        cfg_dec_en,
   output logic [7:0]  cfg_cand_en,
   output logic [21:0] cfg_enc_base,
-  output logic [21:0] cfg_dec_base
+  output logic [21:0] cfg_dec_base,
+  output logic [21:0] cfg_enc_count,
+  output logic [21:0] cfg_dec_count,
+  output logic        cfg_enc_start,
+  output logic        cfg_dec_start
 );
 
   logic        request;
   logic        request_seen;
   logic        acknowledge;
   logic        acknowledge_seen;
+  logic        copy_load;
+  logic        capture;
+  logic [1:0]  start_pending;
   logic [1:0]  held_ctrl;
   logic [7:0]  held_cand_en;
   logic [21:0] held_enc_base;
   logic [21:0] held_dec_base;
+  logic [21:0] held_enc_count;
+  logic [21:0] held_dec_count;
+  logic [1:0]  held_start;
 
   // APB side
   // The synchronizers are never reset, so that either side sees the true state of the other
@@ -37,6 +51,8 @@ module fbc_config_pull (
     .async_in(request),
     .sync_out(request_seen)
   );
+
+  assign copy_load = !prst && request_seen && !acknowledge;
 
   always_ff @(posedge pclk) begin
     if (prst) begin
@@ -49,11 +65,25 @@ module fbc_config_pull (
   end
 
   always_ff @(posedge pclk) begin
-    if (!prst && request_seen && !acknowledge) begin
+    if (copy_load) begin
       held_ctrl <= ctrl;
       held_cand_en <= cand_en;
       held_enc_base <= enc_base;
       held_dec_base <= dec_base;
+      held_enc_count <= enc_count;
+      held_dec_count <= dec_count;
+      held_start <= start_pending;
+    end
+  end
+
+  // Pending starts
+  // A START write in the cycle of a copy load stays pending for the next copy, because that copy
+  // was taken from the registers as they stood before the write.
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      start_pending <= 2'b00;
+    end else begin
+      start_pending <= (copy_load ? 2'b00 : start_pending) | start_write;
     end
   end
 
@@ -65,12 +95,14 @@ module fbc_config_pull (
     .sync_out(acknowledge_seen)
   );
 
+  assign capture = request && acknowledge_seen;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       request <= 1'b0;
     end else if (!request && !acknowledge_seen) begin
       request <= 1'b1;
-    end else if (request && acknowledge_seen) begin
+    end else if (capture) begin
       request <= 1'b0;
     end
   end
@@ -80,14 +112,43 @@ module fbc_config_pull (
       cfg_enc_en <= 1'b0;
       cfg_dec_en <= 1'b0;
       cfg_cand_en <= 8'hFF;
-      cfg_enc_base <= 22'd0;
-      cfg_dec_base <= 22'd0;
-    end else if (request && acknowledge_seen) begin
+    end else if (capture) begin
       cfg_enc_en <= held_ctrl[0];
       cfg_dec_en <= held_ctrl[1];
       cfg_cand_en <= held_cand_en;
+    end
+  end
+
+  // Frame starts
+  // A side takes its base and count only from a copy that starts it, so the pulse rises together
+  // with the values that were written before its START.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_enc_start <= 1'b0;
+      cfg_dec_start <= 1'b0;
+    end else begin
+      cfg_enc_start <= capture && held_start[0];
+      cfg_dec_start <= capture && held_start[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_enc_base <= 22'd0;
+      cfg_enc_count <= 22'd0;
+    end else if (capture && held_start[0]) begin
       cfg_enc_base <= held_enc_base;
+      cfg_enc_count <= held_enc_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_dec_base <= 22'd0;
+      cfg_dec_count <= 22'd0;
+    end else if (capture && held_start[1]) begin
       cfg_dec_base <= held_dec_base;
+      cfg_dec_count <= held_dec_count;
     end
   end
 

@@ -7,6 +7,8 @@ module fbc_decoder (
   input  logic         rst,
   input  logic         cfg_dec_en,
   input  logic [21:0]  cfg_dec_base,
+  input  logic [21:0]  cfg_dec_count,
+  input  logic         cfg_dec_start,
 
   output logic [3:0]   dec_axi_arid,
   output logic [31:0]  dec_axi_araddr,
@@ -27,6 +29,7 @@ module fbc_decoder (
   output logic [127:0] smp_data,
   output logic         smp_last,
 
+  output logic         dec_open,
   output logic         ev_dec_tile,
   output logic         ev_rresp_error
 );
@@ -62,6 +65,9 @@ module fbc_decoder (
     .rst(rst),
     .cfg_dec_en(cfg_dec_en),
     .cfg_dec_base(cfg_dec_base),
+    .cfg_dec_count(cfg_dec_count),
+    .dec_start(cfg_dec_start),
+    .dec_open(dec_open),
     .dec_axi_arid(dec_axi_arid),
     .dec_axi_araddr(dec_axi_araddr),
     .dec_axi_arlen(dec_axi_arlen),

@@ -1,14 +1,16 @@
-// Event counters and sticky error bits of the core domain
+// Event counters, sticky error bits and frame state of the core domain
 module fbc_event_counters (
   input  logic        clk,
   input  logic        rst,
+  input  logic        enc_open,
+  input  logic        dec_open,
   input  logic        ev_enc_tile,
   input  logic        ev_enc_code,
   input  logic        ev_dec_tile,
   input  logic        ev_frame_error,
   input  logic        ev_bresp_error,
   input  logic        ev_rresp_error,
-  output logic [2:0]  status,
+  output logic [4:0]  status,
   output logic [31:0] enc_tiles,
   output logic [31:0] enc_codes,
   output logic [31:0] dec_tiles,
@@ -62,14 +64,16 @@ module fbc_event_counters (
     end
   end
 
-  // Sticky status
+  // Sticky errors and frame state
   always_ff @(posedge clk) begin
     if (rst) begin
-      status <= 3'd0;
+      status <= 5'd0;
     end else begin
       status[0] <= status[0] || frame_error_seen;
       status[1] <= status[1] || bresp_error_seen;
       status[2] <= status[2] || rresp_error_seen;
+      status[3] <= enc_open;
+      status[4] <= dec_open;
     end
   end
 

@@ -21,7 +21,13 @@ module fbc_regs (
   output logic [7:0]  cfg_cand_en,
   output logic [21:0] cfg_enc_base,
   output logic [21:0] cfg_dec_base,
+  output logic [21:0] cfg_enc_count,
+  output logic [21:0] cfg_dec_count,
+  output logic        cfg_enc_start,
+  output logic        cfg_dec_start,
 
+  input  logic        enc_open,
+  input  logic        dec_open,
   input  logic        ev_enc_tile,
   input  logic        ev_enc_code,
   input  logic        ev_dec_tile,
@@ -34,8 +40,11 @@ module fbc_regs (
   logic [7:0]  cand_en;
   logic [21:0] enc_base;
   logic [21:0] dec_base;
+  logic [21:0] enc_count;
+  logic [21:0] dec_count;
+  logic [1:0]  start_write;
 
-  logic [2:0]  status;
+  logic [4:0]  status;
   logic [31:0] enc_tiles;
   logic [31:0] enc_codes;
   logic [31:0] dec_tiles;
@@ -43,7 +52,7 @@ module fbc_regs (
   logic [31:0] bresp_errors;
   logic [31:0] rresp_errors;
 
-  logic [2:0]  snapshot_status;
+  logic [4:0]  snapshot_status;
   logic [31:0] snapshot_enc_tiles;
   logic [31:0] snapshot_enc_codes;
   logic [31:0] snapshot_dec_tiles;
@@ -66,6 +75,9 @@ module fbc_regs (
     .cand_en(cand_en),
     .enc_base(enc_base),
     .dec_base(dec_base),
+    .enc_count(enc_count),
+    .dec_count(dec_count),
+    .start_write(start_write),
     .snapshot_status(snapshot_status),
     .snapshot_enc_tiles(snapshot_enc_tiles),
     .snapshot_enc_codes(snapshot_enc_codes),
@@ -82,18 +94,27 @@ module fbc_regs (
     .cand_en(cand_en),
     .enc_base(enc_base),
     .dec_base(dec_base),
+    .enc_count(enc_count),
+    .dec_count(dec_count),
+    .start_write(start_write),
     .clk(clk),
     .rst(rst),
     .cfg_enc_en(cfg_enc_en),
     .cfg_dec_en(cfg_dec_en),
     .cfg_cand_en(cfg_cand_en),
     .cfg_enc_base(cfg_enc_base),
-    .cfg_dec_base(cfg_dec_base)
+    .cfg_dec_base(cfg_dec_base),
+    .cfg_enc_count(cfg_enc_count),
+    .cfg_dec_count(cfg_dec_count),
+    .cfg_enc_start(cfg_enc_start),
+    .cfg_dec_start(cfg_dec_start)
   );
 
   fbc_event_counters u_event_counters (
     .clk(clk),
     .rst(rst),
+    .enc_open(enc_open),
+    .dec_open(dec_open),
     .ev_enc_tile(ev_enc_tile),
     .ev_enc_code(ev_enc_code),
     .ev_dec_tile(ev_dec_tile),

@@ -5,7 +5,7 @@
 module fbc_status_push (
   input  logic        clk,
   input  logic        rst,
-  input  logic [2:0]  status,
+  input  logic [4:0]  status,
   input  logic [31:0] enc_tiles,
   input  logic [31:0] enc_codes,
   input  logic [31:0] dec_tiles,
@@ -15,7 +15,7 @@ module fbc_status_push (
 
   input  logic        pclk,
   input  logic        prst,
-  output logic [2:0]  snapshot_status,
+  output logic [4:0]  snapshot_status,
   output logic [31:0] snapshot_enc_tiles,
   output logic [31:0] snapshot_enc_codes,
   output logic [31:0] snapshot_dec_tiles,
@@ -29,7 +29,7 @@ module fbc_status_push (
   logic        acknowledge;
   logic        acknowledge_seen;
   logic        load;
-  logic [2:0]  held_status;
+  logic [4:0]  held_status;
   logic [31:0] held_enc_tiles;
   logic [31:0] held_enc_codes;
   logic [31:0] held_dec_tiles;
@@ -91,7 +91,7 @@ module fbc_status_push (
 
   always_ff @(posedge pclk) begin
     if (prst) begin
-      snapshot_status <= 3'd0;
+      snapshot_status <= 5'd0;
       snapshot_enc_tiles <= 32'd0;
       snapshot_enc_codes <= 32'd0;
       snapshot_dec_tiles <= 32'd0;

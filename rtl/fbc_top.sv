@@ -79,6 +79,12 @@ module fbc_top (
   logic [7:0]              cfg_cand_en;
   logic [21:0]             cfg_enc_base;
   logic [21:0]             cfg_dec_base;
+  logic [21:0]             cfg_enc_count;
+  logic [21:0]             cfg_dec_count;
+  logic                    cfg_enc_start;
+  logic                    cfg_dec_start;
+  logic                    enc_open;
+  logic                    dec_open;
   logic                    ev_enc_tile;
   logic                    ev_enc_code;
   logic                    ev_dec_tile;
@@ -171,6 +177,12 @@ module fbc_top (
     .cfg_cand_en    (cfg_cand_en),
     .cfg_enc_base   (cfg_enc_base),
     .cfg_dec_base   (cfg_dec_base),
+    .cfg_enc_count  (cfg_enc_count),
+    .cfg_dec_count  (cfg_dec_count),
+    .cfg_enc_start  (cfg_enc_start),
+    .cfg_dec_start  (cfg_dec_start),
+    .enc_open       (enc_open),
+    .dec_open       (dec_open),
     .ev_enc_tile    (ev_enc_tile),
     .ev_enc_code    (ev_enc_code),
     .ev_dec_tile    (ev_dec_tile),
@@ -191,6 +203,8 @@ module fbc_top (
     .pix_last       (pix_last),
     .cfg_cand_en    (cfg_cand_en),
     .cfg_enc_base   (cfg_enc_base),
+    .cfg_enc_count  (cfg_enc_count),
+    .enc_start      (cfg_enc_start),
     .write_valid    (write_valid),
     .write_ready    (write_ready),
     .write_address  (write_address),
@@ -198,6 +212,7 @@ module fbc_top (
     .write_cand_en  (write_cand_en),
     .write_enc_base (write_enc_base),
     .tile_index     (tile_index),
+    .enc_open       (enc_open),
     .ev_enc_tile    (ev_enc_tile),
     .ev_frame_error (ev_frame_error)
   );
@@ -439,6 +454,8 @@ module fbc_top (
     .rst             (core_reset),
     .cfg_dec_en      (cfg_dec_en),
     .cfg_dec_base    (cfg_dec_base),
+    .cfg_dec_count   (cfg_dec_count),
+    .cfg_dec_start   (cfg_dec_start),
     .dec_axi_arid    (dec_axi_arid),
     .dec_axi_araddr  (dec_axi_araddr),
     .dec_axi_arlen   (dec_axi_arlen),
@@ -456,6 +473,7 @@ module fbc_top (
     .smp_ready       (smp_ready),
     .smp_data        (smp_data),
     .smp_last        (smp_last),
+    .dec_open        (dec_open),
     .ev_dec_tile     (ev_dec_tile),
     .ev_rresp_error  (ev_rresp_error)
   );

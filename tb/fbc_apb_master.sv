@@ -26,6 +26,7 @@ module fbc_apb_master (
   logic [31:0] sampled_prdata = '0;
   int   snapshot_edge = 0;
   int   errors = 0;
+  logic busy = 1'b0;
 
   initial begin
     psel = 1'b0;
@@ -59,6 +60,11 @@ module fbc_apb_master (
   // Signals change on the falling edge, so the register block sees them settled
   task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                           output logic [31:0] read_data, output logic error);
+    // One transfer at a time when two test threads share the port
+    while (busy)
+      @(negedge pclk);
+    busy = 1'b1;
+
     @(negedge pclk);
     psel = 1'b1;
     penable = 1'b0;
@@ -85,6 +91,7 @@ module fbc_apb_master (
     pwrite = 1'b0;
     paddr = '0;
     pwdata = '0;
+    busy = 1'b0;
   endtask
 
 endmodule

@@ -42,16 +42,24 @@ module fbc_axi_write_slave
     $readmemh(SIZES_FILE, sizes);
   end
 
-  // Plan, set by the test: the tiles accepted since the core reset
+  // Plan, set by the test: the tiles stored since the core reset and where they go
   int          tile_count = 0;
   int          tile_record [PLAN_MAX];
-  logic [31:0] tile_base [PLAN_MAX];
+  logic [31:0] tile_address [PLAN_MAX];
   int          awready_percent = 100;
   int          wready_high = 1;
   int          wready_of = 1;
   logic        wready_paced = 1'b0;
   int          wready_period = 1;
   int          paced_from = 0;
+  logic        wready_spans = 1'b0;
+  int          low_span_min = 0;
+  int          low_span_max = 0;
+  int          high_span_min = 0;
+  int          high_span_max = 0;
+  logic        wready_window = 1'b0;
+  int          window_from = 0;
+  int          window_to = 0;
   int          b_latency_min = 1;
   int          b_latency_max = 1;
   int          b_hold_percent = 0;
@@ -75,6 +83,8 @@ module fbc_axi_write_slave
   logic w_held = 1'b0;
   logic [127:0] w_held_data = '0;
   logic w_held_last = 1'b0;
+  int   span_left = 0;
+  int   low_spans = 0;
   int   errors = 0;
 
   function automatic void fail(string message);
@@ -98,7 +108,7 @@ module fbc_axi_write_slave
   endfunction
 
   function automatic logic [31:0] code_address(int index);
-    return tile_base[index / 64] + 32'(1024 * (index / 64)) + 32'(16 * (index % 64));
+    return tile_address[index / 64] + 32'(16 * (index % 64));
   endfunction
 
   function automatic logic [127:0] code_value(int index);
@@ -211,10 +221,24 @@ module fbc_axi_write_slave
 
       // Readies for the next cycle
       awready <= chance(random_state, awready_percent);
-      if (wready_paced)
+      if (wready_paced) begin
         wready <= int'(cycle) >= paced_from && (int'(cycle) - paced_from) % wready_period == 0;
-      else
+      end else if (wready_spans) begin
+        if (span_left > 1) begin
+          span_left <= span_left - 1;
+        end else if (wready) begin
+          wready <= 1'b0;
+          span_left <= draw(random_state, low_span_min, low_span_max);
+          low_spans <= low_spans + 1;
+        end else begin
+          wready <= 1'b1;
+          span_left <= draw(random_state, high_span_min, high_span_max);
+        end
+      end else if (wready_window) begin
+        wready <= !(int'(cycle) + 1 >= window_from && int'(cycle) + 1 < window_to);
+      end else begin
         wready <= int'(next_random(random_state) % wready_of) < wready_high;
+      end
 
       aw_count <= next_aw;
       w_count <= next_w;

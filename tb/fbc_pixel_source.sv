@@ -49,11 +49,13 @@ module fbc_pixel_source
   endfunction
 
   // A good tile is 256 beats. An early last ends the tile on beat tile_cut, and a missing last
-  // is followed by tile_cut filler beats, the last of which carries pix_last.
+  // is followed by tile_cut filler beats, the last of which carries pix_last. An abandoned tile
+  // is tile_cut beats without pix_last.
   function automatic int tile_length(int index);
     case (tile_framing[index])
       FRAME_EARLY_LAST:   return tile_cut[index] + 1;
       FRAME_MISSING_LAST: return 256 + tile_cut[index];
+      FRAME_ABANDONED:    return tile_cut[index];
       default:            return 256;
     endcase
   endfunction
@@ -70,7 +72,7 @@ module fbc_pixel_source
   endfunction
 
   function automatic logic beat_last(int index, int position);
-    return position == tile_length(index) - 1;
+    return tile_framing[index] != FRAME_ABANDONED && position == tile_length(index) - 1;
   endfunction
 
   always_ff @(posedge clk) begin

@@ -10,10 +10,12 @@ module fbc_sampler_sink
   input  logic         smp_valid,
   output logic         smp_ready,
   input  logic [127:0] smp_data,
-  input  logic         smp_last
+  input  logic         smp_last,
+  input  int           tiles_requested,
+  input  int           tile_set
 );
 
-  // Expected decoded tiles
+  // Expected decoded tiles, tile_set giving the set of the tile in progress
   logic [127:0] decode_beats [DECODE_SETS_MAX * 256];
   logic [7:0]   sizes [3];
 
@@ -70,9 +72,14 @@ module fbc_sampler_sink
       held_data <= smp_data;
       held_last <= smp_last;
 
+      // Nothing is streamed beyond the tiles read
+      if (smp_valid && tiles_done >= tiles_requested)
+        fail($sformatf("smp_valid for tile %0d beat %0d, but only %0d tiles were read", tiles_done, beat,
+                       tiles_requested));
+
       // Accepted beat
       if (smp_valid && smp_ready) begin
-        expected = decode_beats[(tiles_done % int'(sizes[2])) * 256 + beat];
+        expected = decode_beats[tile_set * 256 + beat];
         if (smp_data !== expected)
           fail($sformatf("tile %0d beat %0d: expected %h, seen %h", tiles_done, beat, expected, smp_data));
         if (smp_last !== (beat == 255))

@@ -187,14 +187,21 @@ module fbc_tb;
     pix_last = source_last;
   end
 
+  // The sampler expects each tile from the set that the read slave served for it
+  int sampler_tile_set;
+
+  assign sampler_tile_set = reader.tile_set[sink.tiles_done % DECODE_TILES_MAX];
+
   fbc_sampler_sink sink (
-    .clk       (clk),
-    .rst_n     (link_rst_n),
-    .cycle     (cycle),
-    .smp_valid (smp_valid),
-    .smp_ready (smp_ready),
-    .smp_data  (smp_data),
-    .smp_last  (smp_last)
+    .clk             (clk),
+    .rst_n           (link_rst_n),
+    .cycle           (cycle),
+    .smp_valid       (smp_valid),
+    .smp_ready       (smp_ready),
+    .smp_data        (smp_data),
+    .smp_last        (smp_last),
+    .tiles_requested (reader.tiles_requested),
+    .tile_set        (sampler_tile_set)
   );
 
   fbc_axi_write_slave writer (
@@ -254,6 +261,7 @@ module fbc_tb;
   // Run state and failures
   logic [31:0] test_random = 32'h1;
   int          watchdog_cycles = 30000;
+  int          start_settle = 0;
   logic        expect_pix_ready_low = 1'b0;
   logic        finished = 1'b0;
   int          errors = 0;
@@ -293,9 +301,9 @@ module fbc_tb;
   // Watchdog
   always @(posedge clk)
     if (cycle >= watchdog_cycles) begin
-      fail($sformatf("watchdog: pixel tile %0d beat %0d, codes %0d of %0d, B %0d, reads %0d, sampler tile %0d beat %0d",
+      fail($sformatf("watchdog: pixel tile %0d beat %0d, codes %0d of %0d, B %0d, reads %0d, sampler tile %0d beat %0d, pix_last beats %0d of %0d",
                      source.tile, source.beat, writer.w_count, writer.codes_expected(), writer.b_count,
-                     reader.ar_count, sink.tiles_done, sink.beat));
+                     reader.ar_count, sink.tiles_done, sink.beat, enc_lasts, enc_frame_end));
       finish_run();
     end
 
@@ -321,7 +329,7 @@ module fbc_tb;
       if (rready !== 1'b1)
         fail("dec_axi_rready low out of reset");
       if (expect_pix_ready_low && pix_ready !== 1'b0)
-        fail("pix_ready high while ENC_EN is clear");
+        fail("pix_ready high while ENC_EN is clear or no encoder frame is open");
 
       // Fixed burst fields, valid or not
       if ({awid, awlen, awsize, awburst} !== {4'd0, 8'd3, 3'd4, 2'd1})
@@ -345,6 +353,64 @@ module fbc_tb;
       smp_last_edge <= apb.edges;
   end
 
+  // Encoder frames. A beat is taken only while the frame last started still has pix_last beats to
+  // come; enc_frame_end is the count of pix_last beats since the core reset at which it closes.
+  int enc_lasts = 0;
+  int enc_frame_end = 0;
+
+  always @(posedge clk) begin
+    if (!link_rst_n) begin
+      enc_lasts = 0;
+      enc_frame_end = 0;
+    end else if (pix_valid && pix_ready) begin
+      if (enc_lasts >= enc_frame_end)
+        fail($sformatf("pixel beat taken with no encoder frame open: %0d pix_last beats since the reset, frame closed at %0d",
+                       enc_lasts, enc_frame_end));
+      if (pix_last)
+        enc_lasts++;
+    end
+  end
+
+  // Pixel port waits with the source valid. A wait ends in a slot handover, and a wait longer than
+  // a slot's reading time ends in one that a stall held back.
+  logic measure_waits = 1'b0;
+  int   wait_cycles = 0;
+  int   wait_longest = 0;
+  int   held_handovers = 0;
+  int   handovers = 0;
+  int   handover_cycle = 0;
+
+  always @(posedge clk) begin
+    if (pix_valid && !pix_ready) begin
+      wait_cycles++;
+    end else if (wait_cycles > 0) begin
+      if (pix_valid && pix_ready && wait_cycles >= 16) begin
+        handovers++;
+        handover_cycle = int'(cycle);
+      end
+      if (measure_waits) begin
+        if (wait_cycles > wait_longest)
+          wait_longest = wait_cycles;
+        if (wait_cycles > 64 * BLOCK_CYCLES)
+          held_handovers++;
+      end
+      wait_cycles = 0;
+    end
+  end
+
+  // Register values as written, which a start takes with it
+  logic [31:0] enc_base_written = '0;
+  logic [31:0] dec_base_written = '0;
+  int          enc_count_written = 0;
+  int          dec_count_written = 0;
+
+  always @(negedge presetn) begin
+    enc_base_written = '0;
+    dec_base_written = '0;
+    enc_count_written = 0;
+    dec_count_written = 0;
+  end
+
   // Register access
   task automatic wait_pclk(int count);
     repeat (count) @(posedge pclk);
@@ -360,6 +426,13 @@ module fbc_tb;
     apb.transfer(1'b1, address, data, unused, error);
     if (error !== 1'b0)
       fail($sformatf("write of %h to %03h ended with pslverr", data, address));
+    case (address)
+      REG_ENC_BASE:  enc_base_written = data & 32'hFFFF_FC00;
+      REG_DEC_BASE:  dec_base_written = data & 32'hFFFF_FC00;
+      REG_ENC_COUNT: enc_count_written = int'(data & COUNT_MASK);
+      REG_DEC_COUNT: dec_count_written = int'(data & COUNT_MASK);
+      default: ;
+    endcase
   endtask
 
   task automatic apb_check(logic [11:0] address, logic [31:0] expected, string name);
@@ -370,6 +443,16 @@ module fbc_tb;
       fail($sformatf("read of %s ended with pslverr", name));
     if (data !== expected)
       fail($sformatf("%s read %h, expected %h", name, data, expected));
+  endtask
+
+  task automatic apb_check_bits(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string name);
+    logic [31:0] data;
+    logic        error;
+    apb.transfer(1'b0, address, 32'h0, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("read of %s ended with pslverr", name));
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s read %h, expected %h in the bits %h", name, data, expected & mask, mask));
   endtask
 
   task automatic apb_expect_error(logic write, logic [11:0] address);
@@ -403,7 +486,7 @@ module fbc_tb;
 
   // Status and counters, read once the last event is more than 40 pclk cycles old
   task automatic check_counters(int enc_tiles, int enc_codes, int dec_tiles, int frame_errors,
-                                int bresp_errors, int rresp_errors, logic [2:0] status);
+                                int bresp_errors, int rresp_errors, logic [4:0] status);
     wait_pclk(41);
     apb_check(REG_STATUS, 32'(status), "STATUS");
     apb_check(REG_ENC_TILES, enc_tiles, "ENC_TILES");
@@ -414,36 +497,56 @@ module fbc_tb;
     apb_check(REG_RRESP_ERRORS, rresp_errors, "RRESP_ERRORS");
   endtask
 
+  // Start frames with the registers as written. An encoder start is written only while the pixel
+  // source is quiet or the open frame has ended, and a source that waits for a start written in
+  // mid-frame goes on only 40 pclk cycles later, so that no beat falls between the two frames.
+  task automatic start_frames(logic [1:0] which);
+    wait (link_rst_n === 1'b1);
+    if (which[0])
+      enc_frame_end = enc_lasts + enc_count_written;
+    apb_write(REG_START, 32'(which));
+    if (which[1])
+      reader.start_frame(dec_base_written, dec_count_written, int'(cycle) + start_settle);
+  endtask
+
+  task automatic wait_frame_end();
+    wait (enc_lasts >= enc_frame_end);
+  endtask
+
   // Plans
+  logic [31:0] plan_base = '0;
+  int          plan_index = 0;
+
   task automatic clear_plans();
     source.tile_count = 0;
     source.tiles_released = 0;
     writer.tile_count = 0;
   endtask
 
-  task automatic plan_tile(int image, int mask, logic [31:0] base, framing_t framing = FRAME_GOOD, int cut = 0);
+  task automatic plan_frame(logic [31:0] base);
+    plan_base = base & 32'hFFFF_FC00;
+    plan_index = 0;
+  endtask
+
+  // Every tile that ends with pix_last takes the next index, and only a good one is stored
+  task automatic plan_tile(int image, int mask, framing_t framing = FRAME_GOOD, int cut = 0);
     source.tile_image[source.tile_count] = image;
     source.tile_framing[source.tile_count] = framing;
     source.tile_cut[source.tile_count] = cut;
     source.tile_count++;
     if (framing == FRAME_GOOD) begin
       writer.tile_record[writer.tile_count] = writer.find_record(image, mask);
-      writer.tile_base[writer.tile_count] = base & 32'hFFFF_FC00;
+      writer.tile_address[writer.tile_count] = plan_base + 32'(1024 * plan_index);
       writer.tile_count++;
     end
+    if (framing != FRAME_ABANDONED)
+      plan_index++;
   endtask
 
-  task automatic set_decoder_base(logic [31:0] base);
-    reader.base_previous = reader.base_current;
-    reader.base_current = base & 32'hFFFF_FC00;
-    reader.base_change_cycle = cycle;
-  endtask
-
-  // Release both resets, then enable once the configuration has reached the core
-  task automatic start_up(logic [7:0] cand_en, logic [31:0] enc_base, logic [31:0] dec_base, logic [1:0] ctrl);
-    reader.base_current = dec_base & 32'hFFFF_FC00;
-    reader.base_previous = reader.base_current;
-
+  // Release both resets, program both frames and start them. The start carries the registers
+  // written before it, so nothing waits for the configuration to arrive.
+  task automatic start_up(logic [7:0] cand_en, logic [31:0] enc_base, logic [31:0] dec_base, logic [1:0] ctrl,
+                          int enc_count, int dec_count);
     wait_pclk(6);
     @(negedge pclk);
     presetn = 1'b1;
@@ -454,8 +557,10 @@ module fbc_tb;
     apb_write(REG_CAND_EN, 32'(cand_en));
     apb_write(REG_ENC_BASE, enc_base);
     apb_write(REG_DEC_BASE, dec_base);
-    wait_pclk(40);
+    apb_write(REG_ENC_COUNT, enc_count);
+    apb_write(REG_DEC_COUNT, dec_count);
     apb_write(REG_CTRL, 32'(ctrl));
+    start_frames(START_ENC | START_DEC);
   endtask
 
   task automatic wait_codes(int codes);
@@ -487,8 +592,9 @@ module fbc_tb;
     real figure;
 
     watchdog_cycles = 12000;
+    plan_frame(32'h1234_5C00);
     for (int t = 0; t < 16; t++)
-      plan_tile(t % 12, 'hFF, 32'h1234_5C00);
+      plan_tile(t % 12, 'hFF);
     source.tiles_released = 16;
     writer.wready_high = 2;
     writer.wready_of = 3;
@@ -496,7 +602,7 @@ module fbc_tb;
     writer.b_latency_max = 100;
     sink.tile_goal = 12;
 
-    start_up(8'hFF, 32'h1234_5C00, 32'h2000_0000, 2'b11);
+    start_up(8'hFF, 32'h1234_5C00, 32'h2000_0000, 2'b11, 16, 12);
     wait_encoder_done();
     wait_decoder_done();
 
@@ -506,7 +612,7 @@ module fbc_tb;
     $display("FIGURE ready_cycles_per_block %.2f", figure);
     if (figure > BLOCK_CYCLES)
       fail($sformatf("ready_cycles_per_block %.2f is above %0d", figure, BLOCK_CYCLES));
-    check_counters(16, 1024, 12, 0, 0, 0, 3'b000);
+    check_counters(16, 1024, 12, 0, 0, 0, 5'b0);
   endtask
 
   // Every ready high: one code a block time, a pixel port that keeps pace, 256-cycle sampler tiles
@@ -515,8 +621,9 @@ module fbc_tb;
     int widest;
 
     watchdog_cycles = 8000;
+    plan_frame(32'h0000_0000);
     for (int t = 0; t < 8; t++)
-      plan_tile(4 + t, 'hFF, 32'h0000_0000);
+      plan_tile(4 + t, 'hFF);
     source.tiles_released = 8;
 
     // With four lanes the port takes a beat every cycle, so pix_ready never falls after the first tile.
@@ -528,7 +635,7 @@ module fbc_tb;
     sink.tile_goal = 6;
     sink.check_stream = 1'b1;
 
-    start_up(8'hFF, 32'h0000_0000, 32'h0004_0000, 2'b11);
+    start_up(8'hFF, 32'h0000_0000, 32'h0004_0000, 2'b11, 8, 6);
     wait_encoder_done();
     wait_decoder_done();
 
@@ -556,7 +663,7 @@ module fbc_tb;
                        64 * BLOCK_CYCLES));
     end
     $display("full rate: widest gap between pixel tile ends %0d cycles", widest);
-    check_counters(8, 512, 6, 0, 0, 0, 3'b000);
+    check_counters(8, 512, 6, 0, 0, 0, 5'b0);
   endtask
 
   // rst_n low at exactly the given number of rising edges of clk, back once the partners are out
@@ -568,14 +675,16 @@ module fbc_tb;
     @(posedge link_rst_n);
   endtask
 
-  // Core reset alone in mid-traffic, then an access in the first cycle after it
+  // Core reset alone in mid-traffic, then an access in the first cycle after it. A core reset
+  // closes both frames, so each is started again once the reset is over.
   task automatic test_core_reset();
     int images [4] = '{5, 7, 8, 9};
     int trigger;
 
     watchdog_cycles = 30000;
+    plan_frame(32'h0100_0000);
     for (int t = 0; t < 6; t++)
-      plan_tile(t, 'hFF, 32'h0100_0000);
+      plan_tile(t, 'hFF);
     source.tiles_released = 6;
     source.idle_percent = 5;
     writer.awready_percent = 80;
@@ -590,7 +699,7 @@ module fbc_tb;
     sink.tile_goal = 6;
     sink.ready_percent = 90;
 
-    start_up(8'hFF, 32'h0100_0000, 32'h0200_0000, 2'b11);
+    start_up(8'hFF, 32'h0100_0000, 32'h0200_0000, 2'b11, 6, 6);
 
     // A short reset while blocks are in the tiles, after which the tiles are sent again
     trigger = 4 * draw(test_random, 8, 20) + 1;
@@ -606,9 +715,11 @@ module fbc_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     clear_plans();
+    plan_frame(32'h0100_0000);
     for (int t = 0; t < 6; t++)
-      plan_tile(t, 'hFF, 32'h0100_0000);
+      plan_tile(t, 'hFF);
     source.tiles_released = 6;
+    start_frames(START_ENC | START_DEC);
 
     // Reset in the middle of a write burst
     trigger = 4 * draw(test_random, 25, 45) + 2;
@@ -627,38 +738,49 @@ module fbc_tb;
     apb_write(REG_CAND_EN, 32'h3C);
     apb_write(REG_ENC_BASE, 32'hFFFF_0000);
     apb_write(REG_DEC_BASE, 32'h0300_0000);
+    apb_write(REG_ENC_COUNT, 7);
+    apb_write(REG_DEC_COUNT, 3);
 
     // Tile and decoder indices start again from 0
     clear_plans();
+    plan_frame(32'hFFFF_0000);
     for (int t = 0; t < 4; t++)
-      plan_tile(images[t], 'h3C, 32'hFFFF_0000);
+      plan_tile(images[t], 'h3C);
     source.tiles_released = 4;
-    reader.base_current = 32'h0300_0000;
-    reader.base_previous = 32'h0300_0000;
     sink.tile_goal = 3;
     wait_pclk(12);
 
-    // Registers keep their values, and the pixel source offers a beat at once
+    // Registers keep their values, and the pixel source offers a beat at once, which must wait for
+    // the start because the reset closed both frames
     @(negedge clk);
     rst_n = 1'b1;
     apb_check(REG_CAND_EN, 32'h3C, "CAND_EN after core reset");
     apb_check(REG_CTRL, 32'h3, "CTRL after core reset");
     apb_check(REG_ENC_BASE, 32'hFFFF_0000, "ENC_BASE after core reset");
     apb_check(REG_DEC_BASE, 32'h0300_0000, "DEC_BASE after core reset");
+    apb_check(REG_ENC_COUNT, 32'd7, "ENC_COUNT after core reset");
+    apb_check(REG_DEC_COUNT, 32'd3, "DEC_COUNT after core reset");
+    wait_pclk(41);
+    apb_check(REG_STATUS, 32'h0, "STATUS after core reset");
+    if (reader.ar_count != 0)
+      fail("read requested after a core reset with no decoder frame started");
+    start_frames(START_ENC | START_DEC);
 
     wait_encoder_done();
     wait_decoder_done();
-    check_counters(4, 256, 3, 0, 0, 0, 3'b000);
+    check_counters(4, 256, 3, 0, 0, 0, STATUS_ENC_OPEN);
 
-    // All candidates again from the next tile
+    // All candidates again from the next tile, and shorter frames after the resets below
     apb_write(REG_CAND_EN, 32'hFF);
+    apb_write(REG_ENC_COUNT, 2);
+    apb_write(REG_DEC_COUNT, 1);
     wait_pclk(40);
 
-    // Reset during a stall, in the middle of the second of three more tiles. With W ready low the
-    // FIFO's eight codes are made within about 70 cycles, so after 100 the pipeline is stalled with
-    // a block in every stage of the tiles.
+    // Reset during a stall, in the middle of the second of three more tiles of the open frame.
+    // With W ready low the FIFO's eight codes are made within about 70 cycles, so after 100 the
+    // pipeline is stalled with a block in every stage of the tiles.
     for (int t = 0; t < 3; t++)
-      plan_tile(t, 'hFF, 32'hFFFF_0000);
+      plan_tile(t, 'hFF);
     source.tiles_released = 7;
     sink.tile_goal = 1;
     trigger = 320 + 4 * draw(test_random, 4, 12) + draw(test_random, 0, 3);
@@ -682,9 +804,11 @@ module fbc_tb;
     writer.wready_of = 1;
     for (int delay = 0; delay < BLOCK_CYCLES; delay++) begin
       clear_plans();
-      plan_tile(delay, 'hFF, 32'hFFFF_0000);
-      plan_tile(delay + 4, 'hFF, 32'hFFFF_0000);
+      plan_frame(32'hFFFF_0000);
+      plan_tile(delay, 'hFF);
+      plan_tile(delay + 4, 'hFF);
       source.tiles_released = 2;
+      start_frames(START_ENC | START_DEC);
       forever begin
         @(posedge clk);
         if (writer.w_count >= 72 && wvalid && wready)
@@ -697,22 +821,26 @@ module fbc_tb;
 
     // Tile indices from 0 again after the last
     clear_plans();
-    plan_tile(10, 'hFF, 32'hFFFF_0000);
-    plan_tile(11, 'hFF, 32'hFFFF_0000);
+    plan_frame(32'hFFFF_0000);
+    plan_tile(10, 'hFF);
+    plan_tile(11, 'hFF);
     source.tiles_released = 2;
+    start_frames(START_ENC | START_DEC);
     wait_encoder_done();
     wait_decoder_done();
-    check_counters(2, 128, 1, 0, 0, 0, 3'b000);
+    check_counters(2, 128, 1, 0, 0, 0, 5'b0);
   endtask
 
-  // APB reset alone in mid-traffic: defaults, then reprogram and go on
+  // APB reset alone in mid-traffic: defaults, then reprogram and go on. The core's frames outlive
+  // it, and ENC_BASE written afterwards waits for the next start.
   task automatic test_apb_reset();
     watchdog_cycles = 15000;
+    plan_frame(32'h0800_0000);
     for (int t = 0; t < 3; t++)
-      plan_tile(t, 'hFF, 32'h0800_0000);
-    plan_tile(1, 'h81, 32'h0900_0000);
-    plan_tile(2, 'h81, 32'h0900_0000);
-    plan_tile(6, 'h81, 32'h0900_0000);
+      plan_tile(t, 'hFF);
+    plan_tile(1, 'h81);
+    plan_tile(2, 'h81);
+    plan_tile(6, 'h81);
     source.tiles_released = 3;
     writer.awready_percent = 90;
     writer.wready_high = 9;
@@ -724,7 +852,7 @@ module fbc_tb;
     sink.tile_goal = 5;
     sink.ready_percent = 95;
 
-    start_up(8'hFF, 32'h0800_0000, 32'h0A00_0000, 2'b11);
+    start_up(8'hFF, 32'h0800_0000, 32'h0A00_0000, 2'b11, 6, 5);
 
     // Reset in the middle of the third tile
     forever begin
@@ -746,27 +874,31 @@ module fbc_tb;
     apb_check(REG_CAND_EN, 32'hFF, "CAND_EN after APB reset");
     apb_check(REG_ENC_BASE, 32'h0, "ENC_BASE after APB reset");
     apb_check(REG_DEC_BASE, 32'h0, "DEC_BASE after APB reset");
+    apb_check(REG_ENC_COUNT, 32'h0, "ENC_COUNT after APB reset");
+    apb_check(REG_DEC_COUNT, 32'h0, "DEC_COUNT after APB reset");
     apb_check(REG_ID, BLOCK_ID, "ID after APB reset");
 
-    // New enables and base from the fourth tile on
+    // New enables from the fourth tile on
     apb_write(REG_CAND_EN, 32'h81);
     apb_write(REG_ENC_BASE, 32'h0900_0000);
     apb_write(REG_DEC_BASE, 32'h0A00_0000);
     wait_pclk(40);
+    apb_check_bits(REG_STATUS, 32'(STATUS_ENC_OPEN), 32'(STATUS_ENC_OPEN), "STATUS.ENC_OPEN after APB reset");
     apb_write(REG_CTRL, 32'h3);
     wait_pclk(40);
     source.tiles_released = 6;
 
     wait_encoder_done();
     wait_decoder_done();
-    check_counters(6, 384, 5, 0, 0, 0, 3'b000);
+    check_counters(6, 384, 5, 0, 0, 0, 5'b0);
   endtask
 
   // Random back-pressure on every port
   task automatic test_backpressure();
     watchdog_cycles = 40000;
+    plan_frame(32'h2000_0000);
     for (int t = 0; t < 6; t++)
-      plan_tile(6 + t, 'hFF, 32'h2000_0000);
+      plan_tile(6 + t, 'hFF);
     source.tiles_released = 6;
     source.idle_percent = 20;
     source.pause_percent = 2;
@@ -788,25 +920,28 @@ module fbc_tb;
     sink.stall_percent = 1;
     sink.stall_max = 400;
 
-    start_up(8'hFF, 32'h2000_0000, 32'h3000_0000, 2'b11);
+    start_up(8'hFF, 32'h2000_0000, 32'h3000_0000, 2'b11, 6, 4);
     wait_encoder_done();
     wait_decoder_done();
     $display("back-pressure: outstanding bursts at most %0d", writer.outstanding_peak);
-    check_counters(6, 384, 4, 0, 0, 0, 3'b000);
+    check_counters(6, 384, 4, 0, 0, 0, 5'b0);
   endtask
 
-  // Response errors and framing errors
+  // Response errors and framing errors. A tile that ends with pix_last keeps its index whether it
+  // is stored or dropped: tile 5 ends on its 200th beat, and tiles 6 and 7 go to 6 KB and 7 KB.
   task automatic test_errors();
     watchdog_cycles = 20000;
-    plan_tile(4, 'hFF, 32'h0400_0000);
-    plan_tile(5, 'hFF, 32'h0400_0000, FRAME_EARLY_LAST, 254);
-    plan_tile(6, 'hFF, 32'h0400_0000);
-    plan_tile(9, 'hFF, 32'h0400_0000, FRAME_EARLY_LAST, 0);
-    plan_tile(7, 'hFF, 32'h0400_0000, FRAME_MISSING_LAST, 12);
-    plan_tile(8, 'hFF, 32'h0400_0000);
-    plan_tile(10, 'hFF, 32'h0400_0000);
-    plan_tile(11, 'hFF, 32'h0400_0000);
-    source.tiles_released = 6;
+    plan_frame(32'h0400_0000);
+    plan_tile(4, 'hFF);
+    plan_tile(5, 'hFF, FRAME_EARLY_LAST, 254);
+    plan_tile(6, 'hFF);
+    plan_tile(9, 'hFF, FRAME_EARLY_LAST, 0);
+    plan_tile(7, 'hFF, FRAME_MISSING_LAST, 12);
+    plan_tile(8, 'hFF, FRAME_EARLY_LAST, 199);
+    plan_tile(10, 'hFF);
+    plan_tile(11, 'hFF);
+    plan_tile(0, 'hFF);
+    source.tiles_released = 7;
     writer.b_latency_min = 1;
     writer.b_latency_max = 20;
     writer.b_error_burst = '{50, 60, -1, -1};
@@ -817,22 +952,22 @@ module fbc_tb;
     reader.r_latency_max = 8;
     sink.tile_goal = 2;
 
-    // Framing errors of both kinds, decoder off
-    start_up(8'hFF, 32'h0400_0000, 32'h0500_0000, 2'b01);
+    // Framing errors of every kind, with the decoder's frame open but DEC_EN clear
+    start_up(8'hFF, 32'h0400_0000, 32'h0500_0000, 2'b01, 9, 2);
     wait_codes(192);
-    check_counters(3, 192, 0, 3, 0, 0, 3'b001);
+    check_counters(3, 192, 0, 4, 0, 0, STATUS_FRAME_ERR | STATUS_ENC_OPEN | STATUS_DEC_OPEN);
 
-    // Write response errors
-    source.tiles_released = 8;
+    // Write response errors, and the frame ends on its ninth pix_last
+    source.tiles_released = 9;
     wait_encoder_done();
-    check_counters(5, 320, 0, 3, 2, 0, 3'b011);
+    check_counters(5, 320, 0, 4, 2, 0, STATUS_FRAME_ERR | STATUS_BRESP_ERR | STATUS_DEC_OPEN);
 
     // Read response errors
     apb_write(REG_CTRL, 32'h3);
     wait_decoder_done();
     if (reader.r_errors_sent != 3)
       fail($sformatf("%0d read error beats sent, expected 3", reader.r_errors_sent));
-    check_counters(5, 320, 2, 3, 2, 3, 3'b111);
+    check_counters(5, 320, 2, 4, 2, 3, STATUS_FRAME_ERR | STATUS_BRESP_ERR | STATUS_RRESP_ERR);
 
     // Status and counters clear only with a core reset
     @(negedge clk);
@@ -843,23 +978,31 @@ module fbc_tb;
     wait_pclk(12);
     @(negedge clk);
     rst_n = 1'b1;
-    check_counters(0, 0, 0, 0, 0, 0, 3'b000);
+    check_counters(0, 0, 0, 0, 0, 0, 5'b0);
   endtask
 
-  // Configuration changes between tiles, single candidates and ties
+  // Encoder frames of different bases and lengths with enables changed between tiles, decoder
+  // frames, and a start in mid-frame on both sides. The two sides run in their own threads.
   task automatic test_config();
     int          images [17] = '{10, 10, 3, 3, 3, 3, 3, 3, 3, 3, 3, 10, 10, 10, 10, 10, 10};
     int          masks [17] = '{'hFF, 'h00, 'h01, 'h02, 'h04, 'h08, 'h10, 'h20, 'h40, 'h80, 'h00,
                                 'hFE, 'hFC, 'h80, 'h06, 'h5A, 'h01};
-    logic [31:0] bases [17] = '{32'h0, 32'h0, 32'h0010_0000, 32'h0010_0000, 32'h0010_0000, 32'h7FFF_F000,
-                                32'h7FFF_F000, 32'h1234_57FF, 32'h1234_57FF, 32'hFFFF_F800, 32'hFFFF_F800,
-                                32'hFFFF_F800, 32'h0C00_0000, 32'h0C00_0000, 32'h0C00_0400, 32'h0C00_0400,
-                                32'h0C00_0400};
-    logic        changed;
+    int          frame_of [17] = '{0, 0, 1, 1, 1, 2, 2, 3, 3, 4, 4, 4, 5, 5, 6, 6, 6};
+    logic [31:0] frame_bases [8] = '{32'h0, 32'h0010_0000, 32'h7FFF_F000, 32'h1234_57FF, 32'hFFFF_F800,
+                                     32'h0C00_0000, 32'h0C00_0400, 32'h0D00_0000};
+    int          frame_counts [8] = '{2, 3, 2, 2, 3, 2, 3, 'h101};
 
-    watchdog_cycles = 20000;
-    for (int t = 0; t < 17; t++)
-      plan_tile(images[t], masks[t], bases[t]);
+    watchdog_cycles = 25000;
+    for (int t = 0; t < 17; t++) begin
+      if (t == 0 || frame_of[t] != frame_of[t - 1])
+        plan_frame(frame_bases[frame_of[t]]);
+      plan_tile(images[t], masks[t]);
+    end
+    plan_frame(frame_bases[7]);
+    plan_tile(2, 'hFF);
+    plan_tile(3, 'hFF, FRAME_ABANDONED, 137);
+    plan_frame(32'h0E00_0000);
+    plan_tile(4, 'hFF);
     source.tiles_released = 1;
     writer.wready_high = 5;
     writer.wready_of = 6;
@@ -868,51 +1011,154 @@ module fbc_tb;
     reader.arready_percent = 70;
     reader.r_latency_min = 1;
     reader.r_latency_max = 30;
-    // 40 pclk cycles counted in clk cycles, plus a few for the read request
-    reader.settle_cycles = int'($ceil(40 * 5.0 / period_ns)) + 4;
-    sink.tile_goal = 10;
+    sink.tile_goal = 1000;
     sink.ready_percent = 80;
 
-    start_up(8'(masks[0]), bases[0], 32'h3000_0000, 2'b11);
-    for (int t = 1; t < 17; t++) begin
-      forever begin
-        @(posedge clk);
-        if (source.tiles_started >= t)
-          break;
-      end
+    start_up(8'(masks[0]), frame_bases[0], 32'h3000_0000, 2'b11, frame_counts[0], 4);
+    fork
+      begin
+        for (int t = 1; t < 17; t++) begin
+          forever begin
+            @(posedge clk);
+            if (source.tiles_started >= t)
+              break;
+          end
 
-      // Tile t-1 has its configuration, so tile t's is written now
-      changed = 1'b0;
-      if (masks[t] != masks[t - 1]) begin
-        apb_write(REG_CAND_EN, 32'(masks[t]));
-        changed = 1'b1;
-      end
-      if (bases[t] != bases[t - 1]) begin
-        apb_write(REG_ENC_BASE, bases[t]);
-        changed = 1'b1;
-      end
+          // Tile t-1 has its configuration, so tile t's is written now
+          if (masks[t] != masks[t - 1])
+            apb_write(REG_CAND_EN, 32'(masks[t]));
 
-      // DEC_BASE changes just after the decoder asked for the last burst of a tile, so the
-      // next tile's first read can come before or after the change arrives.
-      if (t == 4 || t == 8) begin
+          if (frame_of[t] != frame_of[t - 1]) begin
+            // Tile t opens a frame. The source offers it at once, and the port stays shut until the
+            // start, which also carries the new CAND_EN.
+            source.tiles_released = t + 1;
+            wait_frame_end();
+
+            // Twice, every code of the closed frame is written first, so that both slots are free
+            // and only the closed frame keeps pix_ready low
+            if (frame_of[t] == 3 || frame_of[t] == 6) begin
+              forever begin
+                @(posedge clk);
+                if (writer.w_count >= 64 * t)
+                  break;
+              end
+              expect_pix_ready_low = 1'b1;
+              wait_pclk(41);
+              apb_check_bits(REG_STATUS, 32'h0, 32'(STATUS_ENC_OPEN), "STATUS.ENC_OPEN between frames");
+              expect_pix_ready_low = 1'b0;
+            end
+            start_frames(START_ENC);
+            if (frame_of[t] == 3) begin
+              wait_pclk(41);
+              apb_check_bits(REG_STATUS, 32'(STATUS_ENC_OPEN), 32'(STATUS_ENC_OPEN), "STATUS.ENC_OPEN in a frame");
+            end
+          end else begin
+            // The next frame's base and count go in while this frame has a tile to come
+            if (t == 1 || frame_of[t - 2] != frame_of[t]) begin
+              apb_write(REG_ENC_BASE, frame_bases[frame_of[t] + 1]);
+              apb_write(REG_ENC_COUNT, frame_counts[frame_of[t] + 1]);
+            end
+            if (masks[t] != masks[t - 1])
+              wait_pclk(40);
+            source.tiles_released = t + 1;
+          end
+        end
+
+        // A start after 137 beats of the second tile of a frame of 257: that tile gives no codes
+        // and no framing error
+        wait_frame_end();
+        apb_write(REG_CAND_EN, 32'hFF);
+        source.tiles_released = 19;
+        start_frames(START_ENC);
         forever begin
           @(posedge clk);
-          if (reader.ar_count % 16 == 15)
+          if (source.tile >= 19)
             break;
         end
-        apb_write(REG_DEC_BASE, t == 4 ? 32'h3100_0000 : 32'h0000_0400);
-        set_decoder_base(t == 4 ? 32'h3100_0000 : 32'h0000_0400);
-      end
-      if (changed)
-        wait_pclk(40);
-      source.tiles_released = t + 1;
-    end
+        // The old frame takes beats until the start arrives, so the source waits for it
+        apb_write(REG_ENC_BASE, 32'h0E00_0000);
+        apb_write(REG_ENC_COUNT, 1);
+        start_frames(START_ENC);
+        wait_pclk(41);
+        source.tiles_released = 20;
 
-    wait_encoder_done();
-    wait_decoder_done();
-    $display("config: %0d decoder tiles started on the previous DEC_BASE", reader.previous_base_tiles);
-    apb_check(REG_ENC_BASE, 32'h0C00_0400, "ENC_BASE");
-    check_counters(17, 17 * 64, 10, 0, 0, 0, 3'b000);
+        // The next tile must start from beat 0, so it is whole and gives no framing error
+        forever begin
+          @(posedge clk);
+          if (source.tile >= 20)
+            break;
+        end
+        wait_clk(1500);
+        apb_check(REG_FRAME_ERRORS, 32'h0, "FRAME_ERRORS after a start in mid-tile");
+        if (!writer.done())
+          fail($sformatf("tile after a start in mid-tile: %0d of its 64 codes written", writer.w_count - 18 * 64));
+        wait_encoder_done();
+      end
+
+      begin
+        int reads;
+
+        // Exactly DEC_COUNT tiles, then no request
+        forever begin
+          @(posedge clk);
+          if (sink.tiles_done >= 4)
+            break;
+        end
+        wait_clk(300);
+        if (reader.tiles_requested != 4 || arvalid)
+          fail($sformatf("%0d decoder tiles requested in a frame of 4", reader.tiles_requested));
+        apb_check_bits(REG_STATUS, 32'h0, 32'(STATUS_DEC_OPEN), "STATUS.DEC_OPEN after a decoder frame");
+
+        // A second start reads from its own base from tile 0. Its count is more than it gets before
+        // the start below. The base and count of the frame after it are written once the start has
+        // surely reached the core, and must not touch it.
+        apb_write(REG_DEC_BASE, 32'h3100_0000);
+        apb_write(REG_DEC_COUNT, 'h101);
+        start_frames(START_DEC);
+        wait_pclk(41);
+        apb_write(REG_DEC_BASE, 32'h0000_0400);
+        apb_write(REG_DEC_COUNT, 3);
+
+        // Clearing DEC_EN holds the frame, which goes on where it stopped
+        forever begin
+          @(posedge clk);
+          if (reader.ar_count >= 16 * 5 + 4)
+            break;
+        end
+        apb_write(REG_CTRL, 32'h1);
+        wait_pclk(40);
+        wait_clk(4);
+        reads = reader.ar_count;
+        wait_clk(300);
+        if (reader.ar_count != reads || arvalid)
+          fail($sformatf("%0d read bursts requested after DEC_EN was cleared", reader.ar_count - reads));
+        apb_check_bits(REG_STATUS, 32'(STATUS_DEC_OPEN), 32'(STATUS_DEC_OPEN), "STATUS.DEC_OPEN with DEC_EN clear");
+        apb_write(REG_CTRL, 32'h3);
+
+        // A start just after the first burst of a tile: the rest of that tile still comes from the
+        // old frame, and tile 0 of the new one follows at the next tile boundary
+        forever begin
+          @(posedge clk);
+          if (reader.tiles_requested >= 7 && reader.ar_count % 16 == 1)
+            break;
+        end
+        start_frames(START_DEC);
+        forever begin
+          @(posedge clk);
+          if (reader.frame_closed() && sink.tiles_done >= reader.tiles_requested)
+            break;
+        end
+        wait_clk(300);
+        if (arvalid || smp_valid || sink.tiles_done != reader.tiles_requested)
+          fail($sformatf("decoder still busy after its last frame: %0d tiles read, %0d streamed",
+                         reader.tiles_requested, sink.tiles_done));
+        $display("config: %0d decoder tiles, %0d of them begun in the old frame after the start was written",
+                 reader.tiles_requested, reader.late_old_tiles);
+      end
+    join
+
+    apb_check(REG_ENC_BASE, 32'h0E00_0000, "ENC_BASE");
+    check_counters(19, 19 * 64, reader.tiles_requested, 0, 0, 0, 5'b0);
   endtask
 
   // Stalls at every phase of the tile pipeline, each candidate enabled alone.
@@ -920,16 +1166,27 @@ module fbc_tb;
   // always finds the tiles in the same state. We therefore hold back the last pixel beat of each tile
   // and release it a set time after a paced W beat, which leaves a gap of 1 to 7 cycles between two
   // tiles' blocks and moves the stall across the endpoint and index stages of the new tile.
+  // The decoder is enabled with a frame of no tiles, so it must not read at all.
   task automatic test_stalls();
     localparam int GAPS = 7;
     localparam int TILES = 8 * GAPS + 1;
-    int masks [TILES];
-    int release_code;
+    localparam int SPAN_TILES = 10;
+    localparam int AIM_TILES = 28;
+    int   masks [TILES];
+    int   release_code;
+    int   count;
+    int   first;
+    int   slot_cycles;
+    int   lead;
+    int   lead_free;
+    int   lead_held;
+    logic held;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
+    plan_frame(32'h4000_0000);
     for (int t = 0; t < TILES; t++) begin
       masks[t] = 1 << ((t == 0 ? 0 : t - 1) / GAPS);
-      plan_tile(3, masks[t], 32'h4000_0000);
+      plan_tile(3, masks[t]);
     end
     source.tiles_released = 2;
     source.last_beats_released = 1;
@@ -939,7 +1196,7 @@ module fbc_tb;
     writer.b_latency_min = 1;
     writer.b_latency_max = 10;
 
-    start_up(8'h01, 32'h4000_0000, 32'h3000_0000, 2'b01);
+    start_up(8'h01, 32'h4000_0000, 32'h3000_0000, 2'b11, TILES, 0);
     for (int t = 1; t < TILES; t++) begin
       forever begin
         @(posedge clk);
@@ -984,24 +1241,129 @@ module fbc_tb;
 
     source.last_beats_released = PLAN_MAX;
     wait_encoder_done();
-    check_counters(TILES, TILES * 64, 0, 0, 0, 0, 3'b000);
+    check_counters(TILES, TILES * 64, 0, 0, 0, 0, 5'b0);
+
+    // W ready low for random spans of 50 to 400 cycles with the pixel source always valid, so
+    // that stalls meet slot handovers while the other slot is full and pixels wait
+    apb_write(REG_CAND_EN, 32'hFF);
+    apb_write(REG_ENC_BASE, 32'h4100_0000);
+    apb_write(REG_ENC_COUNT, SPAN_TILES);
+    plan_frame(32'h4100_0000);
+    for (int t = 0; t < SPAN_TILES; t++)
+      plan_tile(t, 'hFF);
+    writer.low_span_min = 50;
+    writer.low_span_max = 400;
+    writer.high_span_min = 20;
+    writer.high_span_max = 300;
+    writer.wready_spans = 1'b1;
+    source.tiles_released = TILES + SPAN_TILES;
+    measure_waits = 1'b1;
+    start_frames(START_ENC);
+    wait_encoder_done();
+    measure_waits = 1'b0;
+
+    $display("stall spans: %0d spans of W ready low, longest pixel wait %0d cycles, %0d handovers held by a stall",
+             writer.low_spans, wait_longest, held_handovers);
+    if (held_handovers == 0)
+      fail($sformatf("no stall held a slot handover: the pixel port never waited longer than %0d cycles",
+                     64 * BLOCK_CYCLES));
+    check_counters(TILES + SPAN_TILES, (TILES + SPAN_TILES) * 64, 0, 0, 0, 0, 5'b0);
+
+    // Stalls aimed at the reader's last block. With W ready high the handovers come one slot time
+    // apart, and a long span of W ready low that begins a lead of G cycles before the next one holds
+    // it only if the FIFO fills before the reader's last step. A stall starts only in the cycle after
+    // a code enters the FIFO, so the least G that holds the handover starts the stall within the
+    // last block time before it, while the other slot is full and pixels wait.
+    apb_write(REG_ENC_BASE, 32'h4200_0000);
+    apb_write(REG_ENC_COUNT, AIM_TILES);
+    plan_frame(32'h4200_0000);
+    for (int t = 0; t < AIM_TILES; t++)
+      plan_tile(t % 12, 'hFF);
+    writer.wready_spans = 1'b0;
+    writer.window_from = 0;
+    writer.window_to = 0;
+    writer.wready_window = 1'b1;
+    source.tiles_released = TILES + SPAN_TILES + AIM_TILES;
+    start_frames(START_ENC);
+
+    count = handovers;
+    wait (handovers == count + 2);
+    first = handover_cycle;
+    wait (handovers == count + 3);
+    slot_cycles = handover_cycle - first;
+    $display("aimed stalls: handovers %0d cycles apart at full rate", slot_cycles);
+    if (slot_cycles != 64 * BLOCK_CYCLES)
+      fail($sformatf("handovers %0d cycles apart with W ready high, expected %0d", slot_cycles, 64 * BLOCK_CYCLES));
+
+    aimed_stall(slot_cycles, 0, held);
+    if (held)
+      fail("a span of W ready low from the expected handover on held that handover");
+    aimed_stall(slot_cycles, 200, held);
+    if (!held)
+      fail("a span of W ready low from 200 cycles before the expected handover did not hold it");
+    lead_free = 0;
+    lead_held = 200;
+    while (lead_held - lead_free > 1) begin
+      lead = (lead_free + lead_held) / 2;
+      aimed_stall(slot_cycles, lead, held);
+      if (held)
+        lead_held = lead;
+      else
+        lead_free = lead;
+    end
+    for (int i = 0; i < 2; i++) begin
+      aimed_stall(slot_cycles, lead_held, held);
+      if (!held)
+        fail($sformatf("a span of W ready low from %0d cycles before the handover held it once, not again",
+                       lead_held));
+    end
+    $display("aimed stalls: W ready low from %0d cycles before a handover stalls the reader in its last block",
+             lead_held);
+
+    writer.window_from = 0;
+    writer.window_to = 0;
+    wait_encoder_done();
+    check_counters(TILES + SPAN_TILES + AIM_TILES, (TILES + SPAN_TILES + AIM_TILES) * 64, 0, 0, 0, 0, 5'b0);
   endtask
 
-  // Register map, access errors, counter latency and test mode
+  // One aimed stall: W ready low for a random 250 to 400 cycles from lead cycles before the
+  // expected handover, and whether the handover came late
+  task automatic aimed_stall(int slot_cycles, int lead, output logic held);
+    int count;
+    int expected;
+
+    forever begin
+      count = handovers;
+      wait (handovers != count);
+      if (handover_cycle >= writer.window_to + 16)
+        break;
+    end
+    expected = handover_cycle + slot_cycles;
+    writer.window_from = expected - lead;
+    writer.window_to = expected - lead + draw(test_random, 250, 400);
+    count = handovers;
+    wait (handovers != count);
+    held = handover_cycle > expected + 2;
+    if (!held && handover_cycle < expected - 2)
+      fail($sformatf("handover at cycle %0d, expected at %0d", handover_cycle, expected));
+    $display("aimed stalls: lead %0d, W ready low for %0d cycles, handover %0d cycles late", lead,
+             writer.window_to - writer.window_from, handover_cycle - expected);
+  endtask
+
+  // Register map, access errors, counter latency, frame starts and test mode
   task automatic test_registers();
-    logic [11:0] unmapped [10] = '{12'h030, 12'h03C, 12'h040, 12'h100, 12'h204, 12'h408, 12'h80C, 12'hFFC,
+    logic [11:0] unmapped [10] = '{12'h03A, 12'h03C, 12'h040, 12'h100, 12'h204, 12'h408, 12'h80C, 12'hFFC,
                                    12'h001, 12'h006};
     logic [11:0] read_only [8] = '{REG_STATUS, REG_ENC_TILES, REG_ENC_CODES, REG_DEC_TILES, REG_FRAME_ERRORS,
                                    REG_BRESP_ERRORS, REG_RRESP_ERRORS, REG_ID};
     int          reads;
 
     watchdog_cycles = 20000;
-    plan_tile(0, 'hFF, 32'h0600_0000);
-    plan_tile(1, 'hFF, 32'h0600_0000);
+    plan_frame(32'h0600_0000);
+    plan_tile(0, 'hFF);
+    plan_tile(1, 'hFF);
     source.tiles_released = 2;
     sink.tile_goal = 1;
-    reader.base_current = 32'h0700_0000;
-    reader.base_previous = 32'h0700_0000;
     expect_pix_ready_low = 1'b1;
 
     wait_pclk(6);
@@ -1025,6 +1387,9 @@ module fbc_tb;
     apb_check(REG_BRESP_ERRORS, 32'h0, "BRESP_ERRORS");
     apb_check(REG_RRESP_ERRORS, 32'h0, "RRESP_ERRORS");
     apb_check(REG_ID, BLOCK_ID, "ID");
+    apb_check(REG_ENC_COUNT, 32'h0, "ENC_COUNT");
+    apb_check(REG_DEC_COUNT, 32'h0, "DEC_COUNT");
+    apb_check(REG_START, 32'h0, "START");
 
     // Writable fields
     apb_write(REG_CTRL, 32'hFFFF_FFFC);
@@ -1047,6 +1412,16 @@ module fbc_tb;
     apb_check(REG_DEC_BASE, 32'h0, "DEC_BASE");
     apb_write(REG_DEC_BASE, 32'h5A5A_5A5A);
     apb_check(REG_DEC_BASE, 32'h5A5A_5800, "DEC_BASE");
+    apb_write(REG_ENC_COUNT, 32'hFFFF_FFFF);
+    apb_check(REG_ENC_COUNT, 32'h003F_FFFF, "ENC_COUNT");
+    apb_write(REG_ENC_COUNT, 32'hA5A5_A5A5);
+    apb_check(REG_ENC_COUNT, 32'h0025_A5A5, "ENC_COUNT");
+    apb_write(REG_DEC_COUNT, 32'hFFFF_FFFF);
+    apb_check(REG_DEC_COUNT, 32'h003F_FFFF, "DEC_COUNT");
+    apb_write(REG_DEC_COUNT, 32'h5A5A_5A5A);
+    apb_check(REG_DEC_COUNT, 32'h001A_5A5A, "DEC_COUNT");
+    apb_write(REG_START, 32'h0);
+    apb_check(REG_START, 32'h0, "START");
 
     // Read-only and unmapped addresses
     foreach (read_only[i])
@@ -1059,6 +1434,8 @@ module fbc_tb;
     apb_check(REG_CAND_EN, 32'h5A, "CAND_EN after refused writes");
     apb_check(REG_ENC_BASE, 32'hA5A5_A400, "ENC_BASE after refused writes");
     apb_check(REG_DEC_BASE, 32'h5A5A_5800, "DEC_BASE after refused writes");
+    apb_check(REG_ENC_COUNT, 32'h0025_A5A5, "ENC_COUNT after refused writes");
+    apb_check(REG_DEC_COUNT, 32'h001A_5A5A, "DEC_COUNT after refused writes");
     apb_check(REG_STATUS, 32'h0, "STATUS after refused writes");
     apb_check(REG_ENC_TILES, 32'h0, "ENC_TILES after refused writes");
     apb_check(REG_ENC_CODES, 32'h0, "ENC_CODES after refused writes");
@@ -1070,17 +1447,26 @@ module fbc_tb;
     if (source.beats_accepted != 0)
       fail("pixel beats taken while ENC_EN is clear");
 
-    // ENC_EN reaches the core within 40 pclk cycles
+    // ENC_EN alone opens no frame
     apb_write(REG_CAND_EN, 32'hFF);
     apb_write(REG_ENC_BASE, 32'h0600_0000);
     apb_write(REG_DEC_BASE, 32'h0700_0000);
-    wait_pclk(40);
-    expect_pix_ready_low = 1'b0;
+    apb_write(REG_ENC_COUNT, 3);
+    apb_write(REG_DEC_COUNT, 8);
     apb_write(REG_CTRL, 32'h1);
     wait_pclk(40);
     wait_clk(4);
+    if (source.beats_accepted != 0)
+      fail("pixel beats taken with ENC_EN set before any start");
+    apb_check(REG_STATUS, 32'h0, "STATUS before a start");
+
+    // The start reaches the core within 40 pclk cycles
+    expect_pix_ready_low = 1'b0;
+    start_frames(START_ENC);
+    wait_pclk(40);
+    wait_clk(4);
     if (source.beats_accepted == 0)
-      fail("no pixel beat taken 40 pclk cycles after ENC_EN was set");
+      fail("no pixel beat taken 40 pclk cycles after START");
 
     // Counters reach prdata within 40 pclk cycles of their event
     forever begin
@@ -1092,6 +1478,7 @@ module fbc_tb;
     wait_encoder_done();
     apb_poll(REG_ENC_CODES, 32'd128, "ENC_CODES", code_edge);
     apb_write(REG_CTRL, 32'h3);
+    start_frames(START_DEC);
     wait_decoder_done();
     apb_poll(REG_DEC_TILES, 32'd1, "DEC_TILES", smp_last_edge);
 
@@ -1104,19 +1491,40 @@ module fbc_tb;
     if (reader.ar_count != reads || arvalid)
       fail($sformatf("%0d read bursts requested after DEC_EN was cleared", reader.ar_count - reads));
 
-    // Clearing ENC_EN stops the pixel port
+    // Clearing ENC_EN stops the pixel port and keeps the frame open
     apb_write(REG_CTRL, 32'h0);
     wait_pclk(40);
     wait_clk(4);
     expect_pix_ready_low = 1'b1;
-    source.tile_image[2] = 2;
-    source.tile_framing[2] = FRAME_GOOD;
-    source.tile_count = 3;
+    plan_tile(2, 'hFF);
     source.tiles_released = 3;
     wait_clk(300);
     if (source.beats_accepted != 512)
       fail("pixel beats taken after ENC_EN was cleared");
-    apb_check(REG_STATUS, 32'h0, "STATUS");
+    apb_check(REG_STATUS, 32'(STATUS_ENC_OPEN | STATUS_DEC_OPEN), "STATUS");
+
+    // ENC_EN set again resumes the frame within 40 pclk cycles, and its third tile ends it
+    expect_pix_ready_low = 1'b0;
+    apb_write(REG_CTRL, 32'h1);
+    wait_pclk(40);
+    wait_clk(4);
+    if (source.beats_accepted == 512)
+      fail("no pixel beat taken 40 pclk cycles after ENC_EN was set");
+    wait_encoder_done();
+    expect_pix_ready_low = 1'b1;
+
+    // A frame of no tiles is closed at once
+    source.tile_image[3] = 3;
+    source.tile_framing[3] = FRAME_GOOD;
+    source.tile_count = 4;
+    source.tiles_released = 4;
+    apb_write(REG_ENC_COUNT, 0);
+    start_frames(START_ENC);
+    wait_pclk(41);
+    wait_clk(300);
+    if (source.beats_accepted != 768)
+      fail("pixel beats taken in a frame of no tiles");
+    apb_check(REG_STATUS, 32'(STATUS_DEC_OPEN), "STATUS after a frame of no tiles");
 
     // Test mode with pclk stopped, both clocks low at each switch
     @(negedge pclk);
@@ -1148,6 +1556,10 @@ module fbc_tb;
     writer.random_state = seed_state(seed, 3);
     reader.random_state = seed_state(seed, 4);
     test_random = seed_state(seed, 5);
+
+    // A start reaches the core within 40 pclk cycles, counted here in clk cycles with a few for the
+    // read request
+    start_settle = int'($ceil(40 * 5.0 / period_ns)) + 4;
     $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
 
     case (test_name)

@@ -6,7 +6,8 @@ package fbc_tb_pkg;
   localparam int IMAGES_MAX = 16;
   localparam int RECORDS_MAX = 64;
   localparam int DECODE_SETS_MAX = 8;
-  localparam int PLAN_MAX = 64;
+  localparam int PLAN_MAX = 112;
+  localparam int DECODE_TILES_MAX = 64;
 
   localparam string SIZES_FILE = "tests/cases/sizes.hex";
   localparam string PIXEL_FILE = "tests/cases/pixel_tiles.hex";
@@ -28,16 +29,29 @@ package fbc_tb_pkg;
   localparam logic [11:0] REG_BRESP_ERRORS = 12'h024;
   localparam logic [11:0] REG_RRESP_ERRORS = 12'h028;
   localparam logic [11:0] REG_ID = 12'h02C;
+  localparam logic [11:0] REG_ENC_COUNT = 12'h030;
+  localparam logic [11:0] REG_DEC_COUNT = 12'h034;
+  localparam logic [11:0] REG_START = 12'h038;
   localparam logic [31:0] BLOCK_ID = 32'h4642_4331;
 
   localparam int CTRL_ENC_EN = 1;
   localparam int CTRL_DEC_EN = 2;
+  localparam logic [1:0] START_ENC = 2'b01;
+  localparam logic [1:0] START_DEC = 2'b10;
+  localparam logic [31:0] COUNT_MASK = 32'h003F_FFFF;
 
-  // Pixel tile framing
+  localparam logic [4:0] STATUS_FRAME_ERR = 5'b00001;
+  localparam logic [4:0] STATUS_BRESP_ERR = 5'b00010;
+  localparam logic [4:0] STATUS_RRESP_ERR = 5'b00100;
+  localparam logic [4:0] STATUS_ENC_OPEN = 5'b01000;
+  localparam logic [4:0] STATUS_DEC_OPEN = 5'b10000;
+
+  // Pixel tile framing. An abandoned tile stops part way, and a start follows it.
   typedef enum logic [1:0] {
     FRAME_GOOD,
     FRAME_EARLY_LAST,
-    FRAME_MISSING_LAST
+    FRAME_MISSING_LAST,
+    FRAME_ABANDONED
   } framing_t;
 
   // xorshift32, so every simulator draws the same sequence for a seed
