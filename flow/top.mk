@@ -95,8 +95,9 @@ $(B)/7_3_via12.odb: $(B)/7_2_route.odb flow/common/via12_fix.py
 	@tail -1 $(B)/7_3_via12.log
 $(eval $(call top_stage,7_final,$(B)/7_3_via12.odb,flow/top/final.tcl flow/common/final.tcl,))
 
-# Detailed routing alone may take more threads.
-$(B)/7_2_route.odb: OPENROAD = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+# Detailed routing alone takes more threads, a fixed count as for the tile.
+TOP_ROUTE_THREADS ?= 12
+$(B)/7_2_route.odb: OPENROAD = openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 
 # paths between the top and its tiles, by tile and kind
 $(B)/5_place_paths.rpt: $(B)/5_place.odb flow/top/paths.tcl

@@ -6,7 +6,12 @@ source [file dirname [info script]]/flat_timing.tcl
 set limit 100.0
 
 # sinks
-set sinks [all_registers -clock clk -clock_pins -edge_triggered]
+# all_registers -clock also returns the register block's flops, which only pclk reaches.
+set sinks {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if {"clk" in $clocks} { lappend sinks $pin }
+}
 set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
 set sinks [lsort -unique [concat $sinks [get_pins -of_objects $srams -filter "name == clk"]]]
 

@@ -26,6 +26,8 @@ set offset [expr {($width - ($pairs - 1) * $pitch - $pair) / 2}]
 add_pdn_stripe -grid tile -layer M5 -width $strap -spacing $spacing -pitch $pitch -offset $offset
 
 add_pdn_connect -grid tile -layers {M1 M2}
-add_pdn_connect -grid tile -layers {M2 M5}
+# One column of cuts a stack keeps the M3 and M4 landings narrow. Stacks as wide as the strap closed
+# the M3 tracks under every strap and left the router with shorts it could not clear.
+add_pdn_connect -grid tile -layers {M2 M5} -max_columns 1
 
 pdngen

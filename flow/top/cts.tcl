@@ -1,8 +1,9 @@
 # Clock tree: register tree, trunk to the tiles, then repair against the built tree
 source $::env(FLOW_DIR)/common/setup.tcl
-estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+estimate_parasitics -placement
 
 # macros off the clock net
 # Left on it, the tiles and SRAMs would get a macro tree of their own, unbalanced against the
@@ -21,6 +22,39 @@ foreach iterm [$clock_net getITerms] {
 }
 if {[llength $tiles] != 8 || [llength $srams] != 8} {
   error "found [llength $tiles] tiles and [llength $srams] SRAMs on clk"
+}
+
+# Flops in the outer channels
+# The stall and reset copies and the compare stages' own flops sit beside the tiles they serve, up
+# to 330 um from the center. On the register tree they came 110 to 170 ps after the mean, so each
+# outer channel's flops come off clk here and later hang on a leaf of that channel's trunk buffer.
+proc span {name} {
+  set box [[ord::get_db_block] findInst $name]
+  return [list [[$box getBBox] xMin] [[$box getBBox] xMax]]
+}
+set channel_flops {}
+foreach side {w e} {
+  foreach index {1 2 3} {
+    set inner [span u_tile_$side[expr {$index - 1}]]
+    set outer [span u_tile_$side$index]
+    if {$side eq "w"} {
+      set low [lindex $outer 1]
+      set high [lindex $inner 0]
+    } else {
+      set low [lindex $inner 1]
+      set high [lindex $outer 0]
+    }
+    set pins {}
+    foreach iterm [$clock_net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      set x [lindex [$inst getLocation] 0]
+      if {$x >= $low && $x <= $high} { lappend pins $iterm }
+    }
+    foreach iterm $pins { $iterm disconnect }
+    dict set channel_flops $side$index $pins
+    puts "clock: [llength $pins] flops in the channel of u_tile_$side$index"
+  }
 }
 
 # register tree
@@ -48,6 +82,23 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $clone_net
 }
+
+# APB root
+# The mux is a plain AO21 cell, and on its own it drove the merged branches' roots 650 ps apart at
+# FF, which broke hold on the APB outputs against their mean. A root buffer beside it drives them.
+estimate_parasitics -placement
+set mux_loads [lmap iterm [$mux_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}]
+insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [get_pins $mux_loads] -buffer_name clk_apb_root \
+  -net_name apb_clock_root
+set apb_root [[lindex [lmap iterm [$mux_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}] 0] getInst]
+$apb_root setLocation {*}[$clock_mux getLocation]
+puts "clock: [$apb_root getName] drives [llength $mux_loads] roots of the APB tree"
 
 # SRAMs on the nearest leaf
 # A leaf is a tree buffer that drives flops and is reached from the root through buffers alone,
@@ -132,6 +183,19 @@ foreach side {w e} {
     set previous $trunk
   }
 }
+# Channel leaves
+set channel_leaves {}
+dict for {channel pins} $channel_flops {
+  if {![llength $pins]} continue
+  set xs [lmap iterm $pins { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $pins { lindex [[$iterm getInst] getLocation] 1 }]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  set net [clock_net clk_channel_$channel]
+  add_buffer $leaf_master clk_channel_$channel $x $y [$block findNet clk_trunk_$channel] $net
+  foreach iterm $pins { $iterm connect $net }
+  dict set channel_leaves $channel [[lindex $pins 0] getInst]
+}
 detailed_placement
 
 # Constraints against the built tree
@@ -178,6 +242,16 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# Targets of the balance: each tile's clk pin, due the tile's insertion ahead of the mean, and one
+# flop of each channel leaf, due at the mean.
+set targets {}
+foreach pin $tile_pins {
+  dict set targets $pin $insertion
+}
+dict for {channel inst} $channel_leaves {
+  dict set targets [$inst getName]/CLK 0.0
+}
+
 # Each round sizes its chains from the delay a buffer added in the round before. Both kinds of
 # chain use the same cell, so one step serves both; 18 ps is a BUFx2 driving its like at SS.
 set step 18.0
@@ -185,7 +259,7 @@ set register_delays 0
 set pad_count 0
 for {set round 0} {$round < 6} {incr round} {
   set mean [mean_clock_arrival clk ss]
-  set arrivals [lmap pin $tile_pins { arrival $pin ss }]
+  set arrivals [lmap pin [dict keys $targets] { arrival $pin ss }]
   if {$register_delays} {
     set step [expr {max(5.0, ($mean - $last_mean) / $register_delays)}]
   }
@@ -193,33 +267,83 @@ for {set round 0} {$round < 6} {incr round} {
     set gained [tcl::mathop::+ {*}[lmap a $arrivals b $last_arrivals { expr {$a - $b} }]]
     set step [expr {max(5.0, $gained / $pad_count)}]
   }
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set earliest [tcl::mathfunc::min {*}$arrivals]
-  set due [expr {$mean - $insertion}]
-  puts "clock: round $round, register mean [format %.1f $mean] ps, tile pins [format %.1f $earliest]\
-    to [format %.1f $latest] ps, due at [format %.1f $due] ps"
+  set gaps [lmap pin [dict keys $targets] arrival $arrivals { expr {$arrival - ($mean - [dict get $targets $pin])} }]
+  set latest [tcl::mathfunc::max {*}$gaps]
+  set earliest [tcl::mathfunc::min {*}$gaps]
+  puts "clock: round $round, register mean [format %.1f $mean] ps, targets [format %+.1f $earliest]\
+    to [format %+.1f $latest] ps from due"
   set last_mean $mean
   set last_arrivals $arrivals
   set register_delays 0
   set pad_count 0
-  if {$latest > $due + 8} {
-    set register_delays [expr {int(ceil(($latest - $due) / $step))}]
+  if {$latest > 10} {
+    set register_delays [expr {int(ceil($latest / $step))}]
     set top_roots [chain_in_front $top_roots $register_delays clk_register_delay]
-  } elseif {$earliest < $due - 8} {
-    foreach pin $tile_pins arrival $arrivals {
-      set count [expr {int(round(($due - $arrival) / $step))}]
+  } elseif {$earliest < -10} {
+    foreach pin [dict keys $targets] gap $gaps {
+      set count [expr {int(round(-$gap / $step))}]
       if {$count <= 0} continue
-      set tile [file dirname $pin]
-      chain_in_front [list [[driver [[[$block findInst $tile] findITerm clk] getNet]] getName]/A] $count clk_pad_$tile
+      set sink [file dirname $pin]
+      set leaf [driver [[[$block findInst $sink] findITerm [file tail $pin]] getNet]]
+      chain_in_front [list [$leaf getName]/A] $count clk_pad_[regsub -all {[^A-Za-z0-9_]+} $sink _]
       incr pad_count $count
     }
   } else {
     break
   }
+
+  # Legalizing the new buffers moves the tree's arrivals by up to 20 ps, so each round measures
+  # the legal placement.
+  detailed_placement
   estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
+# APB balance
+# The APB registers sit both by the east pins and at the center, and the tree builder gave the two
+# groups roots of their own (the clone merged above), 270 ps apart at FF. Chains in front of the
+# early roots bring each root's registers to the latest.
+proc first_register {net} {
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+          return [$inst getName]/CLK
+        }
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+    set front $next
+  }
+  error "no register below [$net getName]"
+}
+set apb_roots {}
+foreach iterm [[[$apb_root findITerm Y] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match SDFH* [[$inst getMaster] getName]]} continue
+  dict set apb_roots [$inst getName] [first_register [[$inst findITerm Y] getNet]]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [lmap {root sample} $apb_roots { arrival $sample ss }]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts "clock: APB round $round, roots' registers at [join [lmap a $arrivals { format %.1f $a }] { }] ps"
+  set padded 0
+  foreach {root sample} $apb_roots arrival $arrivals {
+    set count [expr {int(round(($latest - $arrival) / 18.0))}]
+    if {$count <= 0} continue
+    set root_pin [list $root/A]
+    chain_in_front $root_pin $count clk_apb_pad
+    incr padded $count
+  }
+  if {!$padded} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_skew -setup -corner ss
 report_clock_skew -hold -corner ff
 foreach corner {ss ff} {
@@ -246,7 +370,10 @@ source $::env(FLOW_DIR)/top/report.tcl
 set stream [open $::env(BUILD_DIR)/$::env(STAGE).rpt a]
 foreach corner {ss ff} {
   set registers {}
+  # all_registers -clock also returns the register block's flops, which only pclk reaches.
   foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {"clk" ni $clocks} continue
     if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
       lappend registers [arrival [get_full_name $pin] $corner]
     }
