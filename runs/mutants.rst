@@ -22,6 +22,15 @@ again, and each tile's last beat is released at a chosen offset. Both mutants no
 and the pixel inputs now change late in the cycle and the core-reset runs add a four-cycle reset with blocks in
 flight.
 
+The encoder and decoder frames changed the control draw of seed 1, which then left two new survivors. Survivor 91
+loses bit 8 of ``DEC_COUNT`` when a start loads the decoder's remaining tile count, and survivor 92 loses the
+reset of one valid bit in the control pipeline of ``u_tile_e3``. No run had a decoder frame of more than 256
+tiles that ran to its end. The ``stalls`` run now reads a frame of 258 tiles beside its encoder traffic, holds
+the sampler at a tile boundary twice to check ``DEC_TILES`` and ``DEC_OPEN``, checks that exactly 258 tiles
+were requested, and ends with a decoder frame of no tiles. With survivor 91 the frame closes after two tiles, and
+the run fails at its first status check. The decoder frame ends shortly after the encoder's last tile, so the run
+grew by about 3,500 cycles to 68,339, and all twelve runs together took 6.4 s.
+
 .. list-table:: Final draws
    :header-rows: 1
 
@@ -31,14 +40,14 @@ flight.
      - survivors
    * - seed 1
      - 28 of 30
-     - 20 of 20
-     - 12, 15
+     - 19 of 20
+     - 12, 15, 92
    * - seed 2
      - 30 of 30
      - 20 of 20
      - none
 
-The two survivors of seed 1 cannot change a port:
+The three survivors of seed 1 cannot change a port:
 
 - 12 is survivor 13 above, renumbered. ``u_tile_w2`` is the planar candidate, whose rebuilt pixel is the plane
   value and whose code carries ``V`` where the indices would be, so the index never reaches an output. The
@@ -47,9 +56,17 @@ The two survivors of seed 1 cannot change a port:
   results come at least eight cycles apart, so the level-2 and center registers are empty whenever the
   pipeline is stalled. A probe over 7,863 stall cycles (``stalls`` and the three ``backpressure`` runs) found
   none with a valid result there. That node's stall hold does no work at the two-lane rate.
+- 92 drops the reset of ``valid[13]`` in the control pipeline of ``u_tile_e3``. Yosys names the tile's ``rst``
+  net after lane 0, but the bit is not in a lane. At the first reset edge ``valid[13]`` loads ``valid[12]``,
+  which that edge clears, so the second edge clears ``valid[13]``. A ``rst_n`` pulse of the minimum two cycles
+  is sampled low at two edges, and the tiles' registered copy of the core reset then holds their ``rst`` for
+  two edges, with their clock gates open. The only load of ``valid[13]`` is ``valid[14]``, which is cleared at
+  both edges and takes the cleared bit after them. Only a reset of one edge could let the bit out, and that
+  already lets a stale code out without the mutant. A probe compared every output of the top cycle by cycle
+  with and without the mutant over both ``core_reset`` seeds (15,741 and 16,314 cycles) and found them equal.
 
-Coverage over all runs is 99.9% of lines (728 of 729) and 99.7% of branches (358 of 359) at the top and 100% in
-the tile. The one excluded item is the default of the APB write decode in ``fbc_apb_slave``, which a write
+Coverage over all runs is 100% of lines (800 of 800) and of branches (391 of 391) at the top and 100% in the
+tile. The one excluded item is the default of the APB write decode in ``fbc_apb_slave``, which a write
 reaches only at the four writable offsets, each with its own case item.
 
 The tile's own draw (``signoff run signoff/fbc_tile.toml --only mutants``) first left two survivors in its

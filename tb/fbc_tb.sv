@@ -1166,12 +1166,14 @@ module fbc_tb;
   // always finds the tiles in the same state. We therefore hold back the last pixel beat of each tile
   // and release it a set time after a paced W beat, which leaves a gap of 1 to 7 cycles between two
   // tiles' blocks and moves the stall across the endpoint and index stages of the new tile.
-  // The decoder is enabled with a frame of no tiles, so it must not read at all.
+  // Beside them the decoder reads a frame of 258 tiles to its end, so that bit 8 of DEC_COUNT
+  // decides where it closes, and then a frame of no tiles, which must read nothing.
   task automatic test_stalls();
     localparam int GAPS = 7;
     localparam int TILES = 8 * GAPS + 1;
     localparam int SPAN_TILES = 10;
     localparam int AIM_TILES = 28;
+    localparam int DECODE_TILES = 258;
     int   masks [TILES];
     int   release_code;
     int   count;
@@ -1195,8 +1197,9 @@ module fbc_tb;
     writer.wready_period = 12;
     writer.b_latency_min = 1;
     writer.b_latency_max = 10;
+    sink.tile_goal = DECODE_TILES;
 
-    start_up(8'h01, 32'h4000_0000, 32'h3000_0000, 2'b11, TILES, 0);
+    start_up(8'h01, 32'h4000_0000, 32'h3000_0000, 2'b11, TILES, DECODE_TILES);
     for (int t = 1; t < TILES; t++) begin
       forever begin
         @(posedge clk);
@@ -1241,7 +1244,9 @@ module fbc_tb;
 
     source.last_beats_released = PLAN_MAX;
     wait_encoder_done();
-    check_counters(TILES, TILES * 64, 0, 0, 0, 0, 5'b0);
+    hold_sampler();
+    check_counters(TILES, TILES * 64, sink.tile_goal, 0, 0, 0, STATUS_DEC_OPEN);
+    sink.tile_goal = DECODE_TILES;
 
     // W ready low for random spans of 50 to 400 cycles with the pixel source always valid, so
     // that stalls meet slot handovers while the other slot is full and pixels wait
@@ -1267,7 +1272,9 @@ module fbc_tb;
     if (held_handovers == 0)
       fail($sformatf("no stall held a slot handover: the pixel port never waited longer than %0d cycles",
                      64 * BLOCK_CYCLES));
-    check_counters(TILES + SPAN_TILES, (TILES + SPAN_TILES) * 64, 0, 0, 0, 0, 5'b0);
+    hold_sampler();
+    check_counters(TILES + SPAN_TILES, (TILES + SPAN_TILES) * 64, sink.tile_goal, 0, 0, 0, STATUS_DEC_OPEN);
+    sink.tile_goal = DECODE_TILES;
 
     // Stalls aimed at the reader's last block. With W ready high the handovers come one slot time
     // apart, and a long span of W ready low that begins a lead of G cycles before the next one holds
@@ -1323,7 +1330,28 @@ module fbc_tb;
     writer.window_from = 0;
     writer.window_to = 0;
     wait_encoder_done();
-    check_counters(TILES + SPAN_TILES + AIM_TILES, (TILES + SPAN_TILES + AIM_TILES) * 64, 0, 0, 0, 0, 5'b0);
+    wait_decoder_done();
+    wait_clk(300);
+    if (reader.tiles_requested != DECODE_TILES || arvalid)
+      fail($sformatf("%0d decoder tiles requested in a frame of %0d", reader.tiles_requested, DECODE_TILES));
+    check_counters(TILES + SPAN_TILES + AIM_TILES, (TILES + SPAN_TILES + AIM_TILES) * 64, DECODE_TILES, 0, 0, 0,
+                   5'b0);
+
+    // A decoder frame of no tiles is closed at once
+    apb_write(REG_DEC_COUNT, 0);
+    start_frames(START_DEC);
+    wait_pclk(41);
+    wait_clk(300);
+    if (reader.tiles_requested != DECODE_TILES || arvalid)
+      fail("read requested in a decoder frame of no tiles");
+    apb_check(REG_STATUS, 32'h0, "STATUS after a decoder frame of no tiles");
+  endtask
+
+  // The sampler stops at the end of its tile, so that DEC_TILES holds still while it is read
+  task automatic hold_sampler();
+    sink.tile_goal = sink.tiles_done + 1;
+    for (int i = 0; i < 600 && sink.tiles_done < sink.tile_goal; i++)
+      @(posedge clk);
   endtask
 
   // One aimed stall: W ready low for a random 250 to 400 cycles from lead cycles before the
