@@ -95,8 +95,11 @@ $(B)/7_3_via12.odb: $(B)/7_2_route.odb flow/common/via12_fix.py
 	@tail -1 $(B)/7_3_via12.log
 $(eval $(call top_stage,7_final,$(B)/7_3_via12.odb,flow/top/final.tcl flow/common/final.tcl,))
 
-# Detailed routing alone takes more threads, a fixed count as for the tile.
+# The top's stages run with a fixed thread count of their own, and detailed routing with more.
+TOP_THREADS ?= 8
 TOP_ROUTE_THREADS ?= 12
+$(B)/%.odb: OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+$(B)/%.odb: OPENROAD_PYTHON = openroad -python -no_splash -threads $(TOP_THREADS) -exit
 $(B)/7_2_route.odb: OPENROAD = openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 
 # paths between the top and its tiles, by tile and kind

@@ -140,3 +140,36 @@ fakeram's typical-only view are estimates.
      - not recorded
      - not recorded
      - :doc:`top_clock_tree`
+   * - t6, straps every 5.184 um, full stacks
+     - tile
+     - 7_2_route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 4 router markers after 16 passes
+     - not recorded
+     - not recorded
+     - :doc:`tile_power_grid`
+   * - c1, channel leaves and APB roots (trial on p5's placement)
+     - top
+     - 6_cts
+     - +6.5
+     - 0
+     - -22.0
+     - not run
+     - not run
+     - 43,954
+     - not recorded
+     - :doc:`top_clock_tree`
+   * - t7, one-column stacks, VIA12 turned
+     - tile
+     - 7_final (extracted)
+     - +29.5
+     - 0
+     - +10.1
+     - 0
+     - 0 router
+     - 30,176
+     - 4,113
+     - :doc:`tile_power_grid`

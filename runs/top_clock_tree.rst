@@ -24,3 +24,47 @@ trunk buffer of their channel.
 Global routing (``make top-route``) finished with no overflow on any layer (M2 36.8% to M7 4.8% used, 825 mm of
 wire), and repair at global route took setup from -263.4 ps to +10.3 ps. Hold repair and detailed routing
 were still running when the work stopped.
+
+Channel leaves and the APB roots
+--------------------------------
+
+A look at every register's arrival on that tree showed two more faults. ``all_registers -clock clk`` also
+returned the register block's flops, which only ``pclk`` reaches, so the stage report's range of 540.8 to
+1180.8 ps at SS was mostly theirs; the report and ``scripts/clock_skew.tcl`` now keep a pin only when ``clk``
+is among its clocks. On the core clock alone the top's registers spanned 540.8 to 746.7 ps, and all of the
+late end was the 14 flops in the six outer channels.
+
+The clock stage now takes those flops off ``clk`` before the tree is built and hangs each channel's flops on a
+BUFx4 leaf driven by the channel's trunk buffer. The balance rounds then treat each channel leaf like a tile
+pin, due at the register mean instead of ahead of it. The rounds also legalize before they measure, since
+legalization moved arrivals by up to 20 ps.
+
+The APB tree had its own fault. The tree builder cloned the test clock mux (a plain AO21) for the register
+block's flops at the center, 420 um from the mux by the east pins, and the clone, merged back onto the mux's
+output, put the two groups 380 ps apart at SS. Hold on ``apb_pready`` and ``apb_pslverr``, which count from
+the mean, failed by 143 ps. A root buffer now sits at the mux and drives both roots, and a BUFx2 chain in
+front of the early root brings the two groups within 4 ps.
+
+The trial ran the new clock stage on p5's placement with the earlier tile views (run c1 in :doc:`runs`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - at 6_cts
+     - p5
+     - c1
+   * - top registers at SS (ps)
+     - 540.8 to 746.7
+     - 545.2 to 643.8
+   * - top registers at FF (ps)
+     - 299.7 to 714.8 (with APB)
+     - 302.7 to 356.7
+   * - tile pins at SS (ps), due at mean less 190.4
+     - 382.0 to 397.8
+     - 387.4 to 397.1
+   * - hold at FF after repair (ps)
+     - +14.6
+     - -22.0 (scan hops in the write master, left to the routing stage's repair)
+   * - setup at SS after repair (ps)
+     - +6.0
+     - +6.5
