@@ -9,14 +9,11 @@ the top logic and eight 256x64 SRAMs.
 
 ![routed tile](doc/images/fbc_tile_route.png)
 
-*The routed candidate tile, 71.28 x 90.99 um; its eight copies stand in one row with the center between W0 and E0.*
+*The signed-off candidate tile, 71.28 x 90.99 um, with its M5 strap pairs every 5.184 um and its pins on the east edge (`make tile-route`, scaled down). Its eight copies stand in one row with the center between W0 and E0.*
 
-**Status: not signed off.** Both levels are placed at full size on their designed floorplans within the
-period (tile +19.6 ps, top +28.9 ps at SS before the clock tree). The tile is routed and has been through the
-full sign-off: IR drop (0.954% against 0.75%), one DRC rule and the run record are open
-(`runs/tile_first_signoff.rst`). The top has its clock tree (setup +6.0 ps, hold +14.6 ps) and a global route
-with no overflow, and its detailed routing and full sign-off are still to come (`runs/top_clock_tree.rst`).
-Open items stand in `signoff/pending`.
+**Status: not signed off.** The candidate tile is signed off (`SIGNOFF PASS fbc_tile`, `runs/tile_signoff.rst`).
+The top is being taken to GDS on its designed floorplan with the signed-off tile, and its full sign-off and the
+project's own checks across the hierarchy are still to come. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,27 +21,27 @@ Figures name the run that gave them; the run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile routed: setup +28.0 ps, hold +9.8 ps, both modes (sign-off slack passed); top after its clock tree: setup +6.0 ps, hold +14.6 ps | tile: `signoff run -D build=build/tile2`, RTL of commit ca58752; top: `make top-cts` |
-| throughput | one block every 16/LANES = 8 cycles; at most 8 W-ready cycles a block with W ready low a third of the time | 5.40 W-ready cycles a block; one code every 8 cycles at full rate | bench `test=workload`, `test=full_rate` |
-| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,454 synthesized, 30,081 placed; top 33,746 synthesized | tile sign-off `size`; `make build/ci_top/1_synth.v` |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +29.5 ps, hold +10.1 ps, both modes, every corner; top after its clock tree: setup +5.2 ps, hold +13.9 ps | tile: `signoff run signoff/fbc_tile.toml` at `10fa62d`; top: `make top-cts` |
+| throughput | one block every 16/LANES = 8 cycles; at most 8 W-ready cycles a block with W ready low a third of the time | 5.39 W-ready cycles a block; 64 codes in 512 cycles at full rate | tile sign-off `bench` (`test=workload`, `test=full_rate`) |
+| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 30,205 placed and routed; top 33,746 synthesized | tile sign-off `size`; `make top-synth` |
 | outline | 8:1 strip | 859.68 x 107.46 um (8.0:1), tile 71.28 x 90.99 um | `make top-floorplan` |
-| utilization | tiles 58%, top 52% | tile 58.1% placed (63.8% routed, with 2,100 hold buffers); center 45.7% placed | `make tile-place`, `make top-place` |
+| utilization | tiles 58%, top 52% | tile 57.9% at the floorplan, 64.1% routed with the clock tree and hold buffers | tile sign-off `placement` |
 | channels | at most 12 um | 9.99 to 10.04 um | top floorplan |
 | layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5 | tile sign-off `routing` |
 | Vt | SLVT at most 32% of cells | tile 0.7% | tile `7_final.rpt` |
-| skew | 100 ps across the hierarchy | tile alone 51 ps; flat not yet measured, and far-channel flops of the top arrive about 170 ps after the mean | tile sign-off `clocks`; `runs/top_clock_tree.rst` |
-| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.954% VDD, 0.893% VSS: open; top not yet run | tile sign-off, rebuilt tile |
-| DRC, LVS | kit deck, no new rule class | tile LVS pass; DRC 149 `V0.M1.AUX.3` markers: open | tile sign-off |
-| coverage | 90% lines and branches | 100% and 100% (top and tile) | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | `signoff --only mutants` |
-
+| skew | 100 ps across the hierarchy | tile alone 49.6 ps; top registers 541.8 to 636.3 ps at SS after its clock tree, flat not yet measured | tile sign-off `clocks`; `runs/top_clock_tree.rst` |
+| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.488% fed at the top's M8 landings; top not yet run | tile sign-off `ir` |
+| DRC, LVS | kit deck, no new rule class | tile: both pass | tile sign-off |
+| coverage | 90% lines and branches | top 100% and 100% (800 lines, 391 branches); tile 100% and 100% | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20 (seed 1), 30 of 30 and 20 of 20 (seed 2); tile 29 of 30 and 19 of 20 | `signoff --only mutants`, `runs/mutants.rst` |
 
 ## RTL freeze
 
 The RTL is frozen at commit `ca58752`, after the last changes that the runs called for (the slice writes that
 Yosys elaborated wrongly, the decoder's AR path, the stall copies' reset, the configuration capture and the
 tile's pipeline numbering). From here an RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+written in its commit. Two such changes have been made: `25e6490` (the four-state check would not compile)
+and `d8a28e2` (frames and the tile index, from a second review of the plan).
 
 ## Documents
 
@@ -70,7 +67,7 @@ is copied into the repository.
 bash .ci/run
 ```
 
-It runs the model's unit tests, `signoff run --only lock,design,bench,mutants` on both levels, the tile's flow
+It runs the model's unit tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the tile's flow
 through global placement, `signoff run --early` on both levels and the floorplan check (`make ci`).
 
 ## Building
