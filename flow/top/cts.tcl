@@ -184,6 +184,25 @@ foreach side {w e} {
   }
 }
 # Channel leaves
+proc first_register {net} {
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+          return [$inst getName]/CLK
+        }
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+    set front $next
+  }
+  error "no register below [$net getName]"
+}
 set channel_leaves {}
 dict for {channel pins} $channel_flops {
   if {![llength $pins]} continue
@@ -194,7 +213,63 @@ dict for {channel pins} $channel_flops {
   set net [clock_net clk_channel_$channel]
   add_buffer $leaf_master clk_channel_$channel $x $y [$block findNet clk_trunk_$channel] $net
   foreach iterm $pins { $iterm connect $net }
-  dict set channel_leaves $channel [[lindex $pins 0] getInst]
+  dict set channel_leaves $channel [list [[[lindex $pins 0] getInst] getName]/CLK clk_channel_$channel]
+}
+
+# Gate leaves
+# The compare stages' clock gates stand in the channels, and the tree builder served them from
+# leaves up to 170 um away across a tile. With global routing parasitics their gated flops came
+# 200 ps after the mean at FF and hold failed by 176 ps, so each channel's gates move, with the trees
+# the builder made behind them, to a leaf of the channel's trunk buffer.
+set emptied {}
+foreach side {w e} {
+  foreach index {0 1 2 3} {
+    set box [[$block findInst u_tile_$side$index] getBBox]
+    if {$side eq "w"} {
+      set low [$box xMax]
+      set high [expr {$low + 12 * $dbu}]
+    } else {
+      set high [$box xMin]
+      set low [expr {$high - 12 * $dbu}]
+    }
+    set gates {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set x [lindex [$inst getLocation] 0]
+      if {$x >= $low && $x <= $high} { lappend gates $inst }
+    }
+    if {![llength $gates]} continue
+    set xs [lmap gate $gates { lindex [$gate getLocation] 0 }]
+    set ys [lmap gate $gates { lindex [$gate getLocation] 1 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    set net [clock_net clk_gates_$side$index]
+    add_buffer $leaf_master clk_gates_$side$index $x $y [$block findNet clk_trunk_$side$index] $net
+    foreach gate $gates {
+      set pin [$gate findITerm CLK]
+      lappend emptied [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+    }
+    set sample [first_register [[[lindex $gates 0] findITerm GCLK] getNet]]
+    dict set channel_leaves gates_$side$index [list $sample clk_gates_$side$index]
+    puts "clock: [llength $gates] clock gates by u_tile_$side$index on clk_gates_$side$index"
+  }
+}
+
+# Tree buffers that the move left without loads go, and so do their drivers in turn.
+while {[llength $emptied]} {
+  set next {}
+  foreach net [lsort -unique $emptied] {
+    if {[llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} continue
+    set buffer [driver $net]
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    lappend next [[$buffer findITerm A] getNet]
+    puts "clock: [$buffer getName] removed, its loads gone"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  set emptied $next
 }
 detailed_placement
 
@@ -248,8 +323,14 @@ set targets {}
 foreach pin $tile_pins {
   dict set targets $pin $insertion
 }
-dict for {channel inst} $channel_leaves {
-  dict set targets [$inst getName]/CLK 0.0
+set target_leaves {}
+foreach pin $tile_pins {
+  dict set target_leaves $pin [[driver [[[$block findInst [file dirname $pin]] findITerm clk] getNet]] getName]
+}
+dict for {channel entry} $channel_leaves {
+  lassign $entry pin leaf
+  dict set targets $pin 0.0
+  dict set target_leaves $pin $leaf
 }
 
 # Each round sizes its chains from the delay a buffer added in the round before. Both kinds of
@@ -283,9 +364,8 @@ for {set round 0} {$round < 6} {incr round} {
     foreach pin [dict keys $targets] gap $gaps {
       set count [expr {int(round(-$gap / $step))}]
       if {$count <= 0} continue
-      set sink [file dirname $pin]
-      set leaf [driver [[[$block findInst $sink] findITerm [file tail $pin]] getNet]]
-      chain_in_front [list [$leaf getName]/A] $count clk_pad_[regsub -all {[^A-Za-z0-9_]+} $sink _]
+      set leaf [dict get $target_leaves $pin]
+      chain_in_front [list $leaf/A] $count clk_pad_[regsub -all {[^A-Za-z0-9_]+} $leaf _]
       incr pad_count $count
     }
   } else {
@@ -301,25 +381,6 @@ for {set round 0} {$round < 6} {incr round} {
 # The APB registers sit both by the east pins and at the center, and the tree builder gave the two
 # groups roots of their own (the clone merged above), 270 ps apart at FF. Chains in front of the
 # early roots bring each root's registers to the latest.
-proc first_register {net} {
-  set front [list $net]
-  while {[llength $front]} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-          return [$inst getName]/CLK
-        }
-        set output [$inst findITerm Y]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-      }
-    }
-    set front $next
-  }
-  error "no register below [$net getName]"
-}
 set apb_roots {}
 foreach iterm [[[$apb_root findITerm Y] getNet] getITerms] {
   if {![$iterm isInputSignal]} continue
