@@ -173,3 +173,14 @@ fakeram's typical-only view are estimates.
      - 30,176
      - 4,113
      - :doc:`tile_power_grid`
+   * - p7, signed-off tile
+     - top
+     - 7_1_groute, stopped in hold repair
+     - -17.0
+     - not recorded
+     - -176.1
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_clock_tree`

@@ -68,3 +68,26 @@ The trial ran the new clock stage on p5's placement with the earlier tile views 
    * - setup at SS after repair (ps)
      - +6.0
      - +6.5
+
+Clock gates in the channels
+---------------------------
+
+The first top built with the signed-off tile (run p7 in :doc:`runs`) passed its clock stage (setup +5.2 ps,
+hold +13.9 ps at ``6_cts``), but global routing with repair stalled: setup repair ended at -17.0 ps, and hold
+repair started from -176.1 ps on 980 endpoints and made no progress in 30 minutes. The worst hold path, read
+again on global-route parasitics, was a tile's ``res_code`` into the compare tree:
+
+.. code-block:: none
+
+    127.8  349.9 ^ clkbuf_leaf_3_clk/Y (BUFx8_ASAP7_75t_L)
+    148.8  498.7 ^ u_compare_tree.u_node_e0_e1.u_data_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
+     22.1  520.9 ^ clkbuf_0_u_compare_tree.u_node_e0_e1.data_clock/Y (BUFx12_ASAP7_75t_L)
+                  -170.7   slack (VIOLATED)
+
+``clkbuf_leaf_3_clk`` stood at x = 619 um in the channel E0|E1 and fed clock gates from x = 531 to 702 um,
+across tile E0, where only M6 and M7 are free. The slow edge at the far gate made the gate itself take 149 ps.
+The clock stage now moves each channel's clock gates, with the gated trees that the tree builder made behind
+them, onto a BUFx4 leaf of that channel's trunk buffer, and the balance rounds bring a flop behind each such
+leaf to the register mean, as they do for the channel flops. Tree buffers that lost all their loads are
+removed. In the rebuilt clock stage nine gates moved (two by W0, two by W2, three by E0 and two by E2) and
+the rounds ended within -8.8 and +6.8 ps of due.

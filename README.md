@@ -12,8 +12,9 @@ the top logic and eight 256x64 SRAMs.
 *The signed-off candidate tile, 71.28 x 90.99 um, with its M5 strap pairs every 5.184 um and its pins on the east edge (`make tile-route`, scaled down). Its eight copies stand in one row with the center between W0 and E0.*
 
 **Status: not signed off.** The candidate tile is signed off (`SIGNOFF PASS fbc_tile`, `runs/tile_signoff.rst`).
-The top is being taken to GDS on its designed floorplan with the signed-off tile, and its full sign-off and the
-project's own checks across the hierarchy are still to come. Open items stand in `signoff/pending`.
+The top has its clock tree on the designed floorplan with the signed-off tile (setup +0.2 ps, hold +14.6 ps at
+`6_cts`), and its routing, GDS, full sign-off and the project's own checks across the hierarchy are still to
+come (`runs/top_clock_tree.rst`). Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,15 +22,15 @@ Figures name the run that gave them; the run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +29.5 ps, hold +10.1 ps, both modes, every corner; top after its clock tree: setup +5.2 ps, hold +13.9 ps | tile: `signoff run signoff/fbc_tile.toml` at `10fa62d`; top: `make top-cts` |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +29.5 ps, hold +10.1 ps, both modes, every corner; top after its clock tree: setup +0.2 ps, hold +14.6 ps | tile: `signoff run signoff/fbc_tile.toml` at `10fa62d`; top: `make top-cts` at `c64319e` |
 | throughput | one block every 16/LANES = 8 cycles; at most 8 W-ready cycles a block with W ready low a third of the time | 5.39 W-ready cycles a block; 64 codes in 512 cycles at full rate | tile sign-off `bench` (`test=workload`, `test=full_rate`) |
-| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 30,205 placed and routed; top 33,746 synthesized | tile sign-off `size`; `make top-synth` |
-| outline | 8:1 strip | 859.68 x 107.46 um (8.0:1), tile 71.28 x 90.99 um | `make top-floorplan` |
-| utilization | tiles 58%, top 52% | tile 57.9% at the floorplan, 64.1% routed with the clock tree and hold buffers | tile sign-off `placement` |
-| channels | at most 12 um | 9.99 to 10.04 um | top floorplan |
+| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 30,205 placed and routed; top 34,631 synthesized, 48,154 after its clock tree | tile sign-off `size`; `make top-synth`, `make top-cts` |
+| outline | 8:1 strip | 861.84 x 107.73 um (8.00:1), tile 71.28 x 90.99 um | `make top-floorplan`, `scripts/check_floorplan.py` |
+| utilization | tiles 58%, top 52% | tile 57.9% at the floorplan, 64.1% routed with the clock tree and hold buffers; center 45.7% placed | tile sign-off `placement`; `scripts/check_floorplan.py` on `5_place.odb` |
+| channels | at most 12 um | 9.99 to 10.04 um | `scripts/check_floorplan.py` on `5_place.odb` |
 | layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5 | tile sign-off `routing` |
 | Vt | SLVT at most 32% of cells | tile 0.7% | tile `7_final.rpt` |
-| skew | 100 ps across the hierarchy | tile alone 49.6 ps; top registers 541.8 to 636.3 ps at SS after its clock tree, flat not yet measured | tile sign-off `clocks`; `runs/top_clock_tree.rst` |
+| skew | 100 ps across the hierarchy | tile alone 49.6 ps; top registers 489.7 to 654.4 ps at SS and 292.6 to 371.6 ps at FF after its clock tree (placement parasitics), flat not yet measured | tile sign-off `clocks`; `runs/top_clock_tree.rst` |
 | static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.488% fed at the top's M8 landings; top not yet run | tile sign-off `ir` |
 | DRC, LVS | kit deck, no new rule class | tile: both pass | tile sign-off |
 | coverage | 90% lines and branches | top 100% and 100% (800 lines, 391 branches); tile 100% and 100% | `signoff --only coverage` |
