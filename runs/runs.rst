@@ -184,3 +184,14 @@ fakeram's typical-only view are estimates.
      - not recorded
      - not recorded
      - :doc:`top_clock_tree`
+   * - p8, gate leaves
+     - top
+     - 7_1_groute, stopped in hold repair
+     - -158.1
+     - -24,815
+     - -106.5
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_clock_tree`

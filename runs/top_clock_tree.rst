@@ -91,3 +91,21 @@ them, onto a BUFx4 leaf of that channel's trunk buffer, and the balance rounds b
 leaf to the register mean, as they do for the channel flops. Tree buffers that lost all their loads are
 removed. In the rebuilt clock stage nine gates moved (two by W0, two by W2, three by E0 and two by E2) and
 the rounds ended within -8.8 and +6.8 ps of due.
+
+Global route with the gate leaves (run p8) took 20 minutes and 23 extra passes, and ended with no overflow on
+any layer (M2 37.8%, M3 31.9%, M7 5.1% used, 850 mm of wire). Repair on its parasitics then left two faults,
+and the run was stopped in hold repair:
+
+.. code-block:: none
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -481.627 |   -29152.6 |   -32315.7 |    658 | scan_out[1]
+    final |       8 |     281 |       25 |      6 |    12 |    +0.0% | -158.128 |   -24815.4 |     -158.1 |      1 | scan_out[1]
+    [INFO RSZ-0046] Found 481 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -106.528 | -24689.441 | u_compare_tree.side_code[110]_reg/SI
+
+- ``scan_out[1]`` takes the whole period in the functional mode, and chain 1 leaves tile W0's chain for the
+  east edge, about 550 um away. In p7 repair brought it to -17.0 ps; here it stayed at -158.1 ps. Ending each
+  top chain on a top flop beside its port, instead of on a tile's chain, would shorten the path to the pin.
+- The gate leaves are balanced on one flop behind one gate each, and the top's registers now span 489.7 to
+  654.4 ps at SS. Hold fails on the scan hops into the compare tree's gated flops (-106.5 ps on 481 endpoints),
+  which arrive later than the flops ahead of them in their chains.

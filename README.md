@@ -13,8 +13,9 @@ the top logic and eight 256x64 SRAMs.
 
 **Status: not signed off.** The candidate tile is signed off (`SIGNOFF PASS fbc_tile`, `runs/tile_signoff.rst`).
 The top has its clock tree on the designed floorplan with the signed-off tile (setup +0.2 ps, hold +14.6 ps at
-`6_cts`), and its routing, GDS, full sign-off and the project's own checks across the hierarchy are still to
-come (`runs/top_clock_tree.rst`). Open items stand in `signoff/pending`.
+`6_cts`) and a global route with no overflow, but repair at global route left setup at -158.1 ps on
+`scan_out[1]` and hold at -106.5 ps on scan hops into the compare tree (`runs/top_clock_tree.rst`). Its
+detailed routing, GDS, full sign-off and the project's own checks across the hierarchy are still to come. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
