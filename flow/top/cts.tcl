@@ -203,6 +203,31 @@ proc first_register {net} {
   }
   error "no register below [$net getName]"
 }
+# Every register clock pin below a net, through buffers, inverters and clock gates
+proc registers_below {net} {
+  set found {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+          lappend found [$inst getName]/CLK
+          continue
+        }
+        foreach output {Y GCLK} {
+          set pin [$inst findITerm $output]
+          if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  if {![llength $found]} { error "no register below [$net getName]" }
+  return $found
+}
 set channel_leaves {}
 dict for {channel pins} $channel_flops {
   if {![llength $pins]} continue
@@ -213,14 +238,17 @@ dict for {channel pins} $channel_flops {
   set net [clock_net clk_channel_$channel]
   add_buffer $leaf_master clk_channel_$channel $x $y [$block findNet clk_trunk_$channel] $net
   foreach iterm $pins { $iterm connect $net }
-  dict set channel_leaves $channel [list [[[lindex $pins 0] getInst] getName]/CLK clk_channel_$channel]
+  dict set channel_leaves $channel [list [lmap iterm $pins { string cat [[$iterm getInst] getName] /CLK }] \
+    clk_channel_$channel]
 }
 
 # Gate leaves
 # The compare stages' clock gates stand in the channels, and the tree builder served them from
 # leaves up to 170 um away across a tile. With global routing parasitics their gated flops came
 # 200 ps after the mean at FF and hold failed by 176 ps, so each channel's gates move, with the trees
-# the builder made behind them, to a leaf of the channel's trunk buffer.
+# the builder made behind them, to leaves of the channel's trunk buffer. Each gate has a leaf of its
+# own: gates that shared one leaf, balanced on a single flop, left their flops from 165 ps early to
+# 10 ps late of the mean (run p8), since the trees behind the gates differ in depth.
 set emptied {}
 foreach side {w e} {
   foreach index {0 1 2 3} {
@@ -239,21 +267,22 @@ foreach side {w e} {
       if {$x >= $low && $x <= $high} { lappend gates $inst }
     }
     if {![llength $gates]} continue
-    set xs [lmap gate $gates { lindex [$gate getLocation] 0 }]
-    set ys [lmap gate $gates { lindex [$gate getLocation] 1 }]
-    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
-    set net [clock_net clk_gates_$side$index]
-    add_buffer $leaf_master clk_gates_$side$index $x $y [$block findNet clk_trunk_$side$index] $net
+    set number 0
     foreach gate $gates {
+      lassign [$gate getLocation] x y
+      set name clk_gates_$side${index}_$number
+      set net [clock_net $name]
+      add_buffer $leaf_master $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [$block findNet clk_trunk_$side$index] $net
       set pin [$gate findITerm CLK]
       lappend emptied [$pin getNet]
       $pin disconnect
       $pin connect $net
+      set registers [registers_below [[$gate findITerm GCLK] getNet]]
+      dict set channel_leaves gates_$side${index}_$number [list $registers $name]
+      puts "clock: [$gate getName] with [llength $registers] registers on $name"
+      incr number
     }
-    set sample [first_register [[[lindex $gates 0] findITerm GCLK] getNet]]
-    dict set channel_leaves gates_$side$index [list $sample clk_gates_$side$index]
-    puts "clock: [llength $gates] clock gates by u_tile_$side$index on clk_gates_$side$index"
   }
 }
 
@@ -295,6 +324,12 @@ proc arrival {pin corner} {
   }
   return [expr {[get_property [get_pins $pin] arrival_min_rise] / 0.95}]
 }
+# mean arrival of a group of pins
+proc group_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [arrival $pin $corner]}] }
+  return [expr {$sum / [llength $pins]}]
+}
 
 set delay_buffers 0
 proc chain_in_front {loads count prefix} {
@@ -317,20 +352,21 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-# Targets of the balance: each tile's clk pin, due the tile's insertion ahead of the mean, and one
-# flop of each channel leaf, due at the mean.
+# Targets of the balance: each tile's clk pin, due the tile's insertion ahead of the mean, and the
+# registers of each channel leaf and gate leaf, whose mean is due at the register mean.
 set targets {}
-foreach pin $tile_pins {
-  dict set targets $pin $insertion
-}
+set target_pins {}
 set target_leaves {}
 foreach pin $tile_pins {
+  dict set targets $pin $insertion
+  dict set target_pins $pin [list $pin]
   dict set target_leaves $pin [[driver [[[$block findInst [file dirname $pin]] findITerm clk] getNet]] getName]
 }
 dict for {channel entry} $channel_leaves {
-  lassign $entry pin leaf
-  dict set targets $pin 0.0
-  dict set target_leaves $pin $leaf
+  lassign $entry pins leaf
+  dict set targets $channel 0.0
+  dict set target_pins $channel $pins
+  dict set target_leaves $channel $leaf
 }
 
 # Each round sizes its chains from the delay a buffer added in the round before. Both kinds of
@@ -340,7 +376,7 @@ set register_delays 0
 set pad_count 0
 for {set round 0} {$round < 6} {incr round} {
   set mean [mean_clock_arrival clk ss]
-  set arrivals [lmap pin [dict keys $targets] { arrival $pin ss }]
+  set arrivals [lmap pin [dict keys $targets] { group_arrival [dict get $target_pins $pin] ss }]
   if {$register_delays} {
     set step [expr {max(5.0, ($mean - $last_mean) / $register_delays)}]
   }
@@ -407,6 +443,12 @@ for {set round 0} {$round < 4} {incr round} {
 
 report_clock_skew -setup -corner ss
 report_clock_skew -hold -corner ff
+set mean [mean_clock_arrival clk ss]
+dict for {key pins} $target_pins {
+  set arrivals [lmap pin $pins { arrival $pin ss }]
+  puts "clock: ss [format %-32s $key] [format %4d [llength $pins]] pins, [format %6.1f [tcl::mathfunc::min {*}$arrivals]]\
+    to [format %6.1f [tcl::mathfunc::max {*}$arrivals]] ps, due [format %6.1f [expr {$mean - [dict get $targets $key]}]] ps"
+}
 foreach corner {ss ff} {
   set mean [mean_clock_arrival clk $corner]
   foreach pin $tile_pins {

@@ -104,8 +104,32 @@ def serpentine(group, westward):
     return [inst for unit in order for inst in unit]
 
 
-def add_buffer(name, location, input_net, output_net):
-    inst = odb.dbInst_create(block, buffer_master, name)
+def clock_domain(unit):
+    # The net on the clock pin: clk itself, or the output of the clock gate that serves the flop
+    net = unit[0].findITerm("CLK").getNet()
+    return net.getName() if net is not None else ""
+
+
+def domain_order(group, westward):
+    # The compare stages' flops sit behind clock gates whose trees arrive apart from the register
+    # tree's, and a scan hop from one tree into another needs hold repair. So each clock domain of
+    # the group is walked in one piece, and the domains follow one another toward the tile. The
+    # ungated core domain comes first: a chain that began on a register of the APB clock had its
+    # long hop from the scan input held to the crossing's 943 ps, less the core's mean arrival at
+    # the port, and missed it by up to 187 ps after the clock tree.
+    domains = {}
+    for unit in group:
+        domains.setdefault(clock_domain(unit), []).append(unit)
+    def mean_x(units):
+        return sum(unit_center(unit)[0] for unit in units) / len(units)
+    order = []
+    for name in sorted(domains, key=lambda name: (name != "clk", -mean_x(domains[name]) if westward else mean_x(domains[name]), name)):
+        order += serpentine(domains[name], westward)
+    return order
+
+
+def add_buffer(name, location, input_net, output_net, master=buffer_master):
+    inst = odb.dbInst_create(block, master, name)
     inst.setLocation(round(location[0] * dbu), round(location[1] * dbu))
     inst.setPlacementStatus("PLACED")
     inst.findITerm("A").connect(input_net)
@@ -121,10 +145,13 @@ def port_location(bterm):
 
 
 orders = []
+hops = []
 for index in range(chains):
     tile = tiles[index // 2]
     tile_chain = index % 2
-    order = serpentine(groups[index], westward=index < chains // 2)
+    order = domain_order(groups[index], westward=index < chains // 2)
+    if clock_domain([order[0]]) != "clk":
+        raise SystemExit(f"scan.py: chain {index} begins on {order[0].getName()}, off the core clock")
 
     # scan input port into the first flop
     in_term = block.findBTerm(f"scan_in[{index}]")
@@ -142,11 +169,13 @@ for index in range(chains):
         scan_in = inst.findITerm("SI")
         scan_in.disconnect()
         scan_in.connect(previous)
+        hops.append((previous, scan_in))
         previous = inst.findITerm("QN").getNet()
     tile_in = tile.findITerm(f"scan_in[{tile_chain}]")
     if tile_in.getNet() is not None:
         raise SystemExit(f"scan.py: {tile.getName()}/scan_in[{tile_chain}] is already connected")
     tile_in.connect(previous)
+    hops.append((previous, tile_in))
     tile_out = tile.findITerm(f"scan_out[{tile_chain}]")
     if tile_out.getNet() is not None:
         raise SystemExit(f"scan.py: {tile.getName()}/scan_out[{tile_chain}] is already connected")
@@ -162,13 +191,57 @@ for index in range(chains):
     if port_buffer:
         drivers[0].getInst().findITerm("A").disconnect()
         drivers[0].getInst().findITerm("A").connect(tail)
+        hops.append((tail, drivers[0].getInst().findITerm("A")))
     else:
         out_term.disconnect()
         name = out_term.getName() if block.findNet(out_term.getName()) is None else f"scan_out_port_{index}"
         port_net = odb.dbNet_create(block, name)
         out_term.connect(port_net)
-        add_buffer(f"scan_out_buffer_{index}", port_location(out_term), tail, port_net)
+        port_buffer = add_buffer(f"scan_out_buffer_{index}", port_location(out_term), tail, port_net)
+        hops.append((tail, port_buffer.findITerm("A")))
     orders.append((tile, tile_chain, order))
+
+# Repeaters across the tiles
+# A hop that crosses a tile can only be buffered where the tiles leave room: in the channels between
+# them and in the center. repair_design left such nets to global routing, where chain 1's tail, from
+# tile W3 to its port on the east edge, ended 158 ps short in the functional mode. Each hop longer
+# than 60 um gets a BUFx4 in every channel it crosses and one every 100 um or less across the center.
+repeater_master = db.findMaster("BUFx4_ASAP7_75t_L")
+spans = sorted((tile.getBBox().xMin() / dbu, tile.getBBox().xMax() / dbu) for tile in tiles)
+stops = []
+for (_, left), (right, _) in zip(spans, spans[1:]):
+    count = max(1, int(-(-(right - left) // 100.0)) - 1)
+    stops += [left + (right - left) * (k + 1) / (count + 1) for k in range(count)]
+
+
+def driver_location(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return pin_center(iterm)
+    raise SystemExit(f"scan.py: no driver on {net.getName()}")
+
+
+core = block.getCoreArea()
+repeaters = 0
+for number, (net, sink) in enumerate(hops):
+    (x0, y0), (x1, y1) = driver_location(net), pin_center(sink)
+    if abs(x1 - x0) <= 60.0:
+        continue
+    low, high = min(x0, x1), max(x0, x1)
+    xs = sorted((x for x in stops if low + 10.0 < x < high - 10.0), reverse=x1 < x0)
+    if not xs:
+        continue
+    sink.disconnect()
+    current = net
+    for k, x in enumerate(xs):
+        y = y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+        y = min(max(y, core.yMin() / dbu), (core.yMax() - repeater_master.getHeight()) / dbu)
+        following = odb.dbNet_create(block, f"scan_repeat_{number}_{k}")
+        add_buffer(f"scan_repeater_{number}_{k}", (x - 0.5, y), current, following, repeater_master)
+        current = following
+        repeaters += 1
+    sink.connect(current)
+print(f"scan: {repeaters} repeaters on hops across the tiles")
 
 # Tie outputs left without a load go.
 for inst in list(block.getInsts()):
