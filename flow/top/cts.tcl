@@ -129,6 +129,7 @@ proc driver {net} {
     }
   }
 }
+set sram_groups {}
 foreach sram $srams {
   set pin [$sram findITerm clk]
   set box [$pin getBBox]
@@ -141,8 +142,7 @@ foreach sram $srams {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts "clock: [$sram getName] on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its driver"
+  dict lappend sram_groups $best $sram
 }
 
 # Trunk to the tiles
@@ -239,10 +239,15 @@ dict for {channel pins} $channel_flops {
   add_buffer $leaf_master clk_channel_$channel $x $y [$block findNet clk_trunk_$channel] $net
   foreach iterm $pins { $iterm connect $net }
   dict set channel_leaves $channel [list [lmap iterm $pins { string cat [[$iterm getInst] getName] /CLK }] \
-    clk_channel_$channel]
+    clk_channel_$channel/A]
 }
 
 # Gate leaves
+# The reach is measured from the tile's edge. At 12 um it left the center's front stages (the west
+# and east compare nodes and the launch gates, 14 to 23 um from W0 and E0) on the register tree,
+# where a leaf in the channel E0|E1 fed the east node's gate 88 um away across tile E0: at global
+# route that gate came 97 ps late and hold failed by 96 ps into it from the E0|E1 node (run p9).
+set gate_reach 24
 # The compare stages' clock gates stand in the channels, and the tree builder served them from
 # leaves up to 170 um away across a tile. With global routing parasitics their gated flops came
 # 200 ps after the mean at FF and hold failed by 176 ps, so each channel's gates move, with the trees
@@ -255,10 +260,10 @@ foreach side {w e} {
     set box [[$block findInst u_tile_$side$index] getBBox]
     if {$side eq "w"} {
       set low [$box xMax]
-      set high [expr {$low + 12 * $dbu}]
+      set high [expr {$low + $::gate_reach * $dbu}]
     } else {
       set high [$box xMin]
-      set low [expr {$high - 12 * $dbu}]
+      set low [expr {$high - $::gate_reach * $dbu}]
     }
     set gates {}
     foreach inst [$block getInsts] {
@@ -279,11 +284,52 @@ foreach side {w e} {
       $pin disconnect
       $pin connect $net
       set registers [registers_below [[$gate findITerm GCLK] getNet]]
-      dict set channel_leaves gates_$side${index}_$number [list $registers $name]
+      dict set channel_leaves gates_$side${index}_$number [list $registers $name/A]
       puts "clock: [$gate getName] with [llength $registers] registers on $name"
       incr number
     }
   }
+}
+
+# SRAM leaves
+# Hung on the nearest leaf itself, two SRAM clock pins (25 fF each) loaded it with 64 fF, and the
+# SRAMs and that leaf's flops came 50 to 65 ps after the register mean (run p9); a BUFx4 for two
+# SRAMs took 109 ps. Each SRAM gets a trunk-sized leaf of its own instead, balanced like the other
+# leaves. Driven from the nearest leaf's input, such leaves still came 45 ps late, so they are
+# driven from one level higher and padded to the mean.
+set number 0
+dict for {near members} $sram_groups {
+  set parent [[[driver $near] findITerm A] getNet]
+  set above [driver $parent]
+  if {$above ne "" && [string match BUF* [[$above getMaster] getName]]} {
+    set parent [[$above findITerm A] getNet]
+  }
+  foreach sram $members {
+    set box [[$sram findITerm clk] getBBox]
+    set name clk_sram_$number
+    set net [clock_net $name]
+    add_buffer $trunk_master $name [expr {double([$box xMin]) / $dbu - 3.0}] [expr {double([$box yMin]) / $dbu}] \
+      $parent $net
+    [$sram findITerm clk] connect $net
+    dict set channel_leaves sram_$number [list [list [$sram getName]/clk] $name/A]
+    puts "clock: [$sram getName] on $name, beside [$near getName]"
+    incr number
+  }
+}
+
+# Clock gates in the center
+# The tree builder gives each gate's registers a tree of its own, which it does not balance against
+# the register tree: the west tag gate's registers came 37 ps ahead of the mean (run p9). Each
+# core clock gate that stayed on the builder's tree is a target of the balance, padded in front of
+# its clock pin.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match clk_gates_* [[[$inst findITerm CLK] getNet] getName]]} continue
+  set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
+  if {"clk" ni $clocks} continue
+  set registers [registers_below [[$inst findITerm GCLK] getNet]]
+  dict set channel_leaves gate_[$inst getName] [list $registers [$inst getName]/CLK]
+  puts "clock: [$inst getName] with [llength $registers] registers stays on the register tree"
 }
 
 # Tree buffers that the move left without loads go, and so do their drivers in turn.
@@ -335,10 +381,13 @@ set delay_buffers 0
 proc chain_in_front {loads count prefix} {
   set block [ord::get_db_block]
   for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $::env(PAD_BUFFER) -load_pins [get_pins $loads] \
+    # A single load goes as its name alone: wrapped in a list, an escaped bracket is escaped twice.
+    set pins [expr {[llength $loads] == 1 ? [get_pins [lindex $loads 0]] : [get_pins $loads]}]
+    insert_buffer -buffer_cell $::env(PAD_BUFFER) -load_pins $pins \
       -buffer_name ${prefix}_$::delay_buffers -net_name $prefix
     incr ::delay_buffers
-    set loads [list [[driver [[[$block findInst [file dirname [lindex $loads 0]]] findITerm A] getNet]] getName]/A]
+    set load [lindex $loads 0]
+    set loads [list [[driver [[[$block findInst [file dirname $load]] findITerm [file tail $load]] getNet]] getName]/A]
   }
   return $loads
 }
@@ -360,7 +409,7 @@ set target_leaves {}
 foreach pin $tile_pins {
   dict set targets $pin $insertion
   dict set target_pins $pin [list $pin]
-  dict set target_leaves $pin [[driver [[[$block findInst [file dirname $pin]] findITerm clk] getNet]] getName]
+  dict set target_leaves $pin [[driver [[[$block findInst [file dirname $pin]] findITerm clk] getNet]] getName]/A
 }
 dict for {channel entry} $channel_leaves {
   lassign $entry pins leaf
@@ -387,21 +436,30 @@ for {set round 0} {$round < 6} {incr round} {
   set gaps [lmap pin [dict keys $targets] arrival $arrivals { expr {$arrival - ($mean - [dict get $targets $pin])} }]
   set latest [tcl::mathfunc::max {*}$gaps]
   set earliest [tcl::mathfunc::min {*}$gaps]
+  # Only a late tile pin is helped by delaying the register tree; a late group under that tree
+  # moves with it.
+  set latest_tile [tcl::mathfunc::max {*}[lmap pin [dict keys $targets] gap $gaps {
+    if {$pin ni $tile_pins} continue
+    set gap
+  }]]
   puts "clock: round $round, register mean [format %.1f $mean] ps, targets [format %+.1f $earliest]\
     to [format %+.1f $latest] ps from due"
+  set ranked [lsort -real -index 1 [lmap pin [dict keys $targets] gap $gaps { list $pin $gap }]]
+  puts "clock: earliest [lmap item [lrange $ranked 0 2] { format {%s %+.1f} {*}$item }]"
+  puts "clock: latest [lmap item [lrange $ranked end-2 end] { format {%s %+.1f} {*}$item }]"
   set last_mean $mean
   set last_arrivals $arrivals
   set register_delays 0
   set pad_count 0
-  if {$latest > 10} {
-    set register_delays [expr {int(ceil($latest / $step))}]
+  if {$latest_tile > 10} {
+    set register_delays [expr {int(ceil($latest_tile / $step))}]
     set top_roots [chain_in_front $top_roots $register_delays clk_register_delay]
   } elseif {$earliest < -10} {
     foreach pin [dict keys $targets] gap $gaps {
       set count [expr {int(round(-$gap / $step))}]
       if {$count <= 0} continue
       set leaf [dict get $target_leaves $pin]
-      chain_in_front [list $leaf/A] $count clk_pad_[regsub -all {[^A-Za-z0-9_]+} $leaf _]
+      chain_in_front [list $leaf] $count clk_pad_[regsub -all {[^A-Za-z0-9_]+} [file dirname $leaf] _]
       incr pad_count $count
     }
   } else {
