@@ -92,8 +92,10 @@ signoff-top: signoff-tile
 	$(MAKE) top-final
 	signoff run signoff/fbc_top.toml -j 4 --out build/signoff/fbc_top
 check-floorplan-final:
-	openroad -python -no_splash -exit -threads 4 scripts/check_floorplan.py --level fbc_tile --odb build/fbc_tile/7_final.odb
-	openroad -python -no_splash -exit -threads 4 scripts/check_floorplan.py --level fbc_top --odb build/fbc_top/7_final.odb
+	@status=0; for level in fbc_tile fbc_top; do \
+	  openroad -python -no_splash -exit -threads 4 scripts/check_floorplan.py --level $$level \
+	    --odb build/$$level/7_final.odb || status=1; \
+	done; exit $$status
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \

@@ -93,7 +93,10 @@ $(eval $(call top_stage,7_2_route,$(B)/7_1_groute.odb,flow/top/detail_route.tcl 
 $(B)/7_3_via12.odb: $(B)/7_2_route.odb flow/common/via12_fix.py
 	$(call run_logged,env INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/common/via12_fix.py,$(B)/7_3_via12.log)
 	@tail -1 $(B)/7_3_via12.log
-$(eval $(call top_stage,7_final,$(B)/7_3_via12.odb,flow/top/final.tcl flow/common/final.tcl,))
+$(B)/7_4_names.odb: $(B)/7_3_via12.odb flow/top/names.py
+	$(call run_logged,env INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/top/names.py,$(B)/7_4_names.log)
+	@tail -1 $(B)/7_4_names.log
+$(eval $(call top_stage,7_final,$(B)/7_4_names.odb,flow/top/final.tcl flow/common/final.tcl,))
 
 # The top's stages run with a fixed thread count of their own, and detailed routing with more.
 TOP_THREADS ?= 8
