@@ -113,11 +113,11 @@ $(B)/5_place_paths.rpt: $(B)/5_place.odb flow/top/paths.tcl
 # GDS with the tile's layout merged. The kit has no layout of fakeram_256x64, which stays a
 # black box.
 $(B)/7_final_gds.stamp: $(B)/7_final.odb FORCE
-	@$(call stamp,$@,$< flow/common/gds.py $(fbc_top_GDS),EMPTY_CELLS=fakeram_256x64)
+	@$(call stamp,$@,$< flow/common/gds.py $(fbc_top_GDS) $(fbc_top_LEFS),EMPTY_CELLS=fakeram_256x64)
 
 $(B)/7_final.gds: $(B)/7_final_gds.stamp
 	$(call run_logged,env DESIGN=fbc_top PLATFORM_DIR=$(PLATFORM_DIR) CELL_GDS='$(fbc_top_GDS)' \
-	  EMPTY_CELLS=fakeram_256x64 INPUT=$(B)/7_final.def OUTPUT=$@ klayout -zz -r flow/common/gds.py,$(B)/7_final_gds.log)
+	  EXTRA_LEFS='$(fbc_top_LEFS)' EMPTY_CELLS=fakeram_256x64 INPUT=$(B)/7_final.def OUTPUT=$@ klayout -zz -r flow/common/gds.py,$(B)/7_final_gds.log)
 	@tail -1 $(B)/7_final_gds.log
 
 # Typical view of the tile for sign-off's typical corner, written like the tile's own views

@@ -12,9 +12,12 @@ design = os.environ["DESIGN"]
 technology = pya.Technology()
 technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
+# Macros' LEFs come too: without its size, the reader placed a flipped tile (FN) from its corner
+# instead of its far edge, one tile width west of its place.
 options.lefdef_config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef",
                                    f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-                                   f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+                                   f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef"] + \
+    [os.path.abspath(lef) for lef in os.environ.get("EXTRA_LEFS", "").split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
