@@ -195,3 +195,25 @@ fakeram's typical-only view are estimates.
      - not recorded
      - not recorded
      - :doc:`top_clock_tree`
+   * - p9, repeaters, chains from the core domain
+     - top
+     - 7_1_groute, stopped in hold repair
+     - +10.1 (repair's own count)
+     - not recorded
+     - -153.1
+     - not recorded
+     - not run
+     - 45,146 at 6_cts
+     - not recorded
+     - :doc:`top_clock_tree`
+   * - p10, front gates on trunk leaves, SRAM leaves
+     - top
+     - 7_final (routed, GDS)
+     - -69.2
+     - -69.2
+     - -9.2
+     - 0
+     - 4 router
+     - 45,348
+     - 6,580
+     - :doc:`top_clock_tree`

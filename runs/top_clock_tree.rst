@@ -109,3 +109,146 @@ and the run was stopped in hold repair:
 - The gate leaves are balanced on one flop behind one gate each, and the top's registers now span 489.7 to
   654.4 ps at SS. Hold fails on the scan hops into the compare tree's gated flops (-106.5 ps on 481 endpoints),
   which arrive later than the flops ahead of them in their chains.
+
+Repeaters, chain order and leaves of their own
+----------------------------------------------
+
+The build directory was laid anew for this work, so the tile was rebuilt from the same commit with the
+same result (setup +29.5 ps, hold +10.1 ps, insertion 195.1 ps at SS) and signed off again
+(``signoff run signoff/fbc_tile.toml``: SIGNOFF PASS, 27 passed). The top was rebuilt on it.
+
+Scan. ``flow/top/scan.py`` now puts a BUFx4 in every channel that a chain hop crosses, and one every
+100 um or less across the center, on hops longer than 60 um: 143 repeaters. Each chain walks one clock domain
+at a time, so a hop from a gated tree into another comes only once a domain. The first build started some
+east chains on an APB register, and the hop from ``scan_in`` then fell under the clock crossing's 943 ps,
+counted from the core's mean arrival at the port: -186.8 ps at ``6_cts``. Chains now start in the core
+domain, and the script stops if one does not.
+
+Run p9 (``c4382ab``) then passed its clock stage (setup +0.1 ps, hold +14.7 ps at ``6_cts``; top registers
+551.5 to 654.4 ps at SS) and went on to global route. Repair on the global route's parasitics took setup from -262.7 ps (``scan_out[1]``)
+to +10.1 ps, so the repeaters and repair together close the long tail that p8 left at -158.1 ps. Hold repair
+then started from -153.1 ps on 366 endpoints and printed no progress in 30 minutes, and the run was
+stopped. The worst hold path, read on a separate global route of the same database, was inside the compare
+tree:
+
+.. code-block:: none
+
+     5   41.54   17.98   73.83   98.52 ^ clk_trunk_e0/Y (BUFx12_ASAP7_75t_L)
+     1    1.77    7.36   14.05  273.75 ^ clk_gates_e0_1/Y (BUFx4_ASAP7_75t_L)
+                                324.31 ^ u_compare_tree.pair_code[131]_reg/CLK
+                                413.77 v u_compare_tree.side_code[3]_reg/D
+     3   46.23   23.88  114.97  348.16 ^ clkbuf_leaf_3_clk/Y (BUFx8_ASAP7_75t_L)
+     1    2.09   12.38   96.68  444.85 ^ u_compare_tree.u_node_east.u_data_gate.u_icg/GCLK
+                                495.69 ^ u_compare_tree.side_code[3]_reg/CLK
+                                -95.77   slack (VIOLATED)
+
+The tree builder's ``clkbuf_leaf_3_clk`` stood in the channel E0|E1 at x = 619 um and fed the east compare
+node's clock gate at x = 531 um, across tile E0. Its net read 22.6 fF on placement parasitics and 46.2 fF
+on the global route, and the gate came 97 ps later than placement had shown. The same register-tree
+leaf was the fault in p7.
+
+Run p10 changes the clock stage in three ways:
+
+- The gate leaves reach 24 um from the tile's edge instead of 12, so the center's front stages next to W0
+  and E0 (the west and east compare nodes and both launch stages' gates) also hang on leaves of their
+  channel's trunk buffer, 16 gates in all.
+- Each SRAM has a BUFx12 leaf of its own, driven from two levels above its nearest register-tree leaf.
+  Hung on that leaf itself, two SRAM clock pins (25 fF each) loaded it with 64 fF, and the SRAMs and the
+  leaf's flops came 50 to 65 ps after the mean.
+- Every other core clock gate is a target of the balance rounds too, padded in front of its clock pin, and
+  only a late tile pin delays the register tree. In a trial where late SRAM leaves could also delay it, the
+  rounds chased them and the mean rose by about 150 ps a round.
+
+In p10 (``478b33b``) the rounds ended within -9.2 and +33.5 ps of due; the late end is the write master's
+code FIFO gates, whose trees the builder made deeper than the register tree's, and padding cannot make a
+group earlier. At ``6_cts`` the stage read setup +0.3 ps and hold +13.4 ps with 43,962 cells, and the top's
+registers spanned 597.9 to 653.7 ps at SS (mean 607.5 ps) and 333.5 to 371.5 ps at FF, with the tile pins at
+404.3 to 412.8 ps at SS. Global route ended with no overflow. Repair took setup from -366.7 ps
+(``scan_out[1]``) to -14.3 ps and hold from -84.3 ps on 354 endpoints to +15.0 ps with 772 hold buffers, in
+ten minutes; after the incremental reroute the stage read setup -44.8 ps (154 endpoints) and hold +14.6 ps
+(``7_1_groute.rpt``). Every failing setup path runs from the far compare nodes into the center's side
+registers, and the launch clock is the cause:
+
+.. code-block:: none
+
+                      788.0  788.0   clock network delay (propagated)
+                16.0    0.0  788.0 ^ u_compare_tree.pair_error[1]_reg/CLK (SDFHx4_ASAP7_75t_L)
+     ...
+                      574.6 1517.6   clock network delay (propagated)
+                            -44.8   slack (VIOLATED)
+
+``pair_error[1]_reg`` hangs on the gate leaf of the E2|E3 node, behind the trunk root and three trunk
+buffers. On placement parasitics its clock arrived at 630.6 ps; on the global route's, 788.0 ps. The balance
+rounds measure on placement parasitics (clock nets estimated on M5), and this branch came 157 ps later once
+routed; which of its nets took the delay was not read in this run.
+
+Detailed routing and the first sign-off of the top
+--------------------------------------------------
+
+Detailed routing of p10 took 84 minutes at 12 threads, most of it in the first two passes (9,236 and then
+653 violations), and ended with 4 markers after 60 passes: M4 spacing between four SRAMs' pin shapes, just
+above their clock pins, and the ``read_data[0]`` wire of the SRAM beside each. The SRAMs have no layout in
+the kit and stand in the GDS as black boxes, so sign-off's DRC does not see these shapes. The final report then read setup -69.2 ps and
+hold -9.2 ps. The clock stage names each buffer after the net it drives, and a Verilog module cannot hold a
+net and an instance of one name: sign-off's reading of the final netlist stopped at ``clk_channel_e1``. A new
+stage (``flow/top/names.py``, ``7_4_names``) gives the 38 such nets a suffix on the routed database; with the
+names apart the final report read setup -85.1 ps (375 endpoints) and hold -48.0 ps, the same as sign-off
+below, which suggests that the clashing clock nets had lost their parasitics in the flow's own report.
+
+The first full ``signoff run`` on this database was stopped after fourteen checks, with these faults in the
+project's setup rather than the design:
+
+- LVS: the GDS merge read no LEF for the tile, so the DEF reader placed each flipped east tile (FN) from its
+  corner instead of its far edge, one tile width west. ``flow/common/gds.py`` now reads the macros' LEFs.
+- crossings: 500 crossings had no entry. They are now listed by scheme: the handshake synchronizers, the two
+  resets, the held configuration and status words (qualified), the scan hops from APB registers into the
+  tiles' chains (other) and the 13 code bits that each tile ties low (static).
+- structure: 62 outputs that the interface fixes (IDs, burst fields, the six low address bits, write
+  strobes) and 22 inputs that it leaves unused (RID, BID, RLAST and the code bits above the widest payload)
+  are now listed under ``[[allow]]`` with their reasons.
+
+``signoff run --only structure,crossings`` then passed both. The equivalence check compares the tiles' inputs
+as well and finds 16 of 1,824 different: the tiles' ``scan_in`` pins, which the scan stage rewires.
+``[[inserted]]`` takes only the design's own ports ("matches no port of the final netlist" for
+``u_tile_*/scan_in*``), so these 16 pins stay a listed miss, and the scan shift simulation through all 16
+chains (``make check-scan``, SCAN PASS on this netlist) stands in for them.
+
+The second full run, with those entries and the merged GDS fixed (flow ``1c6bff0``), is the record of the
+top's first full pass. Its failing checks, each a row of ``signoff/pending``:
+
+.. code-block:: none
+
+    FAIL  slack        setup/func/SS -85.1 ps on 362 of 16,734 endpoints; hold/func/FF -48.0 ps (50);
+                       hold/shift/SS -943.7 ps (208); scan_out[1] -1.5 ps
+    FAIL  electrical   258 pins over 320 ps slew at SS, worst 2.425 ns on the test_mode net
+    FAIL  clocks       port registers 77.2 ps from the mean (26 over 47.2 ps); one clock slew 99.5 ps
+    FAIL  routing      4 M4 spacing markers at SRAM pins, 1 M1 corner spacing
+    FAIL  ir           6.90% on VDD, 4.39% on VSS against 2.25%
+    FAIL  equiv        16 of 1,824 macro inputs differ: the tiles' scan_in pins
+    FAIL  sdc          the scan ports had no [[timing.port]] entry
+
+The project's own checks on the same database (``make check-scan check-reset-x check-floorplan-final
+check-flat-timing check-skew``): SCAN PASS through all 16 chains, RESETX PASS, the top's floorplan 19 of 19,
+the tile's utilization 63.9% against 58%, flat timing as above, and clock skew 318.0 ps at SS across the
+hierarchy:
+
+.. code-block:: none
+
+    region      sinks    min ps    max ps   skew ps
+    top          7049     562.2     856.3     294.1
+    u_tile_e0    3368     552.3     601.9      49.6
+    u_tile_e1    3368     648.6     698.2      49.6
+    u_tile_e2    3368     734.4     784.0      49.6
+    u_tile_e3    3368     820.7     870.3      49.6
+    u_tile_w0    3368     563.9     613.4      49.6
+    u_tile_w1    3368     640.0     689.6      49.6
+    u_tile_w2    3368     632.4     682.0      49.6
+    u_tile_w3    3368     691.1     740.7      49.6
+
+The tiles' flops step later along the trunk, about 85 ps a tile to the east. The clock stage balanced the
+trunk on placement parasitics, where the tile pins stood within 9 ps of each other, so the trunk's routed
+delay is what the next clock stage has to measure: either by balancing on global-route parasitics of the
+clock nets, or by feeding each tile from the root on a branch of its own so that the errors do not add up
+along the chain. The setup misses (far compare node into the center) and the skew share that cause. The
+shift-mode hold misses are a second one: in that mode the test clock mux feeds the APB block's tree from
+``clk``, and nothing balances that tree against the core's.

@@ -7,15 +7,21 @@ decoder in the same macro reads codes back over AXI4 and streams decoded tiles t
 is hardened in ASAP7 at 1.06 GHz (943 ps) as an 8:1 strip of eight candidate tiles around a center that holds
 the top logic and eight 256x64 SRAMs.
 
+![routed top](doc/images/fbc_top_route.png)
+
+*The routed top, 861.84 x 107.73 um: eight tiles in one row with the center between W0 and E0, under the M8 and M9 supply straps (`make top-final`, run p10, scaled down).*
+
 ![routed tile](doc/images/fbc_tile_route.png)
 
-*The signed-off candidate tile, 71.28 x 90.99 um, with its M5 strap pairs every 5.184 um and its pins on the east edge (`make tile-route`, scaled down). Its eight copies stand in one row with the center between W0 and E0.*
+*The signed-off candidate tile, 71.28 x 90.99 um, with its M5 strap pairs every 5.184 um and its pins on the east edge (`make tile-route`, scaled down).*
 
-**Status: not signed off.** The candidate tile is signed off (`SIGNOFF PASS fbc_tile`, `runs/tile_signoff.rst`).
-The top has its clock tree on the designed floorplan with the signed-off tile (setup +0.2 ps, hold +14.6 ps at
-`6_cts`) and a global route with no overflow, but repair at global route left setup at -158.1 ps on
-`scan_out[1]` and hold at -106.5 ps on scan hops into the compare tree (`runs/top_clock_tree.rst`). Its
-detailed routing, GDS, full sign-off and the project's own checks across the hierarchy are still to come. Open items stand in `signoff/pending`.
+**Status: not signed off.** The candidate tile is signed off (`SIGNOFF PASS fbc_tile`, `runs/tile_signoff.rst`,
+rerun on a fresh build at `0bf843a` with the same figures). The top has been taken to GDS for the first time
+(run p10, flow at `1c6bff0`, `runs/top_clock_tree.rst`) and through a full `signoff run`, which it does not pass: setup -85.1 ps and hold -48.0 ps in the functional mode,
+hold -943.7 ps in the shift mode, clock skew 318.0 ps across the hierarchy against 100 ps, static IR 6.90%
+against 2.25%, and post-route slew. The causes found so far are the channel trunk's routed delay, which the
+clock stage balanced on placement parasitics, and the APB block's tree in the shift mode (`runs/top_clock_tree.rst`).
+Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -23,16 +29,16 @@ Figures name the run that gave them; the run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +29.5 ps, hold +10.1 ps, both modes, every corner; top after its clock tree: setup +0.2 ps, hold +14.6 ps | tile: `signoff run signoff/fbc_tile.toml` at `10fa62d`; top: `make top-cts` at `c64319e` |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +29.5 ps, hold +10.1 ps, both modes, every corner. Top: functional setup -85.1 ps (362 of 16,734 endpoints, far compare nodes into the center), hold -48.0 ps at FF (50 endpoints, broadcast rows into tile E3); shift-mode hold -943.7 ps at SS (208 endpoints, core registers into the APB block) | tile: `signoff run signoff/fbc_tile.toml` at `10fa62d` and again at `0bf843a`; top: `signoff run signoff/fbc_top.toml` on run p10 at `1c6bff0` |
 | throughput | one block every 16/LANES = 8 cycles; at most 8 W-ready cycles a block with W ready low a third of the time | 5.39 W-ready cycles a block; 64 codes in 512 cycles at full rate | tile sign-off `bench` (`test=workload`, `test=full_rate`) |
-| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 30,205 placed and routed; top 34,631 synthesized, 48,154 after its clock tree | tile sign-off `size`; `make top-synth`, `make top-cts` |
+| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 30,205 placed and routed; top 34,631 synthesized, 45,348 routed | tile sign-off `size`; `make top-synth`, `7_final.rpt` of run p10 |
 | outline | 8:1 strip | 861.84 x 107.73 um (8.00:1), tile 71.28 x 90.99 um | `make top-floorplan`, `scripts/check_floorplan.py` |
-| utilization | tiles 58%, top 52% | tile 57.9% at the floorplan, 64.1% routed with the clock tree and hold buffers; center 45.7% placed | tile sign-off `placement`; `scripts/check_floorplan.py` on `5_place.odb` |
-| channels | at most 12 um | 9.99 to 10.04 um | `scripts/check_floorplan.py` on `5_place.odb` |
+| utilization | tiles 58%, top 52% | tile 57.9% at the floorplan, 63.9% routed with the clock tree and hold buffers; center 48.9% routed | tile sign-off `placement`; `scripts/check_floorplan.py` on both `7_final.odb` (run p10) |
+| channels | at most 12 um | 9.99 to 10.04 um | `scripts/check_floorplan.py` on `7_final.odb` (run p10) |
 | layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5 | tile sign-off `routing` |
-| Vt | SLVT at most 32% of cells | tile 0.7% | tile `7_final.rpt` |
-| skew | 100 ps across the hierarchy | tile alone 49.6 ps; top registers 489.7 to 654.4 ps at SS and 292.6 to 371.6 ps at FF after its clock tree (placement parasitics), flat not yet measured | tile sign-off `clocks`; `runs/top_clock_tree.rst` |
-| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.488% fed at the top's M8 landings; top not yet run | tile sign-off `ir` |
+| Vt | SLVT at most 32% of cells | tile 0.7%, top 1.6% | `7_final.rpt` of each level |
+| skew | 100 ps across the hierarchy | tile alone 49.6 ps; across the hierarchy 318.0 ps at SS and 288.5 ps at FF: the tiles' flops step later along the channel trunk (E0 552.3 to E3 820.7 ps at SS) | tile sign-off `clocks`; `make check-skew` on run p10 |
+| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.488% fed at the top's M8 landings; top 6.90% on VDD and 4.39% on VSS, worst at the decoder's SRAMs | tile and top sign-off `ir` (run p10) |
 | DRC, LVS | kit deck, no new rule class | tile: both pass | tile sign-off |
 | coverage | 90% lines and branches | top 100% and 100% (800 lines, 391 branches); tile 100% and 100% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20 (seed 1), 30 of 30 and 20 of 20 (seed 2); tile 29 of 30 and 19 of 20 | `signoff --only mutants`, `runs/mutants.rst` |
