@@ -24,18 +24,8 @@ lef = "build/fbc_tile/views/fbc_tile.lef"
 gds = "build/fbc_tile/7_final.gds"
 lib = { slow = "build/fbc_tile/views/fbc_tile_ss.lib", typical = "build/fbc_top/tile_views/views/fbc_tile_tt.lib", fast = "build/fbc_tile/views/fbc_tile_ff.lib" }
 
-# Scan ports: they carry nothing in the functional mode, which gives them the whole period, and half
-# the 10 ns shift period on each side in the shift mode (flow/sdc/fbc_top.*.sdc)
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.0]
-
+# Scan ports in the shift mode: half the 10 ns shift period on each side (flow/sdc/fbc_top.shift.sdc).
+# The functional SDC gives them no outside budget, which sdc does not accept as a port budget.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
