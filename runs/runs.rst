@@ -213,7 +213,7 @@ fakeram's typical-only view are estimates.
      - -69.2
      - -9.2
      - 0
-     - 4 router
+     - 4 router; sign-off DRC pass
      - 45,348
      - 6,580
      - :doc:`top_clock_tree`

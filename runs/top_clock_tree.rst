@@ -225,11 +225,22 @@ top's first full pass. Its failing checks, each a row of ``signoff/pending``:
     FAIL  routing      4 M4 spacing markers at SRAM pins, 1 M1 corner spacing
     FAIL  ir           6.90% on VDD, 4.39% on VSS against 2.25%
     FAIL  equiv        16 of 1,824 macro inputs differ: the tiles' scan_in pins
-    FAIL  sdc          the scan ports had no [[timing.port]] entry
+    FAIL  rtl          156 of 7,505 registers undecided; the same 16 tile scan_in pins differ
+    FAIL  sdc          the scan ports had no [[timing.port]] entry; the functional mode gives them none
+    ERROR record       runs/signoff.csv has no row for the top (written by a --record run once it passes)
+    OPEN  goals        bench_ready_cycles_per_block 5.39 against the limits file's 4.0
+    PASS  lock size placement structure design grid crossings parasitics macros power corners lvs
+          bench exceptions constrained coverage gatesim mutants drc levels
+    SIGNOFF FAIL fbc_top (not signed off): 20 passed; failed: equiv, rtl, routing, ir, slack, clocks,
+          electrical, sdc, record; open: goals
+
+DRC ran on 192 of the die's 957 windows, as the command draws them, and passed; 58,287 markers there lie
+in rules that stock blocks break too, which it does not judge.
 
 The project's own checks on the same database (``make check-scan check-reset-x check-floorplan-final
-check-flat-timing check-skew``): SCAN PASS through all 16 chains, RESETX PASS, the top's floorplan 19 of 19,
-the tile's utilization 63.9% against 58%, flat timing as above, and clock skew 318.0 ps at SS across the
+check-flat-timing check-skew check-targets``): SCAN PASS through all 16 chains, RESETX PASS, the top's floorplan 19 of 19,
+the tile's utilization 63.9% against 58%, flat timing as above, SLVT 0.8% of the whole macro, IR drop of
+the two levels 7.38% against 3%, and clock skew 318.0 ps at SS across the
 hierarchy:
 
 .. code-block:: none

@@ -17,7 +17,7 @@ the top logic and eight 256x64 SRAMs.
 
 **Status: not signed off.** The candidate tile is signed off (`SIGNOFF PASS fbc_tile`, `runs/tile_signoff.rst`,
 rerun on a fresh build at `0bf843a` with the same figures). The top has been taken to GDS for the first time
-(run p10, flow at `1c6bff0`, `runs/top_clock_tree.rst`) and through a full `signoff run`, which it does not pass: setup -85.1 ps and hold -48.0 ps in the functional mode,
+(run p10, flow at `1c6bff0`, `runs/top_clock_tree.rst`) and through a full `signoff run`, which it does not pass (20 checks pass, DRC and LVS among them): setup -85.1 ps and hold -48.0 ps in the functional mode,
 hold -943.7 ps in the shift mode, clock skew 318.0 ps across the hierarchy against 100 ps, static IR 6.90%
 against 2.25%, and post-route slew. The causes found so far are the channel trunk's routed delay, which the
 clock stage balanced on placement parasitics, and the APB block's tree in the shift mode (`runs/top_clock_tree.rst`).
@@ -39,7 +39,7 @@ Figures name the run that gave them; the run records are in `runs/`.
 | Vt | SLVT at most 32% of cells | tile 0.7%, top 1.6% | `7_final.rpt` of each level |
 | skew | 100 ps across the hierarchy | tile alone 49.6 ps; across the hierarchy 318.0 ps at SS and 288.5 ps at FF: the tiles' flops step later along the channel trunk (E0 552.3 to E3 820.7 ps at SS) | tile sign-off `clocks`; `make check-skew` on run p10 |
 | static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.488% fed at the top's M8 landings; top 6.90% on VDD and 4.39% on VSS, worst at the decoder's SRAMs | tile and top sign-off `ir` (run p10) |
-| DRC, LVS | kit deck, no new rule class | tile: both pass | tile sign-off |
+| DRC, LVS | kit deck, no new rule class | tile: both pass; top: both pass (DRC on 192 of 957 windows, as the command draws them; LVS traced to the cells' pins, SRAMs as black boxes) | tile and top sign-off (run p10) |
 | coverage | 90% lines and branches | top 100% and 100% (800 lines, 391 branches); tile 100% and 100% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20 (seed 1), 30 of 30 and 20 of 20 (seed 2); tile 29 of 30 and 19 of 20 | `signoff --only mutants`, `runs/mutants.rst` |
 
