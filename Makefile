@@ -107,9 +107,11 @@ HANDOFF = build/handoff
 VIEW_CORNERS = ss tt ff
 .PHONY: handoff
 handoff: tile-final top-final
-	$(MAKE) $(foreach corner,$(VIEW_CORNERS),build/fbc_tile/views/fbc_tile_$(corner).lib)
+	EXTRA_LIBS_TT= $(MAKE) $(foreach corner,$(VIEW_CORNERS),build/fbc_tile/views/fbc_tile_$(corner).lib)
+	$(MAKE) $(TILE_TYPICAL)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call run_logged,env $(fbc_top_ENV) CORNERS=$$corner INPUT=build/fbc_top/7_final.odb \
+	    EXTRA_LIBS_TT='$(TILE_TYPICAL) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
 	    $(OPENROAD) flow/common/views.tcl,build/fbc_top/views_$$corner.log) || exit 1; \
 	done
 	for level in fbc_tile fbc_top; do \
