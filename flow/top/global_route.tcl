@@ -2,13 +2,14 @@
 set clock_tree_built 1
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/top/clock_balance.tcl
+source $::env(FLOW_DIR)/top/route_capacity.tcl
 
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 utl::teeStringBegin
-global_route -verbose -congestion_report_file $::env(BUILD_DIR)/7_1_groute_congestion.rpt
+global_route_over_tiles -verbose -congestion_report_file $::env(BUILD_DIR)/7_1_groute_congestion.rpt
 set route_log [utl::teeStringEnd]
 
 # Clock balance on the routed clock nets

@@ -41,7 +41,8 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 utl::teeStringBegin
-global_route -allow_congestion -verbose -congestion_iterations 5 -congestion_report_file $::env(BUILD_DIR)/5_place_congestion.rpt
+source $::env(FLOW_DIR)/top/route_capacity.tcl
+global_route_over_tiles -allow_congestion -verbose -congestion_iterations 5 -congestion_report_file $::env(BUILD_DIR)/5_place_congestion.rpt
 set route_log [utl::teeStringEnd]
 foreach {line overflow} [regexp -all -inline {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $route_log] {}
 estimate_parasitics -global_routing
