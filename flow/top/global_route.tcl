@@ -4,6 +4,11 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/top/clock_balance.tcl
 source $::env(FLOW_DIR)/top/route_capacity.tcl
 
+# test_mode repeaters, while placement parasitics are still the estimate (flow/top/test_mode.tcl)
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/top/test_mode.tcl
+detailed_placement
+
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -32,10 +37,18 @@ report_balance $targets
 puts "clock: $delay_buffers delay buffers"
 
 # repair
-repair_design
+# Routed nets come out longer than their global routes, and nothing repairs slew after detailed
+# routing: on run p10, 257 pins on long nets passed the 320 ps limit at SS once routed. Repair here
+# aims 20% inside the slew and capacitance limits.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold repair estimates its delay buffers from their Steiner trees, and the router routes them all
+# at the end. With global route parasitics as the source, every buffer reran the incremental router
+# over the whole grid: run p13's hold repair, 382 endpoints, made no step in five minutes, and p11's
+# stalled for twenty.
 global_route -start_incremental
+est::set_parasitics_src placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/7_1_groute_congestion.rpt
