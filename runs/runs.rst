@@ -272,3 +272,14 @@ fakeram's typical-only view are estimates.
      - not recorded
      - not recorded
      - :doc:`top_closure`
+   * - p13, p12's clock stage; tiles as plain cells for the router's capacities, balance and hold repair at global route
+     - top
+     - 7_1_groute (detailed routing running)
+     - +13.0 at global route
+     - 0
+     - +12.7 at global route (514 hold buffers)
+     - 0 from the first round (M6 20.9% used)
+     - not run
+     - 44,072 at global route
+     - 6,394 (standard cells)
+     - :doc:`top_closure`

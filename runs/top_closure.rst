@@ -98,6 +98,47 @@ they crowd the band where the tiles' result pins and the nodes' fences meet. Two
 neither is shown yet: the two-row stacks from the doubled M8 straps close M6 tracks over the tiles, and the
 buses keep to their pins' band instead of spreading over the tile's height.
 
+Global route capacity over the tiles (run p13)
+----------------------------------------------
+
+Neither suspect was the cause. On p12's clock-stage database the M6 shapes of the grid's stacks cover
+5.7 um of W0's 101.25 um height (34 bands of 0.168 um), against 3.0 um on p11's grid. The router's own
+gcell grid (``dbGCellGrid`` after a short global route, 0.57 um gcells) shows something else: over every
+tile, in every gcell, 5 of M6's 9 tracks are taken before any net is routed, also over W3 where almost no
+bus runs. In the channels and the center all 9 are free. All 575 overflows of a three-round trial had a
+capacity of 4 or less.
+
+The router halves the capacity of a "transition layer" over every macro obstruction on the layer below.
+A layer counts as one when its default via is wider than 0.8 of its track pitch, which M6 is (the V5
+via's M6 shape is 0.054 um on a 0.064 um pitch), and the tile's abstract obstructs all of M5. The rule is
+meant to leave room for wide vias, but no via lands on M5 over a tile. Two trials on the same database,
+global route only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - M6 track-gcells
+     - overflow
+   * - as is (the tile a block)
+     - 1,519,466
+     - 2,515 with no rip-up round, 585 after three
+   * - the tile's M5 obstruction left out
+     - 2,300,666
+     - 0 with no rip-up round
+   * - the tile typed as a plain cell while the router builds its grid
+     - 2,300,666
+     - 0 with no rip-up round
+
+The third is what the flow now does (``flow/top/route_capacity.tcl``, in the global route stage and the
+placement stage's estimate). A plain cell's obstructions are applied as they are, so M1 to M5 stay
+blocked over the tiles, and the tile is a block again before any other step. The grid's capacities last
+for the session, so the incremental routes after repair keep them. The detailed router reads the real
+shapes and has no such rule.
+
+Run p13 is p12's clock-stage database through the new global route stage. Global route ended with no
+overflow in its first pass (M6 20.9% used, M7 0.5%).
+
 Core clock
 ----------
 
@@ -189,6 +230,34 @@ worst -54.9 ps into ``u_compare_tree.pair_code[493]_reg`` from a tile, and made 
 minutes. It was stopped. The first pass met this stall too (runs p7 to p9), and there the trees were
 unbalanced in the same way.
 
+Run p13 balances first (below) and then repairs. After the balance, hold repair found 382 endpoints, the
+worst -29.1 ps, and again made no step in five minutes. A stack sample of the running process showed
+why: each delay buffer called the parasitics update, which reran the incremental global router over the
+whole grid (``RepairHold::makeHoldDelay`` → ``EstimateParasitics::updateParasitics`` →
+``GlobalRouter::updateDirtyRoutes`` → ``FastRouteCore::check2DEdgesUsage``). Hold repair now opens an
+incremental route, estimates its buffers from their Steiner trees (``est::set_parasitics_src
+placement``), and leaves the router to route them all at the end. It then inserted 514 buffers in about
+two minutes and reached +15.0 ps on that estimate; on global route parasitics after the last incremental
+route the stage reports +12.7 ps at FF.
+
+Global route stage of run p13
+-----------------------------
+
+``flow/top/global_route.tcl`` on p12's clock-stage database, 8 threads, about 17 minutes:
+
+- ``test_mode`` repeaters first, while placement parasitics are the estimate (``flow/top/test_mode.tcl``;
+  three constant nets repaired).
+- Global route, no overflow.
+- Clock balance on global route parasitics, four rounds, 25 delay buffers. Every target is within
+  -9.4 to +11.6 ps of its due time at SS. The tile pins arrive at 386.3 to 398.6 ps against a due time of
+  392.0 ps, and the register mean is 591.8 ps. Before the balance they were up to 70.0 ps early
+  (``u_tile_e3/clk``).
+- Repair 20% inside the slew and capacitance limits (31 buffers, 132 cells resized), setup repair
+  (+13.7 ps), hold repair as above.
+
+The stage's report: setup +13.0 ps at SS, hold +12.7 ps at FF, 44,072 cells, overflow 0, clock insertion
+591.9 ps at SS and 335.4 ps at FF.
+
 Shift mode
 ----------
 
@@ -210,16 +279,10 @@ domain (:doc:`tile_outline`).
 Not run or still open
 ---------------------
 
-- Neither run has been detail-routed, so nothing of this pass has sign-off figures yet. The first pass's
-  misses in ``signoff/pending`` keep their p10 figures.
-- The clock balance on global route parasitics, and the hold repair that stalls without it.
+- Run p13 is being detail-routed; until it is signed off, the first pass's misses in
+  ``signoff/pending`` keep their p10 figures.
 - The post-route ECO stage (``flow/top/eco.tcl``) is written and was tried on the first pass's routed
   database. It is not yet a stage of the flow.
-- Global route on the new grid leaves 12 overflows on M6 after 50 rounds (p12 above). Spreading the buses
-  over the tiles' height (the node and launch fences, the tiles' pin bands) and the M6 tracks that the
-  stacks over the tiles close are the next things to read.
-- The global route stage's balance (``flow/top/global_route.tcl``) ran only on a trial database, where
-  global route itself did not finish, so it has not yet run to the end.
 - ``flow/top/global_route.tcl`` repeats the route and repair steps of ``flow/common/global_route.tcl`` so
   that the balance can sit between them. Moving the balance into a hook of the common script would change
   the tile's stamps, so it waits for the tile's next rebuild.
