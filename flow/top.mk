@@ -97,7 +97,10 @@ $(eval $(call top_stage,6_cts,$(B)/5_1_scan.odb,flow/top/cts.tcl flow/top/clock_
 $(B)/6_cts.stamp: $(TILE_CLOCK)
 $(eval $(call top_stage,7_1_groute,$(B)/6_cts.odb,flow/top/global_route.tcl flow/top/clock_balance.tcl flow/top/clock_report.tcl,$(fbc_top_CTS) $(fbc_top_ROUTE) CLOCK_BUFFER_TAG=route_))
 $(eval $(call top_stage,7_2_route,$(B)/7_1_groute.odb,flow/top/detail_route.tcl flow/common/detail_route.tcl,$(fbc_top_ROUTE) FILL_CELLS='$(FILL_CELLS)'))
-$(B)/7_3_via12.odb: $(B)/7_2_route.odb flow/common/via12_fix.py
+# Post-route repair on extracted parasitics, then an incremental route; with nothing to repair the
+# routed database goes on unchanged (flow/top/eco.tcl)
+$(eval $(call top_stage,7_2_eco,$(B)/7_2_route.odb,flow/top/eco.tcl flow/top/route_capacity.tcl,$(fbc_top_CTS) $(fbc_top_ROUTE) FILL_CELLS='$(FILL_CELLS)' ROUTE_THREADS=$(TOP_ROUTE_THREADS)))
+$(B)/7_3_via12.odb: $(B)/7_2_eco.odb flow/common/via12_fix.py
 	$(call run_logged,env INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/common/via12_fix.py,$(B)/7_3_via12.log)
 	@tail -1 $(B)/7_3_via12.log
 $(B)/7_4_names.odb: $(B)/7_3_via12.odb flow/top/names.py

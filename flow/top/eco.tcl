@@ -1,6 +1,7 @@
 # Post-route repair of the routed top, then an incremental route
 set clock_tree_built 1
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/top/route_capacity.tcl
 set block [ord::get_db_block]
 set started [clock seconds]
 
@@ -74,15 +75,14 @@ set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+global_route_over_tiles -start_incremental
 
 # Nets that repair touches are estimated from their Steiner trees, and the others keep their
 # extracted parasitics. The global routes rebuilt from the stored guides do not serve as the
 # estimate: some miss a pin of their net (RSZ-0074).
 est::set_parasitics_src placement
 
-# electrical repair
-source $::env(FLOW_DIR)/top/test_mode.tcl
+# electrical repair (the test_mode repeaters went in at the global route stage)
 repair_design
 
 # hold at FF, then setup at SS
@@ -142,15 +142,23 @@ global_route -end_incremental
 set repaired [clock seconds]
 
 # fill and route
+# With nothing changed the routed database goes on as it is: a detailed route of the whole top costs
+# as much as the route stage's, however small the change.
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-# Detailed routing may take more threads than the repair.
-if {[info exists ::env(ROUTE_THREADS)]} {
-  set_thread_count $::env(ROUTE_THREADS)
+if {[dict size $touched]} {
+  # Detailed routing may take more threads than the repair.
+  if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
+  }
+  detailed_route -output_drc $::env(BUILD_DIR)/$::env(STAGE)_drc.rpt -verbose 1
+  set drc_count [drt::detailed_route_num_drvs]
+} else {
+  file copy -force $route_drc $::env(BUILD_DIR)/$::env(STAGE)_drc.rpt
+  set drc_count $markers_before
+  puts "eco: nothing to repair, the routed database goes on unchanged"
 }
-detailed_route -output_drc $::env(BUILD_DIR)/$::env(STAGE)_drc.rpt -verbose 1
-set drc_count [drt::detailed_route_num_drvs]
 check_antennas -report_file $::env(BUILD_DIR)/$::env(STAGE)_antenna.rpt
 set routed [clock seconds]
 
