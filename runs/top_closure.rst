@@ -268,6 +268,17 @@ port by a buffer, with a chain sized to the core's mean. On p12 the chain is sev
 register block's shift-mode arrival is put at 556.3 ps against the core's mean of 563.6 ps. That figure
 is assembled at the clock stage from its parts and is not a shift-mode timing run.
 
+A shift-mode timing run on p13's global route database (shift SDC, global route parasitics) put hold at
+-45.5 ps at SS and -32.0 ps at FF, against -943.7 ps and -641.5 ps on p10's routed database. The worst
+path runs from ``u_regs.u_status_push.held_frame_errors[16]_reg``, clocked at 561.3 ps, into a register
+of the block clocked at 669.9 ps on the late derate. The mux takes ``clk`` at the port, so the two
+branches share nothing past the port, and the 5% derate applies to all of both (no reconvergence
+credit). A stage after global route (``7_1_shift``, ``flow/top/shift_hold.tcl``) now loads the shift SDC
+and repairs hold on the global routes before detailed routing: on p13 it found 302 endpoints and inserted
+1,151 delay buffers, and hold in shift mode went to +30.0 ps at SS and +12.2 ps at FF on global route
+parasitics. Taking the mux's feed from the core tree past its root would share more of the branch and
+need fewer buffers; that is a clock-stage change and is not yet tried.
+
 Scan
 ----
 
