@@ -102,6 +102,15 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; false; else echo "every sign-off step passed"; fi
 
+# pin tables of both levels for the integration notes, from the final databases (scripts/pin_table.py);
+# doc/pins_*.csv are written here and committed
+.PHONY: pin-tables
+pin-tables: build/fbc_tile/7_final.odb build/fbc_top/7_final.odb
+	for level in fbc_tile fbc_top; do \
+	  openroad -python -no_splash -exit -threads 4 scripts/pin_table.py --odb build/$$level/7_final.odb \
+	    --out doc/pins_$$level.csv || exit 1; \
+	done
+
 # hand-off views of both levels: GDS, LEF, Liberty by corner, scan-inserted netlist, SPEF and SDC
 HANDOFF = build/handoff
 VIEW_CORNERS = ss tt ff
