@@ -117,12 +117,17 @@ if len(by_role) != 8:
 
 pair_width = 2 * ram_width + pin_channel
 if core_height >= 90.0:
-    # Two columns of two stacked macros per buffer, centered in its half of the center
-    ram_y = core_y0 + (core_height - 2 * ram_height) / 2
+    # Two columns of two stacked macros per buffer, centered in its half of the center. The lower
+    # macro's M4 obstruction is wide metal, which needs 0.072 um to any other M4 shape, and the upper
+    # macro's read_data[0] pin lies 0.048 um above its bottom edge: abutted, each pair left one M4
+    # spacing marker that detailed routing could not clear (run p10). A gap of ten M4 tracks keeps
+    # both macros' pins on the track grid.
+    ram_gap = 10 * 0.048
+    ram_y = core_y0 + (core_height - 2 * ram_height - ram_gap) / 2
     for buffer, half_x0 in (("input", center_x0), ("decoded", center_middle)):
         pair_x0 = half_x0 + (center_width / 2 - pair_width) / 2
         for slot in (0, 1):
-            y = ram_y + (1 - slot) * ram_height
+            y = ram_y + (1 - slot) * (ram_height + ram_gap)
             place(by_role[(buffer, slot, "low")], pair_x0, y, "MY")
             place(by_role[(buffer, slot, "high")], pair_x0 + ram_width + pin_channel, y, "R0")
 else:
