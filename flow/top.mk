@@ -154,6 +154,11 @@ $(B)/fbc_top_clock.png: $(B)/6_cts.odb flow/top/clock_picture.py
 $(B)/fbc_top_route.png: $(B)/7_final.gds flow/top/image.py
 	$(call run_logged,env PLATFORM_DIR=$(PLATFORM_DIR) INPUT=$< OUTPUT=$@ $(PYTHON_EXE) flow/top/image.py,$(B)/image.log)
 
+# zoom of the center with M1 to M7 only: the SRAMs, the center's logic and the buses leaving it
+$(B)/fbc_top_center.png: $(B)/7_final.gds flow/top/image.py
+	$(call run_logged,env PLATFORM_DIR=$(PLATFORM_DIR) INPUT=$< OUTPUT=$@ WINDOW='290 0 540 103.68' SIZE='2500 1037' \
+	  LAYERS='19 20 30 40 50 60 70' $(PYTHON_EXE) flow/top/image.py,$(B)/image_center.log)
+
 .PHONY: top-synth top-floorplan top-gplace top-place top-paths top-scan top-cts top-route top-final top-signoff top-clock-picture \
   check-floorplan-top
 top-synth: $(B)/1_synth.v
@@ -165,7 +170,7 @@ top-scan: $(B)/5_1_scan.odb
 top-cts: $(B)/6_cts.odb
 top-clock-picture: $(B)/fbc_top_clock.png
 top-route: $(B)/7_2_route.odb
-top-final: $(B)/7_final.gds $(B)/fbc_top_route.png
+top-final: $(B)/7_final.gds $(B)/fbc_top_route.png $(B)/fbc_top_center.png
 top-signoff: top-final $(TILE_TYPICAL)
 	signoff run signoff/fbc_top.toml -j 4 --out build/signoff/fbc_top
 

@@ -1,4 +1,5 @@
-# Layout picture of the final GDS, drawn by KLayout
+# Layout picture of the final GDS, drawn by KLayout. WINDOW (x0 y0 x1 y1 in um), SIZE (pixels) and
+# LAYERS (stream layer numbers) draw a zoom with a subset of the metals.
 import os
 
 import pya
@@ -15,7 +16,8 @@ view.clear_layers()
 layout = view.cellview(0).layout()
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    if info.layer not in colors or info.datatype != 0:
+    shown = [int(layer) for layer in os.environ.get("LAYERS", " ".join(map(str, colors))).split()]
+    if info.layer not in colors or info.layer not in shown or info.datatype != 0:
         continue
     node = pya.LayerPropertiesNode()
     node.source = f"{info.layer}/{info.datatype}@1"
@@ -25,6 +27,11 @@ for index in layout.layer_indexes():
     node.transparent = True
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
-view.zoom_fit()
-view.save_image(os.environ["OUTPUT"], 3200, 420)
+if "WINDOW" in os.environ:
+    x0, y0, x1, y1 = map(float, os.environ["WINDOW"].split())
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
+else:
+    view.zoom_fit()
+width, height = map(int, os.environ.get("SIZE", "3200 420").split())
+view.save_image(os.environ["OUTPUT"], width, height)
 print(f"image.py: {os.environ['OUTPUT']} written")
