@@ -146,8 +146,9 @@ were shown, and the revision carries every fix.
      - The middle of the center's arrivals is lined up with the middle of the tiles' flop arrivals, so the
        tile pins are due about 150 ps before the center's mean at SS. The due time is set and checked at SS
        and at FF.
-     - The skew check across the hierarchy (``make check-skew``) at SS and FF. Pending until the top is
-       routed with the new tree. Run p10, with the chained trunk, gave 318.0 ps at SS and 288.5 ps at FF.
+     - The skew check across the hierarchy (``make check-skew``) at SS and FF. On the routed top of run p13
+       with the new tree it gives 79.3 ps at SS and 67.1 ps at FF over 33,993 clock pins, and passes. Run
+       p10, with the chained trunk, gave 318.0 ps at SS and 288.5 ps at FF.
        The runs since showed that the 195 ps was the tile's mean flop arrival, not its latest. The middle
        of the flops is 193.0 ps on the first tile and 199.8 ps on the 374-row tile (run t10). The pins are
        therefore due by the middle. At run p12's clock stage, on placement parasitics, the flat spread is
@@ -177,5 +178,4 @@ were shown, and the revision carries every fix.
      - The top's goal is 86,000 um2, derived with every rule at its limit (:doc:`implementation`,
        Floorplan). With 10 um channels the die would be about 84,200 um2.
      - The ``die_area_um2`` goals of both levels in their sign-off runs. The tile's passes at 6,473.5 um2
-       (run t10). The top's is pending until the top is routed on this outline, and its floorplan stage gives
-       85,996 um2.
+       (run t10), and the top's at 85,996 um2 (run p13).

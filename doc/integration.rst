@@ -5,6 +5,14 @@ The macro is one instance per render output slice. It sits in an 8:1 strip betwe
 the render back-end on the north long edge, the fabric to the L2 slice on the south long edge and the APB bus on
 the east edge. This page lists what the chip around it must provide.
 
+Pins
+----
+
+The pin tables list every signal pin with its edge, layer and center, and each supply net with its layers
+and extent: ``doc/pins_fbc_top.csv`` (run p13) and ``doc/pins_fbc_tile.csv`` (run t10). Both are written by
+``make pin-tables`` (``scripts/pin_table.py``) from the final databases. The top's signal pins are on M5 on the
+north (262) and south (396) edges and on M6 on the east edge (117); its supply pins are M9 straps.
+
 Clocks and resets
 -----------------
 

@@ -272,14 +272,14 @@ fakeram's typical-only view are estimates.
      - not recorded
      - not recorded
      - :doc:`top_closure`
-   * - p13, p12's clock stage; tiles as plain cells for the router's capacities, balance and hold repair at global route
+   * - p13, p12's clock stage; tiles as plain cells for the router's capacities, balance and hold repair at global route, shift hold stage
      - top
-     - 7_1_groute (detailed routing running)
-     - +13.0 at global route
+     - 7_final (extracted), sign-off run without drc; ECO stage not run
+     - +29.5 (+13.0 at global route)
      - 0
-     - +12.7 at global route (514 hold buffers)
+     - -7.8 at FF on 7 endpoints; shift mode -71.9 at SS (+12.7 and +30.0 at global route)
      - 0 from the first round (M6 20.9% used)
-     - not run
-     - 44,072 at global route
-     - 6,394 (standard cells)
+     - 4 router markers (SRAM abutments)
+     - 45,223
+     - 6,478 (standard cells)
      - :doc:`top_closure`

@@ -279,6 +279,98 @@ and repairs hold on the global routes before detailed routing: on p13 it found 3
 parasitics. Taking the mux's feed from the core tree past its root would share more of the branch and
 need fewer buffers; that is a clock-stage change and is not yet tried.
 
+Detailed route and sign-off of run p13
+--------------------------------------
+
+After the shift hold stage, p13 was routed by ``flow/top/detail_route.tcl`` (12 threads, 2 h 20 min,
+27.5 GB at its peak). The router cleared 9,317 markers of its first pass to 4 by its fourth and spent its
+remaining passes on those 4, the M4 spacing markers of p10 where each pair of stacked SRAMs abuts (below).
+The post-route ECO stage (``7_2_eco``) was wired after p13's route began and was not run on it: its final
+database was made from the routed one as it stands (the routed database copied to ``7_2_eco.odb``, then
+``make -o build/fbc_top/7_2_eco.odb top-final``). That is a step outside the committed flow and is named
+here for that reason.
+
+The stage reports on extracted parasitics: setup +29.5 ps at SS, hold -7.8 ps at FF (7 endpoints),
+45,223 cells, clock insertion 533.4 ps at SS and 307.8 ps at FF (591.9 ps and 335.4 ps on global route
+parasitics).
+
+``signoff run signoff/fbc_top.toml -j 8 --only`` with every check but ``drc`` and the RTL-level ones
+(``--out build/signoff/fbc_top``); ``bench``, ``coverage``, ``mutants`` and ``design`` ran on the same
+synthesized netlist in a run of their own (``--out build/signoff/fbc_top_rtl``, all four pass), and
+``drc`` in a third (``--out build/signoff/fbc_top_drc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - p10 (first outline)
+     - p13
+   * - slack, setup
+     - -85.1 ps at SS
+     - +29.5 ps at SS (``u_compare_tree.side_error[0]_reg`` to ``code[42]_reg``)
+   * - slack, functional hold
+     - -48.0 ps at FF
+     - -7.8 ps at FF on 7 endpoints, +2.6 ps at TT, +10.7 ps at SS
+   * - slack, shift-mode hold
+     - -943.7 ps at SS
+     - -71.9 ps at SS, -53.2 ps at TT, -47.8 ps at FF, on 5 to 12 endpoints
+   * - electrical
+     - 258 slew misses
+     - pass (worst slew 308.1 ps at SS against 320 ps)
+   * - clocks, port registers
+     - 77.2 ps from the mean
+     - pass, 28.6 ps at SS against 47.2 ps
+   * - clocks, clock slew at TT
+     - 99.5 ps on one APB register
+     - 167.5 ps on 37 of 7,480 pins (channel registers on the pair nets)
+   * - ir
+     - 6.90% VDD, 4.39% VSS
+     - pass, 1.71% VDD and 1.69% VSS against 2.25% (34 and 32 source points)
+   * - routing
+     - 4 M4 and 1 M1 markers
+     - 4 M4 markers, the SRAM abutments
+   * - equiv, rtl, crossings, gatesim, lvs, grid, macros, power, sdc
+     - equiv and rtl failed
+     - pass
+   * - goals, die area
+     - not met on the first outline
+     - pass, 85,996 um2 against 86,000
+
+The project's own checks on p13 and the signed-off tile (t10):
+
+- ``make check-skew``: 79.3 ps at SS (486.7 to 566.0 ps) and 67.1 ps at FF (280.1 to 347.2 ps) over
+  33,993 register and SRAM clock pins of the top and all eight tiles, against 100 ps. Both pass (318.0 ps
+  and 288.5 ps on p10).
+- ``make check-flat-timing``: functional SS passes (setup +26.2 ps, hold +10.7 ps), functional FF fails
+  on the same hold path as the top alone (-7.8 ps); the shift-mode figures are in the table of
+  ``runs/runs.rst``.
+- ``make check-scan``: all 16 chains shift, 2,151 to 2,152 flops each (34,424 in all).
+- ``make check-reset-x``: passes on the RTL and on both final netlists.
+- ``make check-targets``: SLVT 0.4% of the top's cells; IR of tile and top 0.39% + 1.71% = 2.10% against
+  3%.
+- ``make check-floorplan-final``: passes on both levels; the center places at 34.1% and routes at 38.8%,
+  the growth being 5,685 hold buffers (414 um2) and 1,597 clock tree cells (274 um2).
+
+What each remaining miss comes from:
+
+- Functional hold at FF: the channels' ``pair_code`` registers hang on the tile tree's pair nets, whose
+  delay is mostly wire, and the center's ``side_code`` registers sit behind buffers, whose delay scales
+  with the corner. Balanced at SS on global routes, they come 69 ps apart at FF once routed (263.2 ps
+  against 332.5 ps on the worst path).
+- Shift-mode hold: scan hops from core registers into ``u_regs.u_config_pull``. The shift hold stage met
+  them on global route parasitics (+30.0 ps at SS). Routed, the core's insertion fell by 58 ps at SS
+  (591.9 to 533.4 ps); how far the register block's fell, behind the test clock mux, is not yet read, so
+  the cause of the 100 ps lost on these hops is not shown.
+- Clock slew at TT: the same channel registers, on pair nets up to 75.9 um long.
+- Routing: the stacked SRAMs abut, and the lower macro's M4 obstruction is wide metal, which needs
+  0.072 um to any M4 shape; the upper macro's ``read_data[0]`` pin lies 0.048 um above its bottom edge. The
+  floorplan now leaves 0.48 um (ten M4 tracks) between them, for the next run.
+
+All three timing misses are what the post-route ECO stage repairs on extracted parasitics (hold in both
+modes; the clock slew by a leaf buffer in front of the channel registers is a clock-stage change). A
+detailed route of the whole top costs about as much as the route stage's, so the ECO was not run in the
+session that routed p13.
+
 Scan
 ----
 
@@ -290,8 +382,10 @@ domain (:doc:`tile_outline`).
 Not run or still open
 ---------------------
 
-- Run p13 is being detail-routed; until it is signed off, the first pass's misses in
-  ``signoff/pending`` keep their p10 figures.
+- The misses of p13 above, each in ``signoff/pending`` with its figure: hold in both modes, clock slew at
+  TT on the channel registers, and the SRAM abutment markers. The next run takes the floorplan's SRAM gap
+  and runs the ECO stage.
+- ``drc`` of p13 ran in a run of its own and is reported in ``runs/runs.rst`` if it finished.
 - The post-route ECO stage (``flow/top/eco.tcl``) is written and was tried on the first pass's routed
   database. It is not yet a stage of the flow.
 - ``flow/top/global_route.tcl`` repeats the route and repair steps of ``flow/common/global_route.tcl`` so

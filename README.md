@@ -9,22 +9,28 @@ the top logic and eight 256x64 SRAMs.
 
 ![routed top](doc/images/fbc_top_route.png)
 
-*The routed top, 861.84 x 107.73 um: eight tiles in one row with the center between W0 and E0, under the M8 and M9 supply straps (`make top-final`, run p10, scaled down).*
+*The routed top, 829.44 x 103.68 um: eight tiles in one row with the center between W0 and E0, under the M8 and M9 supply straps (`make top-final`, run p13, scaled down). A zoom of the center on M1 to M7 is `doc/images/fbc_top_center.png`, and the core clock over the floorplan `doc/images/fbc_top_clock.png`.*
 
 ![routed tile](doc/images/fbc_tile_route.png)
 
 *The signed-off candidate tile at the core's height, 63.936 x 101.25 um, with its M5 strap pairs and its pins on the east edge (`make tile-route`, run t10, scaled down).*
 
 **Status: not signed off.** The candidate tile is signed off at the core's height, 63.936 x 101.25 um
-(`SIGNOFF PASS fbc_tile`, run t10 at `2111f1e`, `runs/tile_outline.rst`). The top has been through
-one full `signoff run` on its first outline (run p10, flow `1c6bff0`, `runs/top_clock_tree.rst`), which it does
-not pass: setup -85.1 ps and hold -48.0 ps in the functional mode, hold -943.7 ps in the shift mode, clock skew
-318.0 ps across the hierarchy against 100 ps, static IR 6.90% against 2.25%, and post-route slew. The causes
-were the chained clock trunk, the APB block's shift-mode tree and the grid's M8 and M9 mesh. The top has since
-been rebuilt on the new outline (829.44 x 103.68 um) with a clock tree whose branches to the tiles match by
-construction, a new grid and a new scan order, and taken as far as global routing, which does not yet end
-without overflow on the new grid (runs p11 and p12, `runs/top_closure.rst`). Nothing of that pass is routed or signed off yet, so the figures below are still p10's
-where they come from sign-off. Every miss stands in `signoff/pending` with its figure.
+(`SIGNOFF PASS fbc_tile`, run t10 at `2111f1e`; the same verdict again from `signoff run signoff/fbc_tile.toml`
+on that build in the session of run p13). The top on the new outline (run p13, 829.44 x 103.68 um) is routed
+and has been through `signoff run` in three parts: every check but `drc` and the RTL-level ones in one run,
+`bench`, `coverage`, `mutants` and `design` in a second (all pass), and `drc` in a third
+(`runs/top_closure.rst`). It does not pass: functional hold -7.8 ps at FF on 7 endpoints, shift-mode hold
+-71.9 ps at SS on 5 endpoints, clock slew 167.5 ps at TT on 37 channel registers against 60 ps, and 4 router
+markers where the stacked SRAMs abut. Setup (+29.5 ps), the electrical limits, port-register skew, static
+IR (1.71% and 1.69% against 2.25%), equivalence, the RTL comparison, LVS and the area goal pass. The project's
+own checks pass on p13 with tile t10, save flat timing at FF, which misses on the same hold path: skew across
+the hierarchy 79.3 ps at SS and 67.1 ps at FF, scan shift through all 16 chains, the four-state reset, the Vt
+share and the summed IR drop (2.10% against 3%), and the floorplan. Both acceptance checks are met: flat timing
+shows the broadcast and stall paths met into every tile at SS and FF, and the sustained workload with W ready
+low a random third of the time is bit-exact at 5.39 ready cycles a block. The post-route ECO stage that repairs
+the hold misses was not run on p13, and the SRAM gap that removes the markers is in the floorplan for the next
+run. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -32,17 +38,19 @@ Figures name the run that gave them; the run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +26.2 ps, hold +10.4 ps, both modes, every corner. Top (first outline): functional setup -85.1 ps (362 of 16,734 endpoints, far compare nodes into the center), hold -48.0 ps at FF (50 endpoints, broadcast rows into tile E3); shift-mode hold -943.7 ps at SS (208 endpoints, core registers into the APB block) | tile: `signoff run signoff/fbc_tile.toml --record`, run t10 at `2111f1e`; top: `signoff run signoff/fbc_top.toml` on run p10 at `1c6bff0` |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +26.2 ps, hold +10.4 ps, both modes, every corner. Top: setup +29.5 ps at SS; functional hold -7.8 ps at FF on 7 of 16,706 endpoints (channel `pair_code` into the center's `side_code` registers), +2.6 ps at TT; shift-mode hold -71.9 ps at SS, -53.2 ps at TT, -47.8 ps at FF on 5 to 12 endpoints (scan hops into the register block); first outline: setup -85.1 ps, shift-mode hold -943.7 ps | tile: `signoff run signoff/fbc_tile.toml --record`, run t10 at `2111f1e`; top: `signoff run signoff/fbc_top.toml` on run p13 (flow `d9fd1e2`) |
 | throughput | one block every 16/LANES = 8 cycles; at most 8 W-ready cycles a block with W ready low a third of the time | 5.39 W-ready cycles a block; 64 codes in 512 cycles at full rate | tile sign-off `bench` (`test=workload`, `test=full_rate`) |
-| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 28,532 placed and routed; top 34,631 synthesized, 45,348 routed (first outline) | tile sign-off `size` (run t10); `make top-synth`, `7_final.rpt` of run p10 |
-| outline | 8:1 strip; die at most 86,000 um2, tile at most 6,550 um2 | 829.44 x 103.68 um (8.00:1, 85,996 um2), tile 63.936 x 101.25 um (6,473.5 um2); first outline 861.84 x 107.73 um | `make top-floorplan` (run p12), `doc/implementation.rst` |
-| utilization | tiles 58%, top 52%, as placement densities | tile 58.4% placed, 61.8% routed with the clock tree and hold buffers (run t10); center 34.5% placed, 38.9% routed on the first outline (run p10) | `scripts/check_floorplan.py` on `5_place.odb` and `7_final.odb` |
-| channels | at most 12 um | 11.988 um, a whole number of sites (run p12 floorplan); 9.99 to 10.04 um on the first outline | `flow/top/floorplan.py`; `scripts/check_floorplan.py` on `7_final.odb` (run p10) |
+| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 28,532 placed and routed; top 34,615 synthesized, 45,223 routed | tile sign-off `size` (run t10); top sign-off `size` and `7_final.rpt` of run p13 |
+| outline | 8:1 strip; die at most 86,000 um2, tile at most 6,550 um2 | 829.44 x 103.68 um (8.00:1, 85,996 um2), tile 63.936 x 101.25 um (6,473.5 um2) | sign-off `goals` of both levels (runs t10 and p13), `doc/implementation.rst` |
+| utilization | tiles 58%, top 52%, as placement densities | tile 58.4% placed, 61.8% routed with the clock tree and hold buffers (run t10); center 34.1% placed, 38.8% routed (run p13) | `make check-floorplan-final` (`scripts/check_floorplan.py` on `5_place.odb` and `7_final.odb`) |
+| channels | at most 12 um | 11.988 um, a whole number of sites (run p13) | `make check-floorplan-final` |
 | layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5 | tile sign-off `routing` |
-| Vt | SLVT at most 32% of cells | tile 0.7%, top 1.6% (first outline) | `7_final.rpt` of each level |
-| skew | 100 ps across the hierarchy | tile alone 33.8 ps (run t10); across the hierarchy 318.0 ps at SS and 288.5 ps at FF on the first outline's chained trunk (run p10); the new tile tree gives 80.9 ps at SS and 67.9 ps at FF at the clock stage (run p12, placement parasitics, not a sign-off figure) | tile sign-off `clocks`; `make check-skew` on run p10; `6_cts.rpt` of run p12 |
-| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.366% on VDD and 0.390% on VSS, fed at the new grid's M8 landings (run t10); top 6.90% on VDD and 4.39% on VSS on the first outline (run p10), 1.71% and 1.47% estimated for the new grid by the flow's own analysis | tile and top sign-off `ir`; `runs/top_power_grid.rst` |
-| DRC, LVS | kit deck, no new rule class | tile: both pass; top: both pass (DRC on 192 of 957 windows, as the command draws them; LVS traced to the cells' pins, SRAMs as black boxes) | tile and top sign-off (run p10) |
+| Vt | SLVT at most 32% of cells | tile 0.6%, top 0.4%, whole macro 0.6% | `make check-targets` on runs t10 and p13 |
+| skew | 100 ps across the hierarchy | 79.3 ps at SS (486.7 to 566.0 ps) and 67.1 ps at FF over 33,993 clock pins of the top and all eight tiles (run p13 with t10); tile alone 33.8 ps; 318.0 ps on the first outline's chained trunk (run p10) | `make check-skew` |
+| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.366% on VDD and 0.390% on VSS (run t10); top 1.71% on VDD and 1.69% on VSS (run p13); sum 2.10% | tile and top sign-off `ir`; `make check-targets` |
+| DRC, LVS | kit deck, no new rule class | tile: both pass; top: LVS passes (traced to the cells' pins, SRAMs as black boxes); router markers 4 (SRAM abutments); sign-off DRC of p13 in `runs/top_closure.rst` | tile and top sign-off |
+| acceptance: flat timing | broadcast and stall paths met at SS and FF across the hierarchy | met into every tile: broadcast setup at least 361.1 ps (SS) and hold at least 30.4 ps (FF); stall setup at least 348.7 ps and hold at least 64.6 ps; the check as a whole fails at FF on the top's own -7.8 ps hold path | `make check-flat-timing` on run p13 with t10 |
+| acceptance: sustained workload | W ready low a random third of cycles, bit-exact, at most 8.0 ready cycles a block | bit-exact, 5.39 ready cycles a block | sign-off `bench` (`test=workload`) of both levels |
 | coverage | 90% lines and branches | top 100% and 100% (800 lines, 391 branches); tile 100% and 100% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20 (seed 1), 30 of 30 and 20 of 20 (seed 2); tile 29 of 30 and 19 of 20 | `signoff --only mutants`, `runs/mutants.rst` |
 
