@@ -341,9 +341,11 @@ The project's own checks on p13 and the signed-off tile (t10):
 - ``make check-skew``: 79.3 ps at SS (486.7 to 566.0 ps) and 67.1 ps at FF (280.1 to 347.2 ps) over
   33,993 register and SRAM clock pins of the top and all eight tiles, against 100 ps. Both pass (318.0 ps
   and 288.5 ps on p10).
-- ``make check-flat-timing``: functional SS passes (setup +26.2 ps, hold +10.7 ps), functional FF fails
-  on the same hold path as the top alone (-7.8 ps); the shift-mode figures are in the table of
-  ``runs/runs.rst``.
+- ``make check-flat-timing``: functional SS passes (setup +26.2 ps, hold +10.7 ps). Functional FF fails
+  on the same hold path as the top alone (-7.8 ps), and shift mode on the same scan hops (hold -71.9 ps at
+  SS, -47.8 ps at FF). Into every tile the broadcast and stall paths are met at both corners (broadcast
+  setup at least 361.1 ps at SS and hold at least 30.4 ps at FF; stall setup at least 348.7 ps and hold at
+  least 64.6 ps), and the scan hops into and out of the tiles hold by at least 12.9 ps.
 - ``make check-scan``: all 16 chains shift, 2,151 to 2,152 flops each (34,424 in all).
 - ``make check-reset-x``: passes on the RTL and on both final netlists.
 - ``make check-targets``: SLVT 0.4% of the top's cells; IR of tile and top 0.39% + 1.71% = 2.10% against

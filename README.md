@@ -24,7 +24,8 @@ and has been through `signoff run` in three parts: every check but `drc` and the
 -71.9 ps at SS on 5 endpoints, clock slew 167.5 ps at TT on 37 channel registers against 60 ps, and 4 router
 markers where the stacked SRAMs abut. Setup (+29.5 ps), the electrical limits, port-register skew, static
 IR (1.71% and 1.69% against 2.25%), equivalence, the RTL comparison, LVS and the area goal pass. The project's
-own checks pass on p13 with tile t10, save flat timing at FF, which misses on the same hold path: skew across
+own checks pass on p13 with tile t10, save flat timing, which misses on the same hold paths (functional at FF,
+shift mode at SS and FF): skew across
 the hierarchy 79.3 ps at SS and 67.1 ps at FF, scan shift through all 16 chains, the four-state reset, the Vt
 share and the summed IR drop (2.10% against 3%), and the floorplan. Both acceptance checks are met: flat timing
 shows the broadcast and stall paths met into every tile at SS and FF, and the sustained workload with W ready
