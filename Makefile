@@ -111,6 +111,13 @@ pin-tables: build/fbc_tile/7_final.odb build/fbc_top/7_final.odb
 	    --out doc/pins_$$level.csv || exit 1; \
 	done
 
+# static IR drop map of the top's VDD from its sign-off run (scripts/ir_map.py)
+.PHONY: ir-map
+ir-map:
+	python3 scripts/ir_map.py --voltages build/signoff/fbc_top/ir/VDD.voltage.csv --nominal 0.7 \
+	  --out build/signoff/fbc_top/ir_map_VDD.png
+	convert build/signoff/fbc_top/ir_map_VDD.png -resize 1600x build/signoff/fbc_top/ir_map_VDD_small.png
+
 # hand-off views of both levels: GDS, LEF, Liberty by corner, scan-inserted netlist, SPEF and SDC
 HANDOFF = build/handoff
 VIEW_CORNERS = ss tt ff

@@ -336,6 +336,12 @@ synthesized netlist in a run of their own (``--out build/signoff/fbc_top_rtl``, 
      - not met on the first outline
      - pass, 85,996 um2 against 86,000
 
+.. image:: ../doc/images/fbc_top_ir_vdd.png
+
+Static drop on VDD of p13 from the sign-off run's voltages (``make ir-map``, 1 um bins, the worst drop in each,
+blue none to red 11.94 mV, the scale along the top). The top's own cells are drawn; the tiles' rows and the
+SRAMs are blank. The worst points sit at the SRAMs' clock leaves between the macro columns.
+
 The project's own checks on p13 and the signed-off tile (t10):
 
 - ``make check-skew``: 79.3 ps at SS (486.7 to 566.0 ps) and 67.1 ps at FF (280.1 to 347.2 ps) over
