@@ -322,7 +322,7 @@ synthesized netlist in a run of their own (``--out build/signoff/fbc_top_rtl``, 
      - pass, 28.6 ps at SS against 47.2 ps
    * - clocks, clock slew at TT
      - 99.5 ps on one APB register
-     - 167.5 ps on 37 of 7,480 pins (channel registers on the pair nets)
+     - 167.5 ps on 37 of 7,480 pins (registers behind a compare node's gate)
    * - ir
      - 6.90% VDD, 4.39% VSS
      - pass, 1.71% VDD and 1.69% VSS against 2.25% (34 and 32 source points)
@@ -361,23 +361,26 @@ The project's own checks on p13 and the signed-off tile (t10):
 
 What each remaining miss comes from:
 
-- Functional hold at FF: the channels' ``pair_code`` registers hang on the tile tree's pair nets, whose
-  delay is mostly wire, and the center's ``side_code`` registers sit behind buffers, whose delay scales
-  with the corner. Balanced at SS on global routes, they come 69 ps apart at FF once routed (263.2 ps
-  against 332.5 ps on the worst path).
+- Functional hold at FF: on the worst path the channel's ``pair_code`` register is clocked at 263.2 ps and
+  the center's ``side_code`` register at 332.5 ps, 69 ps apart at FF once routed, where the global route
+  stage had balanced their groups at SS. Which part of the two branches scales differently between the
+  corners is not yet read.
 - Shift-mode hold: scan hops from core registers into ``u_regs.u_config_pull``. The shift hold stage met
   them on global route parasitics (+30.0 ps at SS). Routed, the core's insertion fell by 58 ps at SS
   (591.9 to 533.4 ps); how far the register block's fell, behind the test clock mux, is not yet read, so
   the cause of the 100 ps lost on these hops is not shown.
-- Clock slew at TT: the same channel registers, on pair nets up to 75.9 um long.
+- Clock slew at TT: the worst pin, ``u_compare_tree.pair_error[94]_reg`` in the channel W2|W1, is fed by
+  the tree that the tree builder made behind the W3|W2 node's data gate. Its buffers were legalized 70 um
+  away in the channel W1|W0 at the core's bottom edge (x = 219.0 um, y = 1.1 to 1.9 um), and its leaf drives
+  13 registers back across tile W1 (x = 146.9 to 148.8 um). The gate itself sits on a leaf of the register
+  tree, not on a gate leaf of the tile tree.
 - Routing: the stacked SRAMs abut, and the lower macro's M4 obstruction is wide metal, which needs
   0.072 um to any M4 shape; the upper macro's ``read_data[0]`` pin lies 0.048 um above its bottom edge. The
   floorplan now leaves 0.48 um (ten M4 tracks) between them, for the next run.
 
-All three timing misses are what the post-route ECO stage repairs on extracted parasitics (hold in both
-modes; the clock slew by a leaf buffer in front of the channel registers is a clock-stage change). A
-detailed route of the whole top costs about as much as the route stage's, so the ECO was not run in the
-session that routed p13.
+The hold misses are what the post-route ECO stage repairs on extracted parasitics. The clock slew needs
+the gate's tree kept in its own channel, a clock-stage change. A detailed route of the whole top costs about
+as much as the route stage's, so the ECO was not run in the session that routed p13.
 
 Scan
 ----

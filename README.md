@@ -21,7 +21,7 @@ on that build in the session of run p13). The top on the new outline (run p13, 8
 and has been through `signoff run` in three parts: every check but `drc` and the RTL-level ones in one run,
 `bench`, `coverage`, `mutants` and `design` in a second (all pass), and `drc` in a third
 (`runs/top_closure.rst`). It does not pass: functional hold -7.8 ps at FF on 7 endpoints, shift-mode hold
--71.9 ps at SS on 5 endpoints, clock slew 167.5 ps at TT on 37 channel registers against 60 ps, and 4 router
+-71.9 ps at SS on 5 endpoints, clock slew 167.5 ps at TT on 37 registers against 60 ps, and 4 router
 markers where the stacked SRAMs abut. Setup (+29.5 ps), the electrical limits, port-register skew, static
 IR (1.71% and 1.69% against 2.25%), equivalence, the RTL comparison, LVS and the area goal pass. The project's
 own checks pass on p13 with tile t10, save flat timing, which misses on the same hold paths (functional at FF,
