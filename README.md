@@ -45,7 +45,7 @@ Figures name the run that gave them; the run records are in `runs/`.
 | outline | 8:1 strip; die at most 86,000 um2, tile at most 6,550 um2 | 829.44 x 103.68 um (8.00:1, 85,996 um2), tile 63.936 x 101.25 um (6,473.5 um2) | sign-off `goals` of both levels (runs t10 and p13), `doc/implementation.rst` |
 | utilization | tiles 58%, top 52%, as placement densities | tile 58.4% placed, 61.8% routed with the clock tree and hold buffers (run t10); center 34.1% placed, 38.8% routed (run p13) | `make check-floorplan-final` (`scripts/check_floorplan.py` on `5_place.odb` and `7_final.odb`) |
 | channels | at most 12 um | 11.988 um, a whole number of sites (run p13) | `make check-floorplan-final` |
-| layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5 | tile sign-off `routing` |
+| layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5; top signals M2 to M7 with no signal wire on M8 or M9, supply pins M9 (run p13) | tile sign-off `routing`; `7_2_route.log` and `make check-floorplan-final` of run p13 |
 | Vt | SLVT at most 32% of cells | tile 0.6%, top 0.4%, whole macro 0.6% | `make check-targets` on runs t10 and p13 |
 | skew | 100 ps across the hierarchy | 79.3 ps at SS (486.7 to 566.0 ps) and 67.1 ps at FF over 33,993 clock pins of the top and all eight tiles (run p13 with t10); tile alone 33.8 ps; 318.0 ps on the first outline's chained trunk (run p10) | `make check-skew` |
 | static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.366% on VDD and 0.390% on VSS (run t10); top 1.71% on VDD and 1.69% on VSS (run p13); sum 2.10% | tile and top sign-off `ir`; `make check-targets` |
