@@ -283,3 +283,14 @@ fakeram's typical-only view are estimates.
      - 45,223
      - 6,478 (standard cells)
      - :doc:`top_closure`
+   * - p14, the flow at 626aebf from its floorplan: 0.48 um between stacked SRAMs, tiles as plain cells for the router's capacities in the placement estimate too
+     - top
+     - 7_1_shift (not routed)
+     - +0.6 at global route
+     - 0
+     - +10.1 at global route (643 hold buffers); shift mode +31.5 at SS, +15.0 at FF (1,032 buffers)
+     - 0 in the placement estimate and at global route
+     - not run
+     - 44,264 at global route
+     - 6,409 (standard cells)
+     - :doc:`top_closure`

@@ -382,6 +382,42 @@ The hold misses are what the post-route ECO stage repairs on extracted parasitic
 the gate's tree kept in its own channel, a clock-stage change. A detailed route of the whole top costs about
 as much as the route stage's, so the ECO was not run in the session that routed p13.
 
+Run p14, the committed flow from the floorplan to the shift hold stage
+----------------------------------------------------------------------
+
+p14 takes p13's synthesized netlist through the flow as committed after p13 (``626aebf``): the 0.48 um gap
+between stacked SRAMs, and the tiles as plain cells in the placement stage's route estimate as well. It ran in
+the same session as p13's sign-off, so its stages shared the cores. It was not routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - p12 / p13
+     - p14
+   * - placement estimate overflow (five rounds)
+     - 398 (p12)
+     - 0
+   * - clock stage, setup / hold
+     - +5.1 / +12.0 ps (p12)
+     - +10.9 / -10.0 ps
+   * - global route overflow
+     - 0 (p13)
+     - 0
+   * - global route stage, setup / hold
+     - +13.0 / +12.7 ps (p13)
+     - +0.6 / +10.1 ps
+   * - balance at global route, targets from due
+     - -9.4 to +11.6 ps (p13)
+     - -9.5 to +31.2 ps
+   * - shift hold stage, SS / FF after repair
+     - +30.0 / +12.2 ps (p13)
+     - +31.5 / +15.0 ps
+
+The balance loop pads early targets and ends once none is more than 10 ps early, so a late group is left
+as it is: on p14 one group stays 31.2 ps after its due time. The SRAMs stand at y = 9.6 and 52.08 um, 0.48 um
+apart, with their pins on the M4 track grid; whether the abutment markers are gone is shown only by routing.
+
 Scan
 ----
 
