@@ -415,7 +415,8 @@ the same session as p13's sign-off, so its stages shared the cores. It was not r
      - +31.5 / +15.0 ps
 
 The balance loop pads early targets and ends once none is more than 10 ps early, so a late group is left
-as it is: on p14 one group stays 31.2 ps after its due time. The SRAMs stand at y = 9.6 and 52.08 um, 0.48 um
+as it is: on p14 the write master's code FIFO entries stay up to 31.2 ps after their due time
+(``u_axi_writer.u_code_fifo.g_entry[6]``). The SRAMs stand at y = 9.6 and 52.08 um, 0.48 um
 apart, with their pins on the M4 track grid; whether the abutment markers are gone is shown only by routing.
 
 Scan
