@@ -158,7 +158,8 @@ were shown, and the revision carries every fix.
      - minor
      - The trunk is routed at minimum width with a free track on each side, or at 0.16 um, and its balance
        is computed with that wire's resistance.
-     - The top's sign-off DRC. Pending until the top is routed with the new tree.
+     - The top's sign-off DRC. On run p13, with the tile tree at 0.16 um on M6 and M7, it passes on the 183
+       windows that it draws.
    * - Hold buffers on QN-to-SI scan hops between flops of different clock-gate leaves (about 2,100 of them)
        took the tile from 58% placed to about 64% routed, so a tile drawn at 6,550 um2 would again read
        about 63% routed against 58%.

@@ -274,12 +274,12 @@ fakeram's typical-only view are estimates.
      - :doc:`top_closure`
    * - p13, p12's clock stage; tiles as plain cells for the router's capacities, balance and hold repair at global route, shift hold stage
      - top
-     - 7_final (extracted), sign-off run without drc; ECO stage not run
+     - 7_final (extracted), signed off in three runs; ECO stage not run
      - +29.5 (+13.0 at global route)
      - 0
      - -7.8 at FF on 7 endpoints; shift mode -71.9 at SS (+12.7 and +30.0 at global route)
      - 0 from the first round (M6 20.9% used)
-     - 4 router markers (SRAM abutments)
+     - 4 router markers (SRAM abutments); sign-off DRC passes on 183 of 913 windows
      - 45,223
      - 6,478 (standard cells)
      - :doc:`top_closure`
