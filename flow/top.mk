@@ -97,11 +97,16 @@ $(eval $(call top_stage,6_cts,$(B)/5_1_scan.odb,flow/top/cts.tcl flow/top/clock_
 $(B)/6_cts.stamp: $(TILE_CLOCK)
 $(eval $(call top_stage,7_1_groute,$(B)/6_cts.odb,flow/top/global_route.tcl flow/top/clock_balance.tcl flow/top/clock_report.tcl,$(fbc_top_CTS) $(fbc_top_ROUTE) CLOCK_BUFFER_TAG=route_))
 # shift-mode hold on the global routes (flow/top/shift_hold.tcl)
-$(eval $(call top_stage,7_1_shift,$(B)/7_1_groute.odb,flow/top/shift_hold.tcl flow/top/route_capacity.tcl flow/sdc/fbc_top.shift.sdc,SDC_FILE=flow/sdc/fbc_top.shift.sdc HOLD_MARGIN=15))
+# With scan_en held at 1 the timer passes no clock edge through a clock gate (its test enable is
+# then constant), so every register behind a gate launched nothing in this stage: run p13's shift
+# stage met hold at +30.0 ps while sign-off, which times those registers, found -71.9 ps on hops from
+# the code FIFO's gated entries. The stage leaves scan_en free, as the ECO stage's shift check does.
+SHIFT_FREE_INPUTS = scan_en
+$(eval $(call top_stage,7_1_shift,$(B)/7_1_groute.odb,flow/top/shift_hold.tcl flow/top/route_capacity.tcl flow/sdc/fbc_top.shift.sdc,SDC_FILE=flow/sdc/fbc_top.shift.sdc FREE_INPUTS=$(SHIFT_FREE_INPUTS) HOLD_MARGIN=15))
 $(eval $(call top_stage,7_2_route,$(B)/7_1_shift.odb,flow/top/detail_route.tcl flow/common/detail_route.tcl,$(fbc_top_ROUTE) FILL_CELLS='$(FILL_CELLS)'))
 # Post-route repair on extracted parasitics, then an incremental route; with nothing to repair the
 # routed database goes on unchanged (flow/top/eco.tcl)
-$(eval $(call top_stage,7_2_eco,$(B)/7_2_route.odb,flow/top/eco.tcl flow/top/route_capacity.tcl,$(fbc_top_CTS) $(fbc_top_ROUTE) FILL_CELLS='$(FILL_CELLS)' ROUTE_THREADS=$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,7_2_eco,$(B)/7_2_route.odb,flow/top/eco.tcl flow/top/route_capacity.tcl flow/top/shift_check.tcl flow/top/clock_balance.tcl flow/sdc/fbc_top.shift.sdc,$(fbc_top_CTS) $(fbc_top_ROUTE) SHIFT_SDC=flow/sdc/fbc_top.shift.sdc SHIFT_FREE_INPUTS=$(SHIFT_FREE_INPUTS) FILL_CELLS='$(FILL_CELLS)' ROUTE_THREADS=$(TOP_ROUTE_THREADS)))
 $(B)/7_3_via12.odb: $(B)/7_2_eco.odb flow/common/via12_fix.py
 	$(call run_logged,env INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/common/via12_fix.py,$(B)/7_3_via12.log)
 	@tail -1 $(B)/7_3_via12.log

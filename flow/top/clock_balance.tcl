@@ -132,6 +132,27 @@ proc clock_roots {} {
   return [list $top_roots $tree_root]
 }
 
+# A late center gate moves one level up the register tree: its clock pin leaves the leaf for the
+# net in front of the leaf's buffer. Run p14's global route stage left the code FIFO's gates up to
+# 31 ps late, since padding only delays the early ones. Returns 1 if the gate moved.
+proc hoist_gate {pin} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+  set buffer [driver [$iterm getNet]]
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
+  set above [[$buffer findITerm A] getNet]
+  if {[$above getName] eq "clk"} { return 0 }
+  set leaf [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $above
+  puts "clock: [file dirname $pin] moved up from [$leaf getName] to [$above getName]"
+  if {![llength [lmap load [$leaf getITerms] { if {![$load isInputSignal]} continue; set load }]]} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+  }
+  return 1
+}
+
 # Rounds of padding, each sized from the delay a buffer added in the round before. Every kind of
 # chain uses the same cell, so one step serves all; 18 ps is a BUFx2 driving its like at SS. After
 # each round the refresh script legalizes and estimates again.
@@ -154,7 +175,10 @@ proc balance_clock {targets rounds refresh} {
       set ::step [expr {max(5.0, $gained / [llength $tile_pins] / $tree_delays)}]
     }
     if {$pad_count} {
-      set gained [tcl::mathop::+ {*}[lmap a $arrivals b $last_arrivals { expr {$a - $b} }]]
+      set gained [tcl::mathop::+ {*}[lmap key [dict keys $targets] a $arrivals b $last_arrivals {
+        if {$key ni $padded} continue
+        expr {$a - $b}
+      }]]
       set ::step [expr {max(5.0, $gained / $pad_count)}]
     }
     set gaps [lmap key [dict keys $targets] arrival $arrivals {
@@ -179,6 +203,8 @@ proc balance_clock {targets rounds refresh} {
     set register_delays 0
     set tree_delays 0
     set pad_count 0
+    set padded {}
+    set hoisted 0
     if {$latest_tile > 10} {
       set register_delays [expr {int(ceil($latest_tile / $::step))}]
       set top_roots [chain_in_front $top_roots $register_delays clk_register_delay]
@@ -186,14 +212,20 @@ proc balance_clock {targets rounds refresh} {
       # With every tile early, one chain in front of the tree's root delays all branches alike.
       set tree_delays [expr {int(round(-$latest_tile / $::step))}]
       set tree_root [chain_in_front $tree_root $tree_delays clk_tree_delay]
-    } elseif {$earliest < -10} {
+    } elseif {$earliest < -10 || $latest > 10} {
       foreach key [dict keys $targets] gap $gaps {
+        set leaf [lindex [dict get $targets $key] 2]
+        if {$gap > 10 && [string match gate_* $key]} {
+          incr hoisted [hoist_gate $leaf]
+          continue
+        }
         set count [expr {int(round(-$gap / $::step))}]
         if {$count <= 0} continue
-        set leaf [lindex [dict get $targets $key] 2]
         chain_in_front [list $leaf] $count clk_pad_[regsub -all {[^A-Za-z0-9_]+} [file dirname $leaf] _]
         incr pad_count $count
+        lappend padded $key
       }
+      if {!$pad_count && !$hoisted} break
     } else {
       break
     }

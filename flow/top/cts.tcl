@@ -379,6 +379,107 @@ while {[llength $emptied]} {
   }
   set emptied $next
 }
+
+# Trees behind gates, one channel a leaf
+# The compare node between W3 and W2 has registers in the channels on both sides of tile W1. The
+# tree builder mixed them in its leaves and placed the gate's tree at the core's bottom edge, 40 to
+# 70 um from the registers (run p14: leaves of 115 to 121 um). Routed, one such leaf on run p13
+# drove 13 registers back across W1 and broke the 60 ps clock slew limit at TT on 37 pins. Each
+# leaf of a tree behind a gate or the test clock mux now serves one channel: the registers of
+# every other channel get a leaf of their own, driven from the same net as the leaf they left, at
+# their centroid. Every buffer of these trees then moves beside its loads, leaves first: a leaf to
+# its registers' centroid, a buffer above to its load nearest its loads' centroid, which keeps it
+# in a channel. The register tree on clk stays as built.
+set tile_edges [lsort -integer [lmap tile $tiles { [$tile getBBox] xMax }]]
+proc region_of {x} {
+  set region 0
+  foreach edge $::tile_edges { if {$x >= $edge} { incr region } }
+  return $region
+}
+proc gated_tree_buffer {inst} {
+  if {![string match clkbuf_* [$inst getName]] && ![string match clk_split_* [$inst getName]]} { return 0 }
+  set output [[$inst findITerm Y] getNet]
+  return [expr {$output ne "NULL" && ![string match *_clk [$output getName]]}]
+}
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+  return [list $x $y]
+}
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![gated_tree_buffer $inst]} continue
+  set by_region {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+    dict lappend by_region [region_of [lindex [pin_xy $iterm] 0]] $iterm
+  }
+  if {[dict size $by_region] < 2} continue
+  set keep [lindex [lsort -integer -decreasing -index 1 [lmap {region pins} $by_region { list $region [llength $pins] }]] 0 0]
+  dict for {region pins} $by_region {
+    if {$region == $keep} continue
+    set xs [lmap iterm $pins { lindex [pin_xy $iterm] 0 }]
+    set ys [lmap iterm $pins { lindex [pin_xy $iterm] 1 }]
+    set name clk_split_$split_count
+    set net [clock_net $name]
+    add_buffer [$inst getMaster] $name [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+      [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}] [[$inst findITerm A] getNet] $net
+    foreach iterm $pins { $iterm disconnect; $iterm connect $net }
+    puts "clock: [llength $pins] registers of [[[$inst findITerm Y] getNet] getName] in channel $region on $name"
+    incr split_count
+  }
+}
+# levels from the leaves up
+set levels {}
+set pending [lmap inst [$block getInsts] { if {![gated_tree_buffer $inst]} continue; set inst }]
+while {[llength $pending]} {
+  set next {}
+  foreach inst $pending {
+    set level 0
+    set ready 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {![gated_tree_buffer $load]} continue
+      if {![dict exists $levels [$load getName]]} { set ready 0; break }
+      set level [expr {max($level, [dict get $levels [$load getName]] + 1)}]
+    }
+    if {$ready} { dict set levels [$inst getName] $level } else { lappend next $inst }
+  }
+  if {[llength $next] == [llength $pending]} { error "gated clock trees: loop among [llength $next] buffers" }
+  set pending $next
+}
+set moved 0
+foreach {name level} [lsort -integer -stride 2 -index 1 $levels] {
+  set inst [$block findInst $name]
+  set loads {}
+  set dummies {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} { lappend dummies [$iterm getInst]; continue }
+    lappend loads [pin_xy $iterm]
+  }
+  if {![llength $loads]} continue
+  set cx [expr {[tcl::mathop::+ {*}[lmap xy $loads { lindex $xy 0 }]] / double([llength $loads])}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap xy $loads { lindex $xy 1 }]] / double([llength $loads])}]
+  if {$level > 0} {
+    set best ""
+    foreach xy $loads {
+      set distance [expr {abs([lindex $xy 0] - $cx) + abs([lindex $xy 1] - $cy)}]
+      if {$best eq "" || $distance < $best} { set best $distance; lassign $xy tx ty }
+    }
+    set cx $tx
+    set cy $ty
+  }
+  lassign [$inst getLocation] x y
+  if {abs($x - $cx) + abs($y - $cy) < 10 * $dbu} continue
+  set x [expr {int($cx)}]
+  set y [expr {int($cy)}]
+  $inst setLocation $x $y
+  foreach dummy $dummies { $dummy setLocation $x $y }
+  incr moved
+}
+puts "clock: $split_count leaves split by channel, $moved buffers of the gated trees moved beside their loads"
 detailed_placement
 
 # Constraints against the built tree

@@ -35,10 +35,46 @@ exec openroad -no_init -no_splash -exit << "
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $input_spef
 " >@ stdout 2>@ stderr
-file delete $input_copy
 foreach corner $corners {
   read_spef -corner $corner $input_spef
 }
+
+# Shift-mode hold, a session a corner (flow/top/shift_check.tcl)
+# The functional constraints hold scan_en low, so the repair below does not see the scan hops. Run
+# p13's routed top missed them by 71.9 ps at SS and 47.8 ps at FF in sign-off, into
+# u_regs.u_config_pull, whose clock comes through the test clock mux, from registers behind the code
+# FIFO's clock gates. With scan_en held at 1 the timer passes no edge through a clock gate, so the
+# check leaves scan_en free (SHIFT_FREE_INPUTS): held, it found -6.8 ps on p13 and missed those paths.
+# Returns {pin {corner slack ...} ...} for every endpoint under the margin.
+proc shift_misses {db spef tag} {
+  set misses {}
+  foreach corner {ss ff} {
+    set file $::env(BUILD_DIR)/$::env(STAGE)_shift_${tag}_$corner.txt
+    exec env CORNERS=$corner SDC_FILE=$::env(SHIFT_SDC) FREE_INPUTS=$::env(SHIFT_FREE_INPUTS) INPUT=$db SPEF=$spef MISSES=$file \
+      openroad -no_init -no_splash -threads 4 -exit $::env(FLOW_DIR)/top/shift_check.tcl >@ stdout 2>@ stderr
+    set stream [open $file]
+    foreach line [split [string trim [read $stream]] "\n"] {
+      if {$line eq ""} continue
+      if {![regexp {^(\S+) (-?[\d.]+)$} $line -> pin slack]} {
+        error "shift check: unparsed line '$line' in $file"
+      }
+      dict set misses $pin $corner $slack
+    }
+    close $stream
+  }
+  return $misses
+}
+proc worst_of {misses corner} {
+  set worst ""
+  dict for {pin slacks} $misses {
+    if {![dict exists $slacks $corner]} continue
+    set slack [dict get $slacks $corner]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return [expr {$worst eq "" ? "met" : $worst}]
+}
+set shift_before [shift_misses $input_copy $input_spef before]
+file delete $input_copy
 
 # Figures compared before and after, slew and capacitance counted at SS as sign-off counts them
 proc misses {check} {
@@ -84,6 +120,31 @@ est::set_parasitics_src placement
 
 # electrical repair (the test_mode repeaters went in at the global route stage)
 repair_design
+
+# Shift-mode hold: a chain of delay buffers on each scan input under the margin, sized for the worse
+# corner from a BUFx2 driving its like (20 ps at SS and 11 ps at FF in the Liberty tables, taken as
+# 18 and 10). The chain drives the scan input alone, so no functional path is lengthened. An
+# endpoint other than a scan input is listed and left to the report.
+source $::env(FLOW_DIR)/top/clock_balance.tcl
+set shift_buffers 0
+set shift_other {}
+dict for {pin slacks} $shift_before {
+  if {[file tail $pin] ne "SI"} {
+    lappend shift_other $pin
+    continue
+  }
+  set count 0
+  dict for {corner slack} $slacks {
+    set step [expr {$corner eq "ss" ? 18.0 : 10.0}]
+    set count [expr {max($count, int(ceil(($::env(HOLD_MARGIN) - $slack) / $step)))}]
+  }
+  chain_in_front [list $pin] $count eco_shift_hold
+  incr shift_buffers $count
+}
+puts "eco: $shift_buffers shift-mode hold buffers on [expr {[dict size $shift_before] - [llength $shift_other]}] scan inputs"
+if {[llength $shift_other]} {
+  puts "eco: shift-mode hold under the margin, not at a scan input, left: $shift_other"
+}
 
 # hold at FF, then setup at SS
 # Setup repair removes no buffer: it would take out hold buffers, and merging the routes of the
@@ -174,6 +235,7 @@ foreach corner $corners {
   read_spef -corner $corner [file rootname $::env(OUTPUT)].spef
 }
 set after [figures]
+set shift_after [shift_misses $unchecked [file rootname $::env(OUTPUT)].spef after]
 
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/top/report.tcl
@@ -183,7 +245,12 @@ foreach label {"slew misses ss" "capacitance misses ss" "setup WNS ss (ps)" "hol
   old $before new $after {
   puts $stream [format "%-26s %8s %8s" $label $old $new]
 }
+foreach corner {ss ff} {
+  puts $stream [format "%-26s %8s %8s" "shift hold WNS $corner (ps)" [worst_of $shift_before $corner] \
+    [worst_of $shift_after $corner]]
+}
 puts $stream [format "%-26s %8s %8s" "router markers" $markers_before $drc_count]
+puts $stream "shift-mode hold buffers $shift_buffers; endpoints under the margin not at a scan input: [llength $shift_other]"
 puts $stream "cells added $added, resized or moved $resized, nets routed again [dict size $touched]"
 puts $stream [format "minutes: repair %.1f, route %.1f, total %.1f" [expr {($repaired - $started) / 60.0}] \
   [expr {($routed - $repaired) / 60.0}] [expr {([clock seconds] - $started) / 60.0}]]
