@@ -121,21 +121,62 @@ ir-map:
 # hand-off views of both levels: GDS, LEF, Liberty by corner, scan-inserted netlist, SPEF and SDC
 HANDOFF = build/handoff
 VIEW_CORNERS = ss tt ff
-.PHONY: handoff
-handoff: tile-final top-final
-	EXTRA_LIBS_TT= $(MAKE) $(foreach corner,$(VIEW_CORNERS),build/fbc_tile/views/fbc_tile_$(corner).lib)
-	$(MAKE) $(TILE_TYPICAL)
+# The top's final database can be taken from another build folder by HANDOFF_TOP_BUILD.
+HANDOFF_TOP_BUILD ?= $(fbc_top_BUILD)
+HANDOFF_THREADS ?= 3
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+
+# The top is timed with the tile's view of the same corner. Its typical view is written beside the top.
+HANDOFF_TILE_LIB_ss = $(TILE_BUILD)/views/fbc_tile_ss.lib
+HANDOFF_TILE_LIB_tt = $(HANDOFF_TOP_BUILD)/tile_views/views/fbc_tile_tt.lib
+HANDOFF_TILE_LIB_ff = $(TILE_BUILD)/views/fbc_tile_ff.lib
+
+# stand-alone SDC of each level, mode and corner (scripts/handoff_sdc.tcl)
+# $(1) level, $(2) its build folder, $(3) mode, $(4) corner, $(5) macro libraries
+define handoff_sdc_rule
+$(HANDOFF)/$(1)/$(1).$(3).$(4).sdc: $(2)/7_final.odb flow/sdc/$(1).$(3).sdc scripts/handoff_sdc.tcl $(5)
+	@mkdir -p $$(@D) $(HANDOFF)/logs
+	$$(call run_logged,env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(4) INPUT=$(2)/7_final.odb SPEF=$(2)/7_final.spef \
+	  SDC_FILE=flow/sdc/$(1).$(3).sdc EXTRA_LIBS='$(5)' OUTPUT=$$@ \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl,$(HANDOFF)/logs/$(1).$(3).$(4).log)
+	@grep -E '^(wrote|\S+ at )' $(HANDOFF)/logs/$(1).$(3).$(4).log
+endef
+$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call handoff_sdc_rule,fbc_tile,$(TILE_BUILD),$(mode),$(corner),)) \
+  $(eval $(call handoff_sdc_rule,fbc_top,$(HANDOFF_TOP_BUILD),$(mode),$(corner),$(HANDOFF_TILE_LIB_$(corner)) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib))))
+HANDOFF_SDC = $(foreach level,fbc_tile fbc_top,$(foreach mode,func shift,\
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)))
+
+# The flow's databases come first, so that the SDC is written from the final ones.
+.PHONY: handoff handoff-sdc
+handoff-sdc: $(HANDOFF_SDC)
+handoff: tile-final top-final handoff-sdc
+	EXTRA_LIBS_TT= $(MAKE) $(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/views/fbc_tile_$(corner).lib)
+	$(MAKE) $(HANDOFF_TILE_LIB_tt)
 	for corner in $(VIEW_CORNERS); do \
-	  $(call run_logged,env $(fbc_top_ENV) CORNERS=$$corner INPUT=build/fbc_top/7_final.odb \
-	    EXTRA_LIBS_TT='$(TILE_TYPICAL) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
-	    $(OPENROAD) flow/common/views.tcl,build/fbc_top/views_$$corner.log) || exit 1; \
+	  $(call run_logged,env $(fbc_top_ENV) BUILD_DIR=$(HANDOFF_TOP_BUILD) CORNERS=$$corner \
+	    INPUT=$(HANDOFF_TOP_BUILD)/7_final.odb EXTRA_LIBS_TT='$(HANDOFF_TILE_LIB_tt) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib' \
+	    $(OPENROAD) flow/common/views.tcl,$(HANDOFF_TOP_BUILD)/views_$$corner.log) || exit 1; \
 	done
-	for level in fbc_tile fbc_top; do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp build/$$level/7_final.gds build/$$level/7_final.v build/$$level/7_final.spef build/$$level/views/* \
-	    flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
+	mkdir -p $(HANDOFF)/fbc_tile $(HANDOFF)/fbc_top
+	cp $(addprefix $(TILE_BUILD)/,7_final.gds 7_final.v 7_final.spef) $(TILE_BUILD)/views/* $(HANDOFF)/fbc_tile/
+	cp $(addprefix $(HANDOFF_TOP_BUILD)/,7_final.gds 7_final.v 7_final.spef) $(HANDOFF_TOP_BUILD)/views/* $(HANDOFF)/fbc_top/
 	ls -l $(HANDOFF)/*
+
+# The tile's Liberty view against the flat tile on the paths across its ports, one corner a session
+# (scripts/boundary_check.tcl). Each session takes a few minutes and several GB.
+.PHONY: check-boundary
+check-boundary:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; for corner in SS FF; do \
+	  log=$(CHECKS_BUILD)/boundary_$$corner.log; \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner OUTPUT=$(CHECKS_BUILD) \
+	    TOP_NETLIST=$(HANDOFF_TOP_BUILD)/7_final.v TOP_SPEF=$(HANDOFF_TOP_BUILD)/7_final.spef \
+	    TILE_NETLIST=$(TILE_BUILD)/7_final.v TILE_SPEF=$(TILE_BUILD)/7_final.spef TILE_LIB=$(TILE_BUILD)/views/fbc_tile_$${corner,,}.lib \
+	    timeout 2h sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/boundary_check.tcl > $$log 2>&1 || status=1; \
+	  echo "$$corner: $$(grep -hE '^(setup|hold): |^largest|PASS|FAIL' $$log | paste -sd ';')"; \
+	done; exit $$status
 
 clean:
 	rm -rf build/*

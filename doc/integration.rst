@@ -1,84 +1,350 @@
 Integration notes
 =================
 
-The macro is one instance per render output slice. It sits in an 8:1 strip between its two neighbours, with
-the render back-end on the north long edge, the fabric to the L2 slice on the south long edge and the APB bus on
-the east edge. This page lists what the chip around it must provide.
+The macro is one instance per render output slice. It sits in an 8:1 strip of 829.44 x 103.68 um between its
+two neighbours, with the render back-end on the north long edge, the fabric to the L2 slice on the south long
+edge and the APB bus on the east edge. This page gives what a chip team needs to place, connect, clock and
+power it.
+
+Every figure names the run that made it and the file it was read from. The top's figures are from run p13
+(``build/fbc_top_p13``, whose final database is the one that ``build/signoff/fbc_top`` signed off), and the
+tile's from run t10. When the top's final database is replaced, each figure is read again from the file and
+field named next to it. ``report.json`` below means ``build/signoff/fbc_top/report.json`` for the top and
+``build/signoff/fbc_tile/report.json`` for the tile, and a field named ``figures.X`` is read from it.
 
 Pins
 ----
 
-The pin tables list every signal pin with its edge, layer and center, and each supply net with its layers
-and extent: ``doc/pins_fbc_top.csv`` (run p13) and ``doc/pins_fbc_tile.csv`` (run t10). Both are written by
-``make pin-tables`` (``scripts/pin_table.py``) from the final databases. The top's signal pins are on M5 on the
-north (262) and south (396) edges and on M6 on the east edge (117); its supply pins are M9 straps.
+``doc/pins_fbc_top.csv`` and ``doc/pins_fbc_tile.csv`` list every signal pin with its direction, edge,
+layer and center, and each supply net with its layers and extent. Both are written by ``make pin-tables``
+(``scripts/pin_table.py``) from the final databases, the top's from run p13 and the tile's from run t10. The
+table below groups the top's pins. North pins are centred at y = 103.638 um, south pins at y = 0.042 um and
+east pins at x = 829.405 um.
 
-Clocks and resets
------------------
+.. list-table:: Pins of ``fbc_top`` (run p13, ``doc/pins_fbc_top.csv``)
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - layer
+     - span (um)
+   * - ``pix_*``
+     - 131
+     - north
+     - M5
+     - x = 307.164 to 412.332
+   * - ``smp_*``
+     - 131
+     - north
+     - M5
+     - x = 417.132 to 522.252
+   * - ``enc_axi_*``
+     - 206
+     - south
+     - M5
+     - x = 307.020 to 412.476
+   * - ``rst_n``, ``clk``
+     - 2
+     - south
+     - M5
+     - x = 413.724 and 415.740
+   * - ``dec_axi_*``
+     - 188
+     - south
+     - M5
+     - x = 416.988 to 522.396
+   * - ``apb_*``
+     - 81
+     - east
+     - M6
+     - y = 33.488 to 100.176
+   * - ``pclk``, ``presetn``
+     - 2
+     - east
+     - M6
+     - y = 32.656 and 31.824
+   * - ``test_mode``
+     - 1
+     - east
+     - M6
+     - y = 30.160
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 33
+     - east
+     - M6
+     - y = 3.472 to 30.992
+   * - ``VDD``
+     - 114 shapes
+     - whole strip
+     - M9
+     - x = 8.680 to 824.280, y = 1.071 to 102.609
+   * - ``VSS``
+     - 115 shapes
+     - whole strip
+     - M9
+     - x = 5.080 to 827.880, y = 1.071 to 102.609
+
+Inside the macro, signals are routed on M2 to M7 and no signal wire is on M8 or M9 (run p13,
+``figures.wire_length_M1_um`` to ``figures.wire_length_M9_um``). The tile has
+its 306 signal pins on M4 along its east edge at x = 63.816 um, the results at y = 6.684 to 50.460 um, the
+controls and ``clk`` in between and the broadcast row and tag at y = 54.204 to 94.524 um
+(``doc/pins_fbc_tile.csv``). Its supply pins are its M5 straps. The chip connects only to the top.
+
+Clocks
+------
 
 ``clk`` (943 ps) enters at the south center and ``pclk`` (5 ns) on the east edge. The two are asynchronous.
 Inside the macro only request and acknowledge bits cross between them, through two-flop synchronizers, and data
-crosses only while a handshake holds it still, so no relation between the clocks is needed. In scan shift both ``scan_en`` and ``test_mode`` are 1, ``pclk`` is replaced by ``clk`` inside
-the macro and shifting runs at 100 MHz.
+crosses only while a handshake holds it still, so no relation between the clocks is needed. In scan shift
+``pclk`` is replaced by ``clk`` inside the macro and is not used.
 
-``rst_n`` must also reset the pixel source, the sampler and both AXI4 partners. It is the ARESETn of both AXI4
-ports, so a core reset in mid-traffic abandons open bursts on both sides, as AXI4 defines. ``presetn`` resets
-only the register block. Both clocks must run while their reset is low, since the resets are synchronized and
-then synchronous. The reset sequence for software is in :doc:`interface` ("Resets").
+Both clocks have their trees inside the macro. The table gives the insertion delay from each clock pin to the
+registers, on extracted parasitics with the 5% derates. The mean is sign-off's
+``figures.clock_arrival_<clock>_<mode>_<corner>_ns``. The range is taken over the ``sink`` rows of
+``build/signoff/fbc_top/timing/<mode>/<corner>/sta.tsv``, each of which is a register's arrival midway between
+early and late. ``pclk`` passes the test clock mux first, which it leaves 169.6 ps after the pin at SS (the
+``origin`` row of the same file).
+
+.. list-table:: Insertion delay of the top's own registers (run p13)
+   :header-rows: 1
+
+   * - clock, mode
+     - registers
+     - SS mean (range), ps
+     - TT mean (range), ps
+     - FF mean (range), ps
+   * - ``clk``, ``func``
+     - 7,041
+     - 533.4 (486.7 to 561.0)
+     - 390.2 (355.7 to 418.9)
+     - 307.8 (280.1 to 345.5)
+   * - ``pclk``, ``func``
+     - 439
+     - 331.3 (317.4 to 343.7)
+     - 255.1 (242.3 to 263.9)
+     - 212.6 (200.4 to 220.3)
+   * - ``clk``, ``shift``
+     - 7,480
+     - 536.3 (486.7 to 595.0)
+     - 392.1 (355.7 to 431.4)
+     - 309.1 (280.1 to 345.5)
+
+In shift mode the register block runs on ``clk`` through the test clock mux, which gives the late end of that
+range. Across the top and all eight tiles, ``clk`` reaches its 33,993 register and SRAM clock pins at 486.7 to
+566.0 ps at SS and 280.1 to 347.2 ps at FF, a skew of 79.3 ps and 67.1 ps against the specification's 100 ps
+(``make check-skew`` on run p13 with tile t10, ``build/checks/clock_skew_SS.log`` and ``_FF.log``, line
+``all``). Inside the tile alone the arrivals span 33.8 ps at SS and 28.9 ps at FF. The registers behind the
+ports lie within 28.6 ps of the mean at SS (``checks.clocks``, item ``port_skew/func/SS/clk`` of the top's
+``report.json``).
+
+The chip's tree must bring ``clk`` and ``pclk`` to their pins, and treat each pin as a sink whose own
+insertion is the mean above. The port budgets below count from that mean, so they hold as stated when the
+chip clocks the partner registers of a port the mean insertion later than the macro's pin, for example 533.4 ps
+later for ``clk`` at SS. Any difference from that moves into the budget one for one. Each clock pin is timed
+with a BUFx2 as its driver, like every other input. The Liberty views carry the insertion on the clock pin as
+``max_clock_tree_path`` and ``min_clock_tree_path``, which a chip's tree builder can balance against. The
+tile's views of run t10 give 201.8 ps at SS (``max_clock_tree_path``, rise, in
+``build/fbc_tile/views/fbc_tile_ss.lib``) and 93.9 ps at FF (``min_clock_tree_path``, rise, in ``_ff.lib``),
+for example. The top's views of run p13 have not been written yet.
+
+Resets
+------
+
+``rst_n`` is the core reset and ``presetn`` the APB reset. Both are low active, asynchronous at the pin and
+synchronized in their own domain, and both clocks must run while their reset is low. ``rst_n`` resets the
+whole core, the tiles, both buffers and both AXI4 ports, and leaves the APB registers as they are.
+``presetn`` resets only the register block. ``rst_n`` is the ARESETn of both AXI4 ports, so the chip must
+apply it to the pixel source, the sampler and both AXI4 partners too, and a core reset in mid-traffic abandons
+open bursts on both sides, as AXI4 defines. The length of each reset, what each one clears and the sequence
+that software follows are in :doc:`interface` ("Resets").
+
+Each reset pin is timed to its reset synchronizer within one period of its own clock (943 ps for ``rst_n``
+and 5 ns for ``presetn``, and 10 ns for both in shift mode), and neither has a hold check.
 
 Port timing
 -----------
 
 The budgets below are the delays outside the macro, counted from the mean clock arrival at the port registers.
 Outputs come from flops, and valid and data inputs go straight into flops. The ready inputs drive their output
-register's enable and FIFO pop in the same cycle, so they are the tightest inputs.
+register's enable and FIFO pop in the same cycle, so they are the tightest inputs. Every input is timed with a
+BUFx2 as its driver and every output with a 5 fF load. Hold is checked with a minimum outside delay of zero.
 
-.. list-table::
+.. list-table:: Outside delay of each interface (``flow/sdc/fbc_top.func.sdc`` and ``.shift.sdc``)
    :header-rows: 1
 
    * - ports
-     - edge
-     - outside delay (``func``)
+     - clock
+     - ``func``
+     - ``shift``
    * - ``pix_*``
-     - north, west half
+     - ``clk``
      - 380 ps in and out
+     - not timed
    * - ``smp_*``
-     - north, east half
+     - ``clk``
      - 380 ps in and out
+     - not timed
    * - ``enc_axi_*``
-     - south, west half
+     - ``clk``
      - 470 ps in and out
+     - not timed
    * - ``dec_axi_*``
-     - south, east half
+     - ``clk``
      - 470 ps in and out
+     - not timed
    * - ``apb_*``
-     - east
+     - ``pclk``
      - 2.5 ns (50% of ``pclk``) in and out
-   * - ``scan_*``, ``test_mode``
-     - east
-     - shift mode only
+     - not timed
+   * - ``scan_in``
+     - ``clk``
+     - 100 ps
+     - 5 ns
+   * - ``scan_out``
+     - ``clk``
+     - 470 ps
+     - 5 ns
+   * - ``rst_n``, ``presetn``
+     - own clock
+     - 0 ps, then at most one period to the synchronizer
+     - 0 ps, then at most 10 ns
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1
 
-Every input is assumed driven by a BUFx2 and every output loaded with 5 fF. Hold is checked with a minimum
-outside delay of zero.
+``scan_en`` and ``test_mode`` are set by case analysis in each mode, so no run has timed a change of either.
+
+The chip gets these budgets as plain numbers in the hand-off SDC (below). There each budget is moved from the
+mean arrival to the clock pin. An input delay is the budget plus ``A`` and an output delay the budget minus
+``A``, where ``A`` is the clock's arrival at the register nearest the mean, the late one for ``-max`` and the
+early one for ``-min``. For ``pclk``, ``A`` counts from the test clock mux, because the timer adds the delay up
+to the mux itself. At SS, for example, ``pix_data`` gets ``-max`` 948.26 ps and ``-min`` 498.60 ps, and
+``smp_data`` gets ``-max`` -188.26 ps and ``-min`` -498.60 ps.
+
+.. list-table:: ``A`` in the hand-off SDC of run p13 (header of each ``fbc_top.<mode>.<corner>.sdc``)
+   :header-rows: 1
+
+   * - clock, mode
+     - SS late, early (ps)
+     - TT late, early (ps)
+     - FF late, early (ps)
+   * - ``clk``, ``func``
+     - 568.26, 498.60
+     - 416.41, 363.93
+     - 327.93, 287.68
+   * - ``pclk``, ``func``
+     - 173.48, 149.79
+     - 131.09, 113.81
+     - 108.00, 93.74
+   * - ``clk``, ``shift``
+     - 571.43, 501.18
+     - 417.32, 366.84
+     - 328.63, 289.62
+
+The tile's own budgets are derived in :doc:`implementation` ("Tile port budgets"). In its hand-off SDC of run
+t10, ``A`` is 211.50 and 179.64 ps at SS, 156.15 and 133.11 ps at TT, and 124.27 and 107.04 ps at FF, in both
+modes.
 
 Power
 -----
 
-The macro's supply pins are its M9 straps (VDD and VSS). M8 and M9 carry the grid over the whole strip, with
-stacked vias down to the tiles' M5 straps and the SRAMs' M4 pins. The specification's static drop of 3% is
-shared out as 2.25% for the top and 0.75% inside a tile, since the two drops add. Each SRAM is counted at 3 mW
-on top of its Liberty power. The chip's bumps or straps that feed the macro must land on the M9 straps.
+The macro's supply pins are its M9 straps, VDD and VSS in turn over the whole strip (the pin table above, and
+the grid in :doc:`implementation`, "Power grid"). The bumps or straps of the chip must land on them. The
+specification's static drop of 3% is shared out as 2.25% for the top and 0.75% inside a tile, since the two
+drops add. Both analyses take ideal supplies at their source points, so the drop in the chip's own grid comes
+on top of the figures below.
+
+The top's analysis feeds each rail at points on the M9 straps under bumps 50 um apart, in two rows at
+y = 25.9 and 77.8 um. That is 34 points for VDD (x = 9.68 to 808.88 um) and 32 for VSS (x = 27.68 to
+783.68 um), listed under ``[power]`` in ``signoff/fbc_top.toml`` and written by
+``scripts/top_power_sources.py``. The tile's analysis feeds each rail at 221 points, where the top's via
+stacks land on its M5 straps (``signoff/fbc_tile.toml``, written by ``scripts/tile_power_sources.py``).
+
+The current comes from the sustained workload (``test=workload``, seed 1, functional mode, TT).
+
+.. list-table:: Static drop (``checks.ir`` of each ``report.json``)
+   :header-rows: 1
+
+   * - level, run
+     - power on the workload
+     - current on each rail at 0.7 V
+     - VDD drop
+     - VSS drop
+     - limit
+   * - ``fbc_top``, p13
+     - 158.8 mW, of which 138.1 mW in the tiles and SRAMs
+     - 227 mA
+     - 1.71% (11.9 mV)
+     - 1.69% (11.8 mV)
+     - 2.25%
+   * - ``fbc_tile``, t10
+     - 11.26 mW
+     - 16.1 mA
+     - 0.366% (2.56 mV)
+     - 0.39% (2.73 mV)
+     - 0.75%
+
+The power is ``figures.power_mw`` and ``figures.macro_power_mw``, the current is that power over the 0.7 V in
+the ``IR report`` of ``build/signoff/<level>/ir/VDD.log``, and the top counts each tile at the 11.26 mW of the
+tile's own run. Summed over the two levels the worst drop is 0.39% + 1.71% = 2.10% against 3% (``make
+check-targets`` on run p13 with tile t10).
 
 Scan
 ----
 
 The macro has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chain ``i`` runs through one sixteenth of
 the top's flops and then through chain ``i mod 2`` of tile ``i div 2``. Every flop is an SDFHx1, whose only
-output is QN, so data inverts at every stage. Clock gates take ``scan_en`` on their test enable.
+output is QN, so data inverts at every stage. Clock gates take ``scan_en`` on their test enable. To shift, both
+``scan_en`` and ``test_mode`` are 1, and ``clk`` runs at 100 MHz.
+
+``make check-scan`` on run p13 with tile t10 shifted every chain (``runs/top_closure.rst``). The
+even-numbered chains hold 2,152 flops and the odd-numbered ones 2,151, 34,424 in all, and 1,684 of each chain
+are in its tile. The odd-numbered chains have an odd number of stages, so their data comes out inverted.
+
+Only the functional and shift modes are constrained. A capture with ``test_mode`` = 1 and ``scan_en`` = 0 has
+no mode of its own and has not been timed. Note that in OpenSTA with the kit's Liberty, a clock gate whose
+``SE`` pin is held at 1 passes no clock edge, so a shift-mode analysis in that tool finds the gated registers
+without a clock. ``scripts/flat_timing.tcl`` and ``scripts/handoff_sdc.tcl`` hold the scan flops' ``SE`` pins
+instead of the ``scan_en`` port for that reason.
+
+Estimates from the SRAM model
+-----------------------------
+
+The SRAMs are the kit's ``fakeram_256x64``, whose Liberty is typical only. These figures rest on it and are
+estimates:
+
+- the timing of paths into and out of the SRAMs at SS and FF, which uses the typical view with 10% derate at
+  every corner
+- the top's power and current, which count each SRAM at its Liberty power plus 3 mW, as the specification
+  asks
+- the top's static drop, which follows from that current
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the GDS, LEF, Liberty (SS, TT and FF, each from a session with one corner), the
-scan-inserted netlist, the SPEF and the SDC of both levels into ``build/handoff/``. The SRAM macros are the
-kit's ``fakeram_256x64``, whose Liberty is typical only. Figures that rest on that model are estimates.
+scan-inserted netlist, the SPEF and the SDC of both levels into ``build/handoff/``. The top's final database
+is read from ``HANDOFF_TOP_BUILD`` (default ``build/fbc_top``).
+
+The SDC is written by ``make handoff-sdc`` (``scripts/handoff_sdc.tcl``), one file for each level, mode and
+corner, such as ``build/handoff/fbc_top/fbc_top.func.ss.sdc``. It reads no file of the flow or of an installed
+tool, and its port delays are plain numbers against the clock, which is why there is one file for each corner.
+Each file's header names the database, its SPEF and their SHA-256, and lists the reference register and ``A``
+of each clock. The numbers hold only with the macro's own tree and parasitics, so the SDC propagates the
+clocks. All twelve files have been written from run p13's top and run t10's tile (``make handoff-sdc`` with
+``HANDOFF_TOP_BUILD=build/fbc_top_p13``), and the reference register in each is the one that sign-off's timing
+of the same mode and corner used.
+
+``make check-boundary`` (``scripts/boundary_check.tcl``) times the tile's Liberty view against the flat tile
+on the paths across the tiles' ports, the broadcast row and tag, ``stall`` and ``rst`` into each tile and the
+results out of it. On run p13 with tile t10 the Liberty view is optimistic on setup by 4.3 to 45.9 ps at SS
+and 1.9 to 34.0 ps at FF, most on the broadcast. On hold it differs from flat by -15.5 to 13.7 ps at SS and
+-1.9 to 7.5 ps at FF. No path that the Liberty view meets misses flat at either corner (``make
+check-boundary`` with ``HANDOFF_TOP_BUILD=build/fbc_top_p13``, lines ``setup:``, ``hold:`` and ``largest
+difference`` of ``boundary_SS.log`` and ``boundary_FF.log``).
+
+Run p13's hand-off is not complete. The top's Liberty views and LEF of p13 have not been written, and p13 is not
+signed off (functional hold at FF, shift-mode hold, clock slew at TT and four router markers stand in
+``signoff/pending``).

@@ -1,0 +1,150 @@
+# Paths across the tiles' ports timed with the tile's Liberty view and flat, at one corner
+set ::env(MODE) func
+unset -nocomplain ::env(CLOCKS)
+set corner $::env(CORNER)
+set liberty_slacks $::env(OUTPUT)/liberty_$corner.tsv
+set tiles {u_tile_w3 u_tile_w2 u_tile_w1 u_tile_w0 u_tile_e0 u_tile_e1 u_tile_e2 u_tile_e3}
+set kinds {broadcast {bcast_row[*] bcast_tag[*]} stall stall reset rst results {res_valid res_error[*] res_code[*]}}
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+# worst setup and hold path through each tile's pins of each kind: {tile kind check} {slack start end}
+proc boundary_paths {} {
+  set found {}
+  foreach tile $::tiles {
+    foreach {kind pins} $::kinds {
+      set through [get_pins [lmap pin $pins {string cat $tile/$pin}]]
+      foreach {check side} {setup max hold min} {
+        set paths [find_timing_paths -through $through -path_delay $side -group_path_count 1]
+        if {![llength $paths]} {
+          fail "no $check path through $tile $pins"
+        }
+        set path [lindex $paths 0]
+        dict set found [list $tile $kind $check] [list [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  return $found
+}
+
+# The tile's Liberty view and its netlist can't share a session, because the first cell named fbc_tile
+# that the timer links stays linked. The Liberty view is timed in a session of its own first.
+if {[info exists ::env(BOUNDARY_VIEW)]} {
+  foreach name {TOP_NETLIST TOP_SPEF TILE_LIB} {
+    if {![file isfile $::env($name)]} {
+      fail "$name: no file $::env($name)"
+    }
+  }
+
+  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+    }
+    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  }
+  read_liberty $lib_dir/fakeram_256x64.lib
+  read_liberty $::env(TILE_LIB)
+
+  read_verilog $::env(TOP_NETLIST)
+  link_design fbc_top
+  if {[get_property [get_cells [lindex $tiles 0]] is_hierarchical]} {
+    fail "fbc_tile linked as a module, not as its Liberty view"
+  }
+  read_spef $::env(TOP_SPEF)
+
+  # every loaded net annotated
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    fail "annotation report not understood: [string range $annotation 0 200]"
+  }
+  set unannotated {}
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> driver]} {
+      continue
+    }
+    set net [expr {[llength [get_ports -quiet $driver]] ? [get_nets -quiet $driver] : [get_nets -quiet -of_objects [get_pins $driver]]}]
+    if {$net ni {{} NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend unannotated $driver
+    }
+  }
+  if {[llength $unannotated]} {
+    fail "[llength $unannotated] loaded drivers have no parasitics: [lrange $unannotated 0 4]"
+  }
+
+  set ::clock_tree_built 1
+  read_sdc flow/sdc/fbc_top.func.sdc
+  set_propagated_clock [all_clocks]
+
+  set channel [open $liberty_slacks w]
+  dict for {key path} [boundary_paths] {
+    puts $channel [join [concat $key $path] \t]
+  }
+  close $channel
+  exit 0
+}
+
+# Liberty view
+file mkdir $::env(OUTPUT)
+file delete $liberty_slacks
+if {[catch {exec env BOUNDARY_VIEW=liberty sta -no_init -no_splash -threads [sta::thread_count] -exit [info script] \
+    >@ stdout 2>@ stderr} message]} {
+  fail "the session with the tile's Liberty view failed: $message"
+}
+if {![file isfile $liberty_slacks]} {
+  fail "the session with the tile's Liberty view wrote no $liberty_slacks"
+}
+set liberty {}
+set channel [open $liberty_slacks]
+foreach line [split [string trim [read $channel]] "\n"] {
+  set fields [split $line \t]
+  if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 3]]} {
+    fail "line not understood in $liberty_slacks: $line"
+  }
+  dict set liberty [lrange $fields 0 2] [lrange $fields 3 end]
+}
+close $channel
+
+# flat, as scripts/flat_timing.tcl loads it
+set design_only 1
+source [file dirname [info script]]/flat_timing.tcl
+set flat [boundary_paths]
+if {[lsort [dict keys $flat]] ne [lsort [dict keys $liberty]]} {
+  fail "the two sessions timed different paths"
+}
+
+# Difference is Liberty minus flat, so a positive one means the Liberty view is optimistic. A path that
+# the Liberty view meets and the flat design misses would pass the top's sign-off wrongly.
+puts "tile boundary paths, corner $corner: slack with the tile's Liberty view and flat"
+puts [format "%-10s %-10s %-6s %9s %9s %9s  %s" tile kind check "Liberty" "flat" "diff ps" "flat start -> end"]
+set largest {0.0 {}}
+set differences {}
+set hidden {}
+dict for {key path} $flat {
+  lassign $key tile kind check
+  lassign $path flat_slack start end
+  set liberty_slack [lindex [dict get $liberty $key] 0]
+  set difference [expr {$liberty_slack - $flat_slack}]
+  puts [format "%-10s %-10s %-6s %9.1f %9.1f %9.1f  %s -> %s" $tile $kind $check $liberty_slack $flat_slack \
+    $difference $start $end]
+  dict lappend differences $check $difference
+  if {abs($difference) > abs([lindex $largest 0])} {
+    set largest [list $difference $key]
+  }
+  if {$liberty_slack >= 0 && $flat_slack < 0} {
+    lappend hidden $key
+  }
+}
+dict for {check values} $differences {
+  puts [format "%s: %d paths, Liberty minus flat from %.1f to %.1f ps" $check [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+puts [format "largest difference, corner %s: %.1f ps (%s)" $corner {*}$largest]
+if {[llength $hidden]} {
+  fail "[llength $hidden] paths met with the Liberty view miss flat: [lrange $hidden 0 3]"
+}
+puts "BOUNDARY PASS"

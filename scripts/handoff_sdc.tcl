@@ -1,0 +1,240 @@
+# Stand-alone SDC of one level, mode and corner for chip integration, from a final database and its SPEF
+set corner [string tolower $::env(CORNER)]
+set database $::env(INPUT)
+set parasitics $::env(SPEF)
+set flow_sdc $::env(SDC_FILE)
+set output $::env(OUTPUT)
+set extra_libs [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}]
+
+foreach file [list $database $parasitics $flow_sdc {*}$extra_libs] {
+  if {![file isfile $file]} {
+    error "no file $file"
+  }
+}
+
+# A name in the flow SDC that matches nothing stops the run, as in the flow.
+rename ::sta::sta_warn ::sta::sta_warn_plain
+proc ::sta::sta_warn {id message} {
+  if {[string match "*not found*" $message]} {
+    error $message
+  }
+  ::sta::sta_warn_plain $id $message
+}
+suppress_message STA 1212
+
+# libraries
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set process [string toupper $corner]
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib.gz]
+  }
+  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]
+}
+foreach lib $extra_libs {
+  read_liberty $lib
+}
+
+# design and parasitics
+read_db $database
+read_spef $parasitics
+
+# Only drivers with a load must be annotated: clock tree dummy loads and unread inputs drive nothing.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  error "annotation report not understood: [string range $annotation 0 200]"
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> driver]} {
+    continue
+  }
+  set net [expr {[llength [get_ports -quiet $driver]] ? [get_nets -quiet $driver] : [get_nets -quiet -of_objects [get_pins $driver]]}]
+  if {$net ni {{} NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend unannotated $driver
+  }
+}
+if {[llength $unannotated]} {
+  error "[llength $unannotated] loaded drivers have no parasitics in $parasitics: [lrange $unannotated 0 4]"
+}
+
+# flow constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set text [read [set channel [open $flow_sdc]]]
+close $channel
+
+# The kit's clock gates pass no clock edge while their SE pin is held at 1, so in shift mode the gated
+# registers would have no clock and would drop out of the mean. As in scripts/flat_timing.tcl, the scan
+# flops' SE pins are held in place of the port.
+if {[regexp -line {^set_case_analysis 1 \[get_ports scan_en\]} $text]} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
+}
+
+# Arrival of a clock's rising edge at a register clock pin, counted from where the clock is defined. For a
+# generated clock the timer adds the delay up to its own pin to any port delay, so that part is left out.
+proc clock_arrival {clock pin side} {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
+    error "[get_full_name $pin] sees clocks [lmap other $clocks {get_name $other}], not only $clock"
+  }
+  set arrival [get_property $pin arrival_${side}_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "no $side arrival of $clock at [get_full_name $pin]: $arrival"
+  }
+  set definition [get_property [get_clocks $clock] sources]
+  if {[get_property [get_clocks $clock] is_generated]} {
+    set arrival [expr {$arrival - [get_property $definition arrival_${side}_rise]}]
+  } elseif {[llength [get_ports -quiet [get_full_name $definition]]] != 1} {
+    error "$clock is defined on [get_full_name $definition], neither a port nor a generated clock"
+  }
+  return $arrival
+}
+
+# the register that at_mean_arrival picks for each variable of the SDC
+set references {}
+foreach {match variable clock} [regexp -all -inline -line {^set (\w+) \[at_mean_arrival (\w+)\]} $text] {
+  set words [at_mean_arrival $clock]
+  if {![dict exists $words -reference_pin]} {
+    error "at_mean_arrival $clock found no register with a propagated clock in $database"
+  }
+  set pin [dict get $words -reference_pin]
+  dict set references $variable [dict create clock $clock pin [get_full_name $pin] \
+    max [clock_arrival $clock $pin max] min [clock_arrival $clock $pin min]]
+}
+if {![dict size $references]} {
+  error "$flow_sdc takes no reference from at_mean_arrival"
+}
+
+# Commands of the flow SDC with their lines as written, continuation lines joined
+set commands {}
+set lines {}
+set pending ""
+foreach line [split [string trimright $text "\n"] "\n"] {
+  lappend lines $line
+  if {[string index $line end] eq "\\"} {
+    append pending "[string range $line 0 end-1] "
+    continue
+  }
+  lappend commands [list [regsub -all {\s+} "$pending$line" " "] $lines]
+  set lines {}
+  set pending ""
+}
+
+# port delays as plain numbers
+set level [lindex [split [file tail $flow_sdc] .] 0]
+set mode [lindex [split [file tail $flow_sdc] .] 1]
+set body {}
+set rewritten 0
+if {[string match "# $level,*" [lindex $commands 0 0]]} {
+  set commands [lrange $commands 1 end]
+}
+foreach item $commands {
+  lassign $item command written
+  if {[regexp {^source .*sdc\.tcl$} $command]} {
+    lappend body "# The port delays below count from the clock pins and include the macro's own clock tree, so the"
+    lappend body "# clocks are propagated."
+    lappend body "set_propagated_clock \[all_clocks\]"
+    continue
+  }
+  if {[regexp {^set (\w+) \[at_mean_arrival} $command]} {
+    continue
+  }
+  if {![regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) (.*)$} $command -> name variable rest]} {
+    foreach variable [dict keys $references] {
+      if {[regexp "\\\$$variable\\M" $command]} {
+        error "can't rewrite a use of \$$variable: $command"
+      }
+    }
+    lappend body {*}$written
+    continue
+  }
+  if {![dict exists $references $variable]} {
+    error "\$$variable is no at_mean_arrival reference: $command"
+  }
+
+  # option words and the budget, then the objects
+  set sides {}
+  set budget ""
+  while {[regexp {^(\S+)\s+(.*)$} $rest -> word tail] && [regexp {^(-[a-z_]+|-?[0-9.]+)$} $word]} {
+    switch -regexp -- $word {
+      {^-max$} { lappend sides max }
+      {^-min$} { lappend sides min }
+      {^-?[0-9.]+$} {
+        if {$budget ne ""} {
+          error "two delays in: $command"
+        }
+        set budget $word
+      }
+      default { error "option $word is not handled: $command" }
+    }
+    set rest $tail
+  }
+  if {$budget eq ""} {
+    error "no delay in: $command"
+  }
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  set objects $rest
+  if {![llength [uplevel #0 [list subst $objects]]]} {
+    error "$objects matches no port: $command"
+  }
+
+  set reference [dict get $references $variable]
+  foreach side $sides {
+    set offset [dict get $reference $side]
+    set delay [expr {$name eq "set_input_delay" ? $budget + $offset : $budget - $offset}]
+    lappend body [format "%s -clock %s -%s %.2f %s" $name [dict get $reference clock] $side $delay $objects]
+    incr rewritten
+  }
+}
+if {!$rewritten} {
+  error "$flow_sdc has no port delay against at_mean_arrival"
+}
+
+# header
+proc digest {file} {
+  lindex [exec sha256sum $file] 0
+}
+set header [list \
+  "# $level, $mode mode, [string toupper $corner] corner (ps, fF)" \
+  "# Written by scripts/handoff_sdc.tcl from $flow_sdc, on $database" \
+  "# (sha256 [digest $database]) with $parasitics" \
+  "# (sha256 [digest $parasitics])." \
+  "#" \
+  "# The flow gives each port budget from the mean clock arrival at the macro's registers. Here each" \
+  "# budget is moved to the clock pin: an input delay is the budget plus A, an output delay the budget" \
+  "# minus A. A is the clock's arrival at the register nearest that mean, counted from where the clock is" \
+  "# defined (its port, or the pin of a generated clock), late for -max and early for -min:" \
+  "#"]
+lappend header [format "#   %-6s %-60s %8s %8s" clock register "late A" "early A"]
+dict for {variable reference} $references {
+  lappend header [format "#   %-6s %-60s %8.2f %8.2f" [dict get $reference clock] [dict get $reference pin] \
+    [dict get $reference max] [dict get $reference min]]
+}
+lappend header "#"
+if {[lindex $body 0] ne ""} {
+  lappend header ""
+}
+
+# The result must stand alone.
+set result [join [concat $header $body] "\n"]
+if {[regexp -line {^\s*source\s} $result]} {
+  error "the result sources a file"
+}
+foreach word {at_mean_arrival mean_clock_arrival -reference_pin "{*}"} {
+  if {[regexp -line "^\[^#\]*[regsub -all {\W} $word {\\&}]" $result]} {
+    error "$word is left in the result"
+  }
+}
+file mkdir [file dirname $output]
+set channel [open $output w]
+puts $channel $result
+close $channel
+puts "wrote $output: $rewritten port delays"
+dict for {variable reference} $references {
+  puts [format "%s at %s: late %.2f ps, early %.2f ps" [dict get $reference clock] [dict get $reference pin] \
+    [dict get $reference max] [dict get $reference min]]
+}
