@@ -422,6 +422,65 @@ as it is: on p14 the write master's code FIFO entries stay up to 31.2 ps after t
 (``u_axi_writer.u_code_fifo.g_entry[6]``). The SRAMs stand at y = 9.6 and 52.08 um, 0.48 um
 apart, with their pins on the M4 track grid; whether the abutment markers are gone is shown only by routing.
 
+Run p15: gate trees kept in their channels, late gates moved up, shift mode timed through the gates
+-----------------------------------------------------------------------------------------------------
+
+p15 takes p14's placed and scan-stitched database (the same stages rebuilt from the same inputs gave the same
+placement, by the hashes in the stamps) through the clock stage and on, with three changes (``c5f6ffa``):
+
+- **Trees behind clock gates.** The tree builder served the W3|W2 node's data gate with a tree whose
+  buffers stood at the core's bottom edge, 40 to 70 um below and beside the registers, and mixed registers of
+  the channels either side of tile W1 in one leaf (p14: leaves of 115 to 121 um). That tree gave p13's
+  clock slew miss. The clock stage now gives each leaf of a tree behind a gate one channel (the registers of
+  any other channel get a leaf of their own at their centroid, driven from the same net), and moves each
+  buffer of such a tree beside its loads, leaves first. On p15 one leaf was split and 236 buffers moved;
+  the W3|W2 tree's leaves now stand among their registers, and its one net across tile W1 drives a single
+  leaf buffer (74 um).
+- **Late center gates.** The balance pads early targets only, which left p14's code FIFO gates up to
+  31.2 ps late at global route. A center gate more than 10 ps late now moves one level up the register
+  tree. On p15's clock stage four code FIFO gates moved up in round 2; the stage ended with every target
+  within -10.2 to +17.2 ps of its due time, and the global route stage within -9.2 to +15.4 ps, the latest
+  being three SRAM leaves.
+- **Shift mode through the clock gates.** With ``scan_en`` held at 1, a clock gate's test enable is
+  constant and the timer passes no clock edge through it, so every register behind a gate launched nothing
+  in the flow's shift-mode timing. Sign-off times those registers. On p13's final database the flow's
+  shift-mode check read -6.8 ps at SS, and with ``scan_en`` left free it read -71.90 ps on the same path as
+  sign-off (``u_axi_writer.u_code_fifo.entry[766]_reg`` behind its gate into
+  ``u_regs.u_config_pull.held_enc_base[16]_reg/SI``). The shift hold stage and the ECO stage's shift check
+  (``flow/top/shift_check.tcl``, a session a corner) now leave ``scan_en`` free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - p14
+     - p15
+   * - clock stage, setup / hold
+     - +10.9 / -10.0 ps
+     - +4.4 / -24.6 ps
+   * - global route stage, setup / hold (overflow 0 in both)
+     - +0.6 / +10.1 ps (643 hold buffers)
+     - +11.2 / +14.0 ps (777 hold buffers)
+   * - balance at global route, targets from due
+     - -9.5 to +31.2 ps
+     - -9.2 to +15.4 ps
+   * - shift hold stage, before / after at SS
+     - -45.2 / +31.5 ps, ``scan_en`` held
+     - -79.9 / +16.0 ps, ``scan_en`` free (1,112 buffers)
+   * - shift hold stage, before / after at FF
+     - -26.0 / +15.0 ps, ``scan_en`` held
+     - -49.3 / +15.0 ps, ``scan_en`` free
+
+p15 was then detail-routed (12 threads, 1 h 47 min): 0 router markers (9,615 in the first round, 763 in the
+second, then none), so the 0.48 um gap between stacked SRAMs removed the four M4 abutment markers. After
+routing, setup +1.3 ps at SS (input paths from ``enc_axi_awready`` and ``enc_axi_wready`` through their input
+hold buffers into early-clocked registers) and hold -4.5 ps at FF; clock insertion 519.3 ps at SS and 303.2 ps
+at FF. The ECO stage's shift-mode check on the routed database read -16.5 ps at SS (53 ``fbc_status_push`` D
+pins, two synchronisers' first stages at -6.6 and -3.0 ps, four scan inputs) and -8.8 ps at FF. The stage
+first padded scan inputs only and was stopped; it now also pads a non-scan endpoint where the functional
+setup slack allows (``flow/top/eco.tcl``), which gave 579 buffers on 515 endpoints. That ECO's detailed
+route was cut off with the machine, and the routed database was lost with it.
+
 Scan
 ----
 

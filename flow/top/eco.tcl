@@ -121,29 +121,41 @@ est::set_parasitics_src placement
 # electrical repair (the test_mode repeaters went in at the global route stage)
 repair_design
 
-# Shift-mode hold: a chain of delay buffers on each scan input under the margin, sized for the worse
+# Shift-mode hold: a chain of delay buffers on each endpoint under the margin, sized for the worse
 # corner from a BUFx2 driving its like (20 ps at SS and 11 ps at FF in the Liberty tables, taken as
-# 18 and 10). The chain drives the scan input alone, so no functional path is lengthened. An
-# endpoint other than a scan input is listed and left to the report.
+# 18 and 10). The chain drives that pin alone. On a scan input it lengthens no functional path. Any
+# other endpoint gets its chain only where the functional setup slack at SS leaves 25 ps a buffer and
+# 100 ps besides: on run p15 these were the register block's status registers and its two
+# synchronisers' first stages, which capture core data that the functional mode times only by a
+# maximum delay, and which missed shift-mode hold by up to 16.5 ps at SS once routed.
 source $::env(FLOW_DIR)/top/clock_balance.tcl
 set shift_buffers 0
+set shift_padded 0
 set shift_other {}
 dict for {pin slacks} $shift_before {
-  if {[file tail $pin] ne "SI"} {
-    lappend shift_other $pin
-    continue
-  }
   set count 0
   dict for {corner slack} $slacks {
     set step [expr {$corner eq "ss" ? 18.0 : 10.0}]
     set count [expr {max($count, int(ceil(($::env(HOLD_MARGIN) - $slack) / $step)))}]
   }
+  if {$count <= 0} continue
+  if {[file tail $pin] ne "SI"} {
+    set setup [get_property [get_pins $pin] slack_max]
+    if {![string is double -strict $setup]} {
+      error "eco: no functional setup slack for $pin ('$setup')"
+    }
+    if {$setup < 25.0 * $count + 100.0} {
+      lappend shift_other "$pin (functional setup [format %.1f $setup] ps)"
+      continue
+    }
+  }
   chain_in_front [list $pin] $count eco_shift_hold
   incr shift_buffers $count
+  incr shift_padded
 }
-puts "eco: $shift_buffers shift-mode hold buffers on [expr {[dict size $shift_before] - [llength $shift_other]}] scan inputs"
+puts "eco: $shift_buffers shift-mode hold buffers on $shift_padded endpoints"
 if {[llength $shift_other]} {
-  puts "eco: shift-mode hold under the margin, not at a scan input, left: $shift_other"
+  puts "eco: shift-mode hold under the margin, left for want of functional setup slack: [join $shift_other {, }]"
 }
 
 # hold at FF, then setup at SS
@@ -250,7 +262,7 @@ foreach corner {ss ff} {
     [worst_of $shift_after $corner]]
 }
 puts $stream [format "%-26s %8s %8s" "router markers" $markers_before $drc_count]
-puts $stream "shift-mode hold buffers $shift_buffers; endpoints under the margin not at a scan input: [llength $shift_other]"
+puts $stream "shift-mode hold buffers $shift_buffers on $shift_padded endpoints; left for want of functional setup slack: [llength $shift_other]"
 puts $stream "cells added $added, resized or moved $resized, nets routed again [dict size $touched]"
 puts $stream [format "minutes: repair %.1f, route %.1f, total %.1f" [expr {($repaired - $started) / 60.0}] \
   [expr {($routed - $repaired) / 60.0}] [expr {([clock seconds] - $started) / 60.0}]]
