@@ -125,9 +125,11 @@ repair_design
 # corner from a BUFx2 driving its like (20 ps at SS and 11 ps at FF in the Liberty tables, taken as
 # 18 and 10). The chain drives that pin alone. On a scan input it lengthens no functional path. Any
 # other endpoint gets its chain only where the functional setup slack at SS leaves 25 ps a buffer and
-# 100 ps besides: on run p15 these were the register block's status registers and its two
+# 50 ps besides. On run p15 such endpoints were the register block's status registers and its two
 # synchronisers' first stages, which capture core data that the functional mode times only by a
-# maximum delay, and which missed shift-mode hold by up to 16.5 ps at SS once routed.
+# maximum delay, and which missed shift-mode hold by up to 16.5 ps at SS once routed; and the center's
+# side_code registers (-5.4 ps at FF, three buffers, about 130 ps of functional setup slack), which a
+# reserve of 100 ps left unpadded.
 source $::env(FLOW_DIR)/top/clock_balance.tcl
 set shift_buffers 0
 set shift_padded 0
@@ -144,7 +146,7 @@ dict for {pin slacks} $shift_before {
     if {![string is double -strict $setup]} {
       error "eco: no functional setup slack for $pin ('$setup')"
     }
-    if {$setup < 25.0 * $count + 100.0} {
+    if {$setup < 25.0 * $count + 50.0} {
       lappend shift_other "$pin (functional setup [format %.1f $setup] ps)"
       continue
     }
