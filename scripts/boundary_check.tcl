@@ -40,14 +40,9 @@ if {[info exists ::env(BOUNDARY_VIEW)]} {
     }
   }
 
-  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-  foreach vt {LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
-    }
-    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-  }
-  read_liberty $lib_dir/fakeram_256x64.lib
+  source [file dirname [info script]]/sta_common.tcl
+  read_cell_libraries $corner
+  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
   read_liberty $::env(TILE_LIB)
 
   read_verilog $::env(TOP_NETLIST)
@@ -58,22 +53,11 @@ if {[info exists ::env(BOUNDARY_VIEW)]} {
   read_spef $::env(TOP_SPEF)
 
   # every loaded net annotated
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-    fail "annotation report not understood: [string range $annotation 0 200]"
-  }
-  set unannotated {}
-  foreach line [split $annotation "\n"] {
-    if {![regexp {^\s+(\S+)$} $line -> driver]} {
-      continue
-    }
-    set net [expr {[llength [get_ports -quiet $driver]] ? [get_nets -quiet $driver] : [get_nets -quiet -of_objects [get_pins $driver]]}]
-    if {$net ni {{} NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-      lappend unannotated $driver
-    }
+  if {[catch {unannotated_loaded_drivers} unannotated]} {
+    fail $unannotated
   }
   if {[llength $unannotated]} {
-    fail "[llength $unannotated] loaded drivers have no parasitics: [lrange $unannotated 0 4]"
+    fail "[llength $unannotated] loaded drivers have no parasitics or only some: [lrange $unannotated 0 4]"
   }
 
   set ::clock_tree_built 1

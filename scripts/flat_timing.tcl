@@ -15,14 +15,9 @@ foreach name {TILE_NETLIST TOP_NETLIST TILE_SPEF TOP_SPEF} {
 }
 
 # libraries
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
-  }
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-}
-read_liberty $lib_dir/fakeram_256x64.lib
+source [file dirname [info script]]/sta_common.tcl
+read_cell_libraries $corner
+read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # netlists and parasitics
 read_verilog $::env(TILE_NETLIST)
@@ -51,19 +46,8 @@ if {$mode eq "shift"} {
 }
 
 # every loaded net annotated
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found \d+ unannotated drivers.*Found \d+ partially unannotated drivers} $annotation]} {
-  fail "annotation report not understood: [string range $annotation 0 200]"
-}
-set unannotated {}
-foreach line [split $annotation "\n"] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} {
-    continue
-  }
-  set net [expr {[llength [get_ports -quiet $name]] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins $name]]}]
-  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend unannotated $name
-  }
+if {[catch {unannotated_loaded_drivers} unannotated]} {
+  fail $unannotated
 }
 if {[llength $unannotated] && $propagated} {
   fail "[llength $unannotated] loaded drivers have no parasitics or only some: [lrange $unannotated 0 4]"

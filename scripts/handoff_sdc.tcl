@@ -23,14 +23,8 @@ proc ::sta::sta_warn {id message} {
 suppress_message STA 1212
 
 # libraries
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-set process [string toupper $corner]
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib.gz]
-  }
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]
-}
+source [file dirname [info script]]/sta_common.tcl
+read_cell_libraries $corner
 foreach lib $extra_libs {
   read_liberty $lib
 }
@@ -40,20 +34,7 @@ read_db $database
 read_spef $parasitics
 
 # Only drivers with a load must be annotated: clock tree dummy loads and unread inputs drive nothing.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-  error "annotation report not understood: [string range $annotation 0 200]"
-}
-set unannotated {}
-foreach line [split $annotation "\n"] {
-  if {![regexp {^\s+(\S+)$} $line -> driver]} {
-    continue
-  }
-  set net [expr {[llength [get_ports -quiet $driver]] ? [get_nets -quiet $driver] : [get_nets -quiet -of_objects [get_pins $driver]]}]
-  if {$net ni {{} NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend unannotated $driver
-  }
-}
+set unannotated [unannotated_loaded_drivers]
 if {[llength $unannotated]} {
   error "[llength $unannotated] loaded drivers have no parasitics in $parasitics: [lrange $unannotated 0 4]"
 }

@@ -1,0 +1,34 @@
+# Procedures shared by the project's own timing scripts (flat timing, the boundary check and the
+# stand-alone SDC writer)
+
+# The kit's LVT and SLVT cell libraries of one corner (SS, TT or FF)
+proc read_cell_libraries {corner} {
+  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  set corner [string toupper $corner]
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+    }
+    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+  }
+}
+
+# Drivers that have a load but no parasitics, or only some. Clock tree dummy loads and unread inputs
+# drive nothing and are left out. A report that isn't understood is an error.
+proc unannotated_loaded_drivers {} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found \d+ unannotated drivers.*Found \d+ partially unannotated drivers} $annotation]} {
+    error "annotation report not understood: [string range $annotation 0 200]"
+  }
+  set unannotated {}
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> driver]} {
+      continue
+    }
+    set net [expr {[llength [get_ports -quiet $driver]] ? [get_nets -quiet $driver] : [get_nets -quiet -of_objects [get_pins $driver]]}]
+    if {$net ni {{} NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend unannotated $driver
+    }
+  }
+  return $unannotated
+}

@@ -100,6 +100,11 @@ through global placement, `signoff run --early` on both levels and the floorplan
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level |
 | `make tile-final`, `make top-final` | scan, clock tree, routing, fill and GDS of a level |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on the tile and the top and the project's own checks |
+| `make check-scan`, `check-reset-x`, `check-flat-timing`, `check-skew`, `check-targets`, `check-floorplan-final` | the project's own checks on the final databases (`scripts/checks.mk`); `make signoff` runs them all |
+| `make check-boundary` | the tile's Liberty view against the flat tile on every path across the tile's ports, at SS and FF (`scripts/boundary_check.tcl`) |
+| `make pin-tables`, `make ir-map`, `make top-clock-picture` | the pin tables `doc/pins_*.csv`, the top's VDD drop map from its sign-off run, and the clock nets over the floorplan |
+| `make handoff-sdc` | the stand-alone SDC of each level, mode and corner (`scripts/handoff_sdc.tcl`) into `build/handoff/` |
+| `make handoff` | both levels to GDS, then the views for chip integration into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the stand-alone SDC |
 
 Each stage saves a database under `build/<level>/` and reruns only when the content of its inputs changes.
 `build/` is not part of the repository.
