@@ -250,6 +250,17 @@ fakeram's typical-only view are estimates.
      - 28,503
      - 3,988
      - :doc:`tile_outline`
+   * - t11, t10's flow rebuilt from an empty build folder at c22cf75
+     - tile
+     - 7_final (extracted), signed off (``signoff run signoff/fbc_tile.toml -j 4 --record``)
+     - +26.2
+     - 0
+     - +10.4
+     - 0
+     - 0 router; sign-off DRC pass
+     - 28,503
+     - 3,989
+     - every figure in ``runs/signoff.csv`` equal to t10's
    * - p11, 376-row outline, tile tree, first grid
      - top
      - 6_cts; 7_1_groute stopped in hold repair
@@ -293,4 +304,15 @@ fakeram's typical-only view are estimates.
      - not run
      - 44,264 at global route
      - 6,409 (standard cells)
+     - :doc:`top_closure`
+   * - p15, p14's scan stage with the flow at c5f6ffa: gate trees a leaf a channel, late gates moved up, shift mode timed through the gates
+     - top
+     - 7_2_route; the ECO stage's detailed route was cut off and the database lost with the machine
+     - +1.3 after detailed route (+11.2 at global route)
+     - 0
+     - -4.5 at FF after detailed route (+14.0 at global route, 777 hold buffers); shift mode -16.5 at SS and -8.8 at FF after detailed route (+16.0 and +15.0 at global route, 1,112 buffers)
+     - 0 at global route
+     - 0 router markers
+     - not recorded
+     - not recorded
      - :doc:`top_closure`

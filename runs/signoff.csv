@@ -12,3 +12,4 @@ fbc_tile,setup_slack_ns,0.026246
 fbc_tile,synth_cells,26473
 fbc_tile,timed_endpoints,13756
 fbc_tile,wire_length_um,103882
+fbc_top,bench_ready_cycles_per_block,5.39
