@@ -34,13 +34,10 @@ proc boundary_paths {} {
 # The tile's Liberty view and its netlist can't share a session, because the first cell named fbc_tile
 # that the timer links stays linked. The Liberty view is timed in a session of its own first.
 if {[info exists ::env(BOUNDARY_VIEW)]} {
-  foreach name {TOP_NETLIST TOP_SPEF TILE_LIB} {
-    if {![file isfile $::env($name)]} {
-      fail "$name: no file $::env($name)"
-    }
-  }
-
   source [file dirname [info script]]/sta_common.tcl
+  foreach message [missing_env_files {TOP_NETLIST TOP_SPEF TILE_LIB}] {
+    fail $message
+  }
   read_cell_libraries $corner
   read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
   read_liberty $::env(TILE_LIB)

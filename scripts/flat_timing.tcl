@@ -8,14 +8,12 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {TILE_NETLIST TOP_NETLIST TILE_SPEF TOP_SPEF} {
-  if {![file isfile $::env($name)]} {
-    fail "$name: no file $::env($name)"
-  }
+source [file dirname [info script]]/sta_common.tcl
+foreach message [missing_env_files {TILE_NETLIST TOP_NETLIST TILE_SPEF TOP_SPEF}] {
+  fail $message
 }
 
 # libraries
-source [file dirname [info script]]/sta_common.tcl
 read_cell_libraries $corner
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 

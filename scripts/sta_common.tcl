@@ -13,6 +13,20 @@ proc read_cell_libraries {corner} {
   }
 }
 
+# The files that the named environment variables point to, each checked; returns a message for each
+# that is missing
+proc missing_env_files {names} {
+  set missing {}
+  foreach name $names {
+    if {![info exists ::env($name)]} {
+      lappend missing "$name: not set"
+    } elseif {![file isfile $::env($name)]} {
+      lappend missing "$name: no file $::env($name)"
+    }
+  }
+  return $missing
+}
+
 # Drivers that have a load but no parasitics, or only some. Clock tree dummy loads and unread inputs
 # drive nothing and are left out. A report that isn't understood is an error.
 proc unannotated_loaded_drivers {} {

@@ -108,3 +108,11 @@ through global placement, `signoff run --early` on both levels and the floorplan
 
 Each stage saves a database under `build/<level>/` and reruns only when the content of its inputs changes.
 `build/` is not part of the repository.
+
+`duplicates` still finds repeated blocks in the flow scripts, left as they are because every stage hashes its
+scripts and an edit would rebuild the runs that the records name (t11 and the top's last run) from that stage on:
+the global routing set-up in `flow/common/global_route.tcl` and `flow/top/global_route.tcl`, the walk below a
+clock net in `flow/top/clock_balance.tcl` and `flow/top/cts.tcl`, the chain order in
+`flow/common/scan_stitch.py` and `flow/top/scan.py`, the placement settings in `flow/common/global_place.tcl`
+and `flow/top/global_place.tcl`, two loops of `flow/top/cts.tcl`, and the repair sequence shared by the
+placement, clock and route stages. The timing scripts under `scripts/` share `scripts/sta_common.tcl`.
