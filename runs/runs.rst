@@ -316,3 +316,14 @@ fakeram's typical-only view are estimates.
      - not recorded
      - not recorded
      - :doc:`top_closure`
+   * - p16, both levels from an empty build folder at c22cf75
+     - top
+     - 7_2_route; the ECO stage's detailed route was cut off and both build folders lost with the machine
+     - +31.1 after detailed route (+12.0 at global route)
+     - 0
+     - -0.8 at FF after detailed route (+14.2 at global route, 854 hold buffers); shift mode -11.2 at SS and -4.6 at FF after detailed route (+16.7 and +14.9 at global route, 1,126 buffers)
+     - 0 at global route
+     - 0 router markers
+     - not recorded
+     - not recorded
+     - :doc:`top_closure`

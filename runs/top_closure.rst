@@ -481,6 +481,51 @@ first padded scan inputs only and was stopped; it now also pads a non-scan endpo
 setup slack allows (``flow/top/eco.tcl``), which gave 579 buffers on 515 endpoints. That ECO's detailed
 route was cut off with the machine, and the routed database was lost with it.
 
+Run p16: both levels from an empty build folder
+-----------------------------------------------
+
+The machine that held p15 was replaced, and with it every build. p16 is the whole flow from an empty build
+folder at ``c22cf75``: the tile first (run t11, ``make tile-final tile-views``, 1 h 10 min; every figure of
+its sign-off equal to t10's), then the top (``make top-final``, 8 threads a stage and 12 for detailed
+routing). Its stages gave (``build/fbc_top/PROGRESS.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - p15
+     - p16
+   * - 5_place (after a trial global route)
+     - from p14
+     - setup +1.2 ps, hold -9.0 ps, overflow estimate 0
+   * - 6_cts, setup / hold
+     - +4.4 / -24.6 ps
+     - +4.4 / -24.6 ps
+   * - 7_1_groute, setup / hold (overflow 0)
+     - +11.2 / +14.0 ps (777 hold buffers)
+     - +12.0 / +14.2 ps (854 hold buffers; balance -10.0 to +15.3 ps from due)
+   * - 7_1_shift, SS before / after (``scan_en`` free)
+     - -79.9 / +16.0 ps
+     - -79.4 / +16.7 ps (1,126 buffers)
+   * - 7_1_shift, FF before / after
+     - -49.3 / +15.0 ps
+     - -49.8 / +14.9 ps
+   * - 7_2_route (12 threads), markers; setup / hold
+     - 0; +1.3 / -4.5 ps
+     - 0 (9,551 in the first round, 793 in the second, 1 and then 0 after); +31.1 / -0.8 ps, 1 h 46 min
+   * - 7_2_eco, shift-mode check before the repair, SS / FF
+     - -16.5 / -8.8 ps
+     - -11.2 ps on 163 endpoints under 15 ps / -4.6 ps on 411
+
+The clock stage gives p15's figures to the tenth of a picosecond. From the global route stage on the two
+runs part (77 more hold buffers here, and setup +31.1 against +1.3 ps after detailed routing); p15's
+stages up to the scan stage were copied from p14's build folder, and the cause of the difference was not
+traced. The ECO stage padded 435 shift-mode endpoints with 454 buffers (no endpoint was left for want of
+setup slack), then repaired one slew miss and 15 hold endpoints at FF; no setup repair was
+needed. It added 470 cells and routed 921 nets again.
+The ECO's detailed route was at 30% of its first iteration (364 violations) when the machine was replaced
+a second time; both build folders were lost, and run p17 repeats the whole flow from an empty folder.
+
 Scan
 ----
 
