@@ -86,7 +86,7 @@ SIGNOFF_STEPS = signoff-tile signoff-top check-scan check-reset-x check-flat-tim
   check-floorplan-final
 .PHONY: $(SIGNOFF_STEPS) check-floorplan-final
 signoff-tile:
-	$(MAKE) tile-final tile-views
+	$(MAKE) tile-final tile-views build/fbc_tile/clock_range.txt
 	signoff run signoff/fbc_tile.toml -j 4 --out build/signoff/fbc_tile
 signoff-top: signoff-tile
 	$(MAKE) top-final
@@ -151,7 +151,10 @@ HANDOFF_SDC = $(foreach level,fbc_tile fbc_top,$(foreach mode,func shift,\
 # The flow's databases come first, so that the SDC is written from the final ones.
 .PHONY: handoff handoff-sdc
 handoff-sdc: $(HANDOFF_SDC)
-handoff: tile-final top-final handoff-sdc
+handoff:
+	$(MAKE) tile-final tile-views $(TILE_CLOCK)
+	$(MAKE) top-final
+	$(MAKE) handoff-sdc
 	EXTRA_LIBS_TT= $(MAKE) $(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/views/fbc_tile_$(corner).lib)
 	$(MAKE) $(HANDOFF_TILE_LIB_tt)
 	for corner in $(VIEW_CORNERS); do \

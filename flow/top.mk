@@ -47,6 +47,17 @@ fbc_top_GDS = $(CELL_GDS) $(TILE_BUILD)/7_final.gds
 
 B = $(fbc_top_BUILD)
 
+# TILE_INSERTION is read when make starts, so the tile's clock range must exist before the make that
+# runs the top's clock stage: from an empty build folder, 'make signoff' and 'make handoff' write it in a
+# make of their own first. Without it the clock stage stops before it starts (in run p17, a single
+# 'make tile-final tile-views top-final' chain reached the clock stage with an empty TILE_INSERTION).
+ifeq ($(TILE_INSERTION),)
+$(B)/6_cts.stamp: tile-clock-range-missing
+.PHONY: tile-clock-range-missing
+tile-clock-range-missing:
+	@echo "no tile insertion delay: run 'make $(TILE_CLOCK)' and then this target again"; false
+endif
+
 # $(1) stage, $(2) input database, $(3) script, $(4) settings
 define top_stage
 $(B)/$(1).stamp: $(2) FORCE
