@@ -261,6 +261,17 @@ fakeram's typical-only view are estimates.
      - 28,503
      - 3,989
      - every figure in ``runs/signoff.csv`` equal to t10's
+   * - t12, the same flow from an empty build folder on a new machine (flow as at 4887c06)
+     - tile
+     - 7_final (extracted), signed off (``signoff run signoff/fbc_tile.toml -j 4 --record``, 27 passed)
+     - +26.2
+     - 0
+     - +10.4
+     - 0
+     - 0 router; sign-off DRC pass
+     - 28,503
+     - 3,989
+     - every figure in ``runs/signoff.csv`` equal to t11's; the tile flow took 41 min
    * - p11, 376-row outline, tile tree, first grid
      - top
      - 6_cts; 7_1_groute stopped in hold repair

@@ -133,26 +133,33 @@ judge("well taps", len(taps) > 0, f"{len(taps)} taps")
 flops = [inst for inst in block.getInsts() if re.match(r"(SDF|DFF)", inst.getMaster().getName())]
 plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
 judge("scan flops", flops and not plain, f"{len(flops)} flops, {len(plain)} without scan {plain[:3]}")
-def driven_from_port(net, port):
-    # follow repair buffers back to the port
-    for _ in range(64):
-        if net is None:
-            return False
+def buffers_from_port(net, port):
+    """Buffers between a net and the port that drives it through repair buffers alone, or None.
+    The walk ends at a net seen before, so a loop of buffers is no path (run p17's scan_en reaches
+    some flops through 64 buffers, past the 64 hops that an earlier bound allowed)."""
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
         if any(bterm.getName() == port for bterm in net.getBTerms()):
-            return True
+            return len(seen) - 1
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
         if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
-            return False
+            return None
         net = drivers[0].getInst().findITerm("A").getNet()
-    return False
+    return None
 
 
 loose = []
+depth = 0
 for inst in flops:
     enable = inst.findITerm("SE")
-    if enable is None or not driven_from_port(enable.getNet(), "scan_en"):
+    buffers = None if enable is None else buffers_from_port(enable.getNet(), "scan_en")
+    if buffers is None:
         loose.append(inst.getName())
+    else:
+        depth = max(depth, buffers)
 judge("scan enable", not loose, f"{len(loose)} scan flops off scan_en {loose[:3]}")
+note("scan enable depth", f"at most {depth} buffers from scan_en to a scan flop")
 chains = {"fbc_tile": 2, "fbc_top": 16}[args.level]
 ports_in = [b for b in block.getBTerms() if fnmatch.fnmatch(b.getName(), "scan_in*")]
 ports_out = [b for b in block.getBTerms() if fnmatch.fnmatch(b.getName(), "scan_out*")]
