@@ -338,3 +338,14 @@ fakeram's typical-only view are estimates.
      - not recorded
      - not recorded
      - :doc:`top_closure`
+   * - p17, p16's flow from an empty build folder on a new machine (flow as at 4887c06), with the ECO stage
+     - top
+     - 7_final (extracted), signed off (``signoff run signoff/fbc_top.toml -j 10 --record``, 29 passed)
+     - +23.1 at sign-off (+31.1 in the flow)
+     - 0
+     - +13.3 at FF; shift mode +15.1 at SS and +13.3 at FF (ECO stage: 454 shift-mode and 15 hold buffers)
+     - 0 at global route
+     - 0 router markers; sign-off DRC pass on 183 of 913 windows
+     - 46,611
+     - 6,581 (standard cells)
+     - :doc:`top_closure`

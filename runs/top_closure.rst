@@ -526,6 +526,144 @@ needed. It added 470 cells and routed 921 nets again.
 The ECO's detailed route was at 30% of its first iteration (364 violations) when the machine was replaced
 a second time; both build folders were lost, and run p17 repeats the whole flow from an empty folder.
 
+Run p17: both levels from an empty build folder, signed off
+------------------------------------------------------------
+
+The machine was replaced once more and p17 repeats p16 from an empty build folder, with the flow as at
+``4887c06`` (no file that a stage hashes has changed since ``c22cf75``): the tile (run t12, 41 minutes,
+every figure equal to t10's), then the top, 8 threads a stage and 12 for detailed routing. The first
+``make`` chain stopped at the clock stage: ``TILE_INSERTION`` is read when make starts, and the tile's
+clock range did not exist yet. The flow now writes it in a make of its own and stops at once without it
+(``flow/top.mk``); the top was then resumed with ``make top-final``. Every stage up to detailed routing
+gave p16's figures to the tenth of a picosecond (``build/fbc_top/PROGRESS.txt``): 5_place setup +1.2 ps
+and hold -9.0 ps after a trial global route, 6_cts +4.4 / -24.6 ps, 7_1_groute +12.0 / +14.2 ps with no
+overflow, 7_2_route 0 router markers, setup +31.1 ps and hold -0.8 ps at FF. Detailed routing took
+51 minutes this time.
+
+The ECO stage (``7_2_eco.rpt``, "ECO figures"), on extracted parasitics of the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - slew misses at SS
+     - 1
+     - 0
+   * - setup WNS at SS
+     - +31.1 ps
+     - +31.1 ps
+   * - hold WNS at FF
+     - -1.7 ps
+     - +13.3 ps
+   * - shift-mode hold WNS at SS
+     - -11.2 ps (163 endpoints under the 15 ps margin)
+     - +15.1 ps (none under)
+   * - shift-mode hold WNS at FF
+     - -4.6 ps (411 endpoints under)
+     - +13.3 ps (26 under)
+   * - router markers
+     - 0
+     - 0
+
+It placed 454 shift-mode hold buffers on 435 endpoints (none left for want of functional setup slack),
+one slew buffer and 15 hold buffers, 470 cells in all, and routed 921 nets again: 1.6 minutes of repair
+and 55.8 of routing, the router's count going 788, 278, 277, 0 over four passes.
+
+``signoff run signoff/fbc_top.toml -j 10 --record --out build/signoff/fbc_top``, every check in one run
+(31 minutes, DRC the longest at 25), ends ``SIGNOFF PASS fbc_top: 29 passed``; the tile's
+``signoff run signoff/fbc_tile.toml -j 4 --record`` on the same build ends ``SIGNOFF PASS fbc_tile:
+27 passed``. The top's figures against p13's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - p13
+     - p17
+   * - slack, setup
+     - +29.5 ps at SS
+     - +23.1 ps at SS (``enc_axi_awready`` to a code FIFO register); +149.5 ps at TT, +218.5 ps at FF
+   * - slack, functional hold
+     - -7.8 ps at FF on 7 endpoints
+     - +13.3 ps at FF (``u_decoder.row_address[3]_reg`` to an SRAM's ``addr_in[3]``), +19.8 ps at SS
+   * - slack, shift-mode hold
+     - -71.9 ps at SS, -47.8 ps at FF
+     - +15.1 ps at SS, +16.6 ps at TT, +13.3 ps at FF
+   * - clocks, clock slew at TT
+     - 167.5 ps on 37 of 7,480 pins
+     - 22.9 ps, none over 60 ps
+   * - clocks, port registers
+     - 28.6 ps from the mean at SS
+     - 23.1 ps for ``clk`` against 47.2 ps, 37.0 ps for ``pclk`` against 250 ps
+   * - electrical
+     - pass (308.1 ps)
+     - pass, worst slew 312.8 ps at SS against 320 ps, capacitance 16.6 fF against 23.04
+   * - ir
+     - 1.71% VDD, 1.69% VSS
+     - 2.12% VDD and 1.78% VSS against 2.25%, both worst at an SRAM clock leaf (``clk_sram_0`` and
+       ``_1``)
+   * - routing
+     - 4 M4 markers at the SRAM abutments
+     - 0 opens, shorts and rule violations of 48,213 nets
+   * - drc
+     - pass on 183 of 913 windows
+     - pass on 183 of 913 windows (258 rules)
+   * - goals
+     - die 85,996 um2
+     - die 85,996 um2 against 86,000; 5.39 ready cycles a block against 8.0
+   * - lvs, equiv, rtl, gatesim, crossings, grid, macros, power, sdc, bench, coverage, mutants
+     - pass
+     - pass; power 159 mW at TT on the workload
+
+The IR drop on VDD rose from 1.71% to 2.12% with the same grid; the worst point is an SRAM clock leaf, and
+the routed center carries 6,867 hold buffers where p13 had 5,685 (``make check-floorplan-final``). Which
+share of the 0.41 points each change carries was not read; the margin left is 0.13 points.
+
+The project's own checks on p17 and t12 (``build/checks``):
+
+- ``make check-skew``: 54.7 ps at SS (500.9 to 555.6 ps) and 60.6 ps at FF (282.9 to 343.5 ps) over
+  33,993 register and SRAM clock pins, against 100 ps. The arrival table at SS:
+
+  ============  =======  ========  ========  =========
+  region         sinks    min ps    max ps    skew ps
+  ============  =======  ========  ========  =========
+  top            7,049     503.6     555.6      52.0
+  u_tile_w3      3,368     513.9     547.7      33.8
+  u_tile_w2      3,368     508.9     542.7      33.8
+  u_tile_w1      3,368     511.0     544.7      33.8
+  u_tile_w0      3,368     500.9     534.6      33.8
+  u_tile_e0      3,368     511.2     545.0      33.8
+  u_tile_e1      3,368     520.4     554.2      33.8
+  u_tile_e2      3,368     505.7     539.5      33.8
+  u_tile_e3      3,368     510.2     544.0      33.8
+  all           33,993     500.9     555.6      54.7
+  ============  =======  ========  ========  =========
+
+- ``make check-flat-timing``: every mode and corner passes. Functional SS setup +18.4 ps and hold
+  +19.8 ps, FF setup +208.2 ps and hold +10.4 ps; shift mode hold +15.1 ps at SS and +10.4 ps at FF. Into
+  every tile the broadcast paths meet setup by at least 344.5 ps at SS (``row[125]`` into W3) and hold by at
+  least 33.0 ps at FF (``east_row[99]`` into E0); the stall paths by at least 288.5 ps (``stall_tile[0]``
+  into W3's gates) and 80.5 ps (E0). The scan hops into the tiles hold by at least 18.3 ps at FF.
+- ``make check-scan``: both chains of the tile (1,684 flops each) and all 16 of the top (2,151 to 2,152
+  flops, 34,424 in all) shift.
+- ``make check-reset-x``: passes on the RTL and on both final netlists (3,379 samples, none unknown).
+- ``make check-targets``: SLVT 0.6% of the tile, 0.3% of the top, 0.6% of the whole macro; IR of tile and
+  top 0.39% + 2.12% = 2.51% against 3%.
+- ``make check-floorplan-final``: both levels pass. The tile places at 58.4% and routes at 61.8%; the
+  center places at 34.3% and routes at 39.7%, the growth being 6,867 hold buffers (501 um2), 1,611 clock
+  tree cells (276 um2) and 417 other cells (38 um2). The check first failed 14 top flops as off
+  ``scan_en``: their enable comes through 64 repair buffers, one past the check's bound on the walk. The
+  walk now ends only at a net seen before (``scripts/check_floorplan.py``; it still fails the tile with one
+  SE pin cut). A 64-buffer chain on ``scan_en`` is legal and timed (shift-mode setup passes by 4.3 ns),
+  but it is long: the repair buffers follow one path across the die rather than a tree.
+- ``make check-boundary``: the tile's Liberty view against the flat tile on 32 boundary paths a check.
+  Liberty minus flat is 4.3 to 83.2 ps on setup and -15.3 to +14.9 ps on hold at SS, 1.8 to 60.4 ps and
+  -1.9 to +7.5 ps at FF; the largest at both corners is W3's broadcast setup. No path that the view meets
+  misses flat, so the check passes, but the view is optimistic on setup by up to 83.2 ps (45.9 ps on p13)
+  and on hold by up to 14.9 ps, where the hand-off asks for a few picoseconds. Its cause is not yet traced.
+
 Scan
 ----
 
@@ -537,11 +675,17 @@ domain (:doc:`tile_outline`).
 Not run or still open
 ---------------------
 
-- The misses of p13 above, each in ``signoff/pending`` with its figure: hold in both modes, clock slew at
-  TT on the channel registers, and the SRAM abutment markers. The next run takes the floorplan's SRAM gap
-  and runs the ECO stage.
-- The post-route ECO stage (``flow/top/eco.tcl``) is written and was tried on the first pass's routed
-  database. It is not yet a stage of the flow.
+- p13's misses (hold in both modes, clock slew at TT, the SRAM abutment markers) are closed on p17 by the
+  clock stage's gate trees (p14), the SRAM gap in the floorplan and the ECO stage; ``signoff/pending`` is
+  empty.
+- ``make signoff`` as one command was not run on p17: the levels were built by ``make tile-final
+  tile-views`` and ``make top-final`` (the first chain stopped at the clock stage, see above), then each
+  ``signoff run`` and own check was started by hand with the same arguments as the target's.
+- The tile's Liberty view is optimistic on the boundary paths by up to 83.2 ps on setup and 14.9 ps on hold
+  (``make check-boundary``); its cause is not traced.
+- Static IR on VDD is 2.12% against 2.25%, 0.41 points above p13's with the same grid; the share of the
+  added hold buffers in it is not read.
+- ``scan_en`` reaches some flops through 64 repair buffers in one path across the die.
 - ``flow/top/global_route.tcl`` repeats the route and repair steps of ``flow/common/global_route.tcl`` so
   that the balance can sit between them. Moving the balance into a hook of the common script would change
   the tile's stamps, so it waits for the tile's next rebuild.
