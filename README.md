@@ -9,29 +9,27 @@ the top logic and eight 256x64 SRAMs.
 
 ![routed top](doc/images/fbc_top_route.png)
 
-*The routed top, 829.44 x 103.68 um: eight tiles in one row with the center between W0 and E0, under the M8 and M9 supply straps (`make top-final`, run p13, scaled down). A zoom of the center on M1 to M7 is `doc/images/fbc_top_center.png`, and the core clock over the floorplan `doc/images/fbc_top_clock.png`.*
+*The routed top, 829.44 x 103.68 um: eight tiles in one row with the center between W0 and E0, under the M8 and M9 supply straps (`make top-final`, run p17, scaled down). A zoom of the center on M1 to M7 is `doc/images/fbc_top_center.png`, the core clock over the floorplan `doc/images/fbc_top_clock.png`, and the top's static drop on VDD `doc/images/fbc_top_ir_vdd.png`.*
 
 ![routed tile](doc/images/fbc_tile_route.png)
 
 *The signed-off candidate tile at the core's height, 63.936 x 101.25 um, with its M5 strap pairs and its pins on the east edge (`make tile-route`, run t10, scaled down).*
 
-**Status: not signed off.** The candidate tile is signed off at the core's height, 63.936 x 101.25 um
-(`SIGNOFF PASS fbc_tile`, run t10 at `2111f1e`; the same verdict again from `signoff run signoff/fbc_tile.toml`
-on that build in the session of run p13). The top on the new outline (run p13, 829.44 x 103.68 um) is routed
-and has been through `signoff run` in three parts: every check but `drc` and the RTL-level ones in one run,
-`bench`, `coverage`, `mutants` and `design` in a second (all pass), and `drc` in a third, which passes on the
-183 windows that it draws (`runs/top_closure.rst`). It does not pass: functional hold -7.8 ps at FF on 7 endpoints, shift-mode hold
--71.9 ps at SS on 5 endpoints, clock slew 167.5 ps at TT on 37 registers against 60 ps, and 4 router
-markers where the stacked SRAMs abut. Setup (+29.5 ps), the electrical limits, port-register skew, static
-IR (1.71% and 1.69% against 2.25%), equivalence, the RTL comparison, DRC, LVS and the area goal pass. The project's
-own checks pass on p13 with tile t10, save flat timing, which misses on the same hold paths (functional at FF,
-shift mode at SS and FF): skew across
-the hierarchy 79.3 ps at SS and 67.1 ps at FF, scan shift through all 16 chains, the four-state reset, the Vt
-share and the summed IR drop (2.10% against 3%), and the floorplan. Both acceptance checks are met: flat timing
-shows the broadcast and stall paths met into every tile at SS and FF, and the sustained workload with W ready
-low a random third of the time is bit-exact at 5.39 ready cycles a block. The post-route ECO stage that repairs
-the hold misses was not run on p13, and the SRAM gap that removes the markers is in the floorplan for the next
-run. Every miss stands in `signoff/pending` with its figure.
+**Status: signed off at both levels.** Run p17 built both levels from an empty build folder (flow as at
+`4887c06`), and `signoff run` with `--record` on that build ends `SIGNOFF PASS fbc_tile` (27 passed) and
+`SIGNOFF PASS fbc_top` (29 passed); the records are at `17dc1d9` (`runs/signoff.csv`, `runs/top_closure.rst`)
+and `signoff/pending` is empty. Every own check passes on the same build: scan shift through all 16 chains,
+the four-state reset, flat timing in both modes at SS and FF, skew across the hierarchy (54.7 ps at SS,
+60.6 ps at FF), the Vt share and summed IR drop, and the floorplan. Both acceptance checks are met: flat
+timing shows the broadcast and stall paths met into every tile at SS and FF, and the sustained workload with
+W ready low a random third of the time is bit-exact at 5.39 ready cycles a block.
+
+What was not done or stays open: `make signoff` as one command was not run on p17 (its steps were started one
+by one with the target's arguments, after the first build chain stopped at the top's clock stage, which the
+flow now guards against); the release build and tag are not made; the tile's Liberty view is optimistic on
+its boundary paths by up to 83.2 ps on setup and 14.9 ps on hold (`make check-boundary`, cause not traced);
+the top's static drop on VDD is 2.12% against 2.25%; and `scan_en` reaches some flops through a path of 64
+repair buffers.
 
 ## Targets and results
 
@@ -39,18 +37,18 @@ Figures name the run that gave them; the run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +26.2 ps, hold +10.4 ps, both modes, every corner. Top: setup +29.5 ps at SS; functional hold -7.8 ps at FF on 7 of 16,706 endpoints (channel `pair_code` into the center's `side_code` registers), +2.6 ps at TT; shift-mode hold -71.9 ps at SS, -53.2 ps at TT, -47.8 ps at FF on 5 to 12 endpoints (scan hops into the register block); first outline: setup -85.1 ps, shift-mode hold -943.7 ps | tile: `signoff run signoff/fbc_tile.toml --record`, run t10 at `2111f1e`; top: `signoff run signoff/fbc_top.toml` on run p13 (flow `d9fd1e2`) |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +26.2 ps, hold +10.4 ps, both modes, every corner. Top: setup +23.1 ps at SS; functional hold +13.3 ps at FF; shift-mode hold +15.1 ps at SS, +16.6 ps at TT, +13.3 ps at FF. First outline (p10): setup -85.1 ps, shift-mode hold -943.7 ps | `signoff run ... --record` on run t12 (tile) and run p17 (top); `runs/signoff.csv` at `17dc1d9` |
 | throughput | one block every 16/LANES = 8 cycles; at most 8 W-ready cycles a block with W ready low a third of the time | 5.39 W-ready cycles a block; 64 codes in 512 cycles at full rate | tile sign-off `bench` (`test=workload`, `test=full_rate`) |
-| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 28,532 placed and routed; top 34,615 synthesized, 45,223 routed | tile sign-off `size` (run t10); top sign-off `size` and `7_final.rpt` of run p13 |
-| outline | 8:1 strip; die at most 86,000 um2, tile at most 6,550 um2 | 829.44 x 103.68 um (8.00:1, 85,996 um2), tile 63.936 x 101.25 um (6,473.5 um2) | sign-off `goals` of both levels (runs t10 and p13), `doc/implementation.rst` |
-| utilization | tiles 58%, top 52%, as placement densities | tile 58.4% placed, 61.8% routed with the clock tree and hold buffers (run t10); center 34.1% placed, 38.8% routed (run p13) | `make check-floorplan-final` (`scripts/check_floorplan.py` on `5_place.odb` and `7_final.odb`) |
-| channels | at most 12 um | 11.988 um, a whole number of sites (run p13) | `make check-floorplan-final` |
-| layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5; top signals M2 to M7 with no signal wire on M8 or M9, supply pins M9 (run p13) | tile sign-off `routing`; `7_2_route.log` and `make check-floorplan-final` of run p13 |
-| Vt | SLVT at most 32% of cells | tile 0.6%, top 0.4%, whole macro 0.6% | `make check-targets` on runs t10 and p13 |
-| skew | 100 ps across the hierarchy | 79.3 ps at SS (486.7 to 566.0 ps) and 67.1 ps at FF over 33,993 clock pins of the top and all eight tiles (run p13 with t10); tile alone 33.8 ps; 318.0 ps on the first outline's chained trunk (run p10) | `make check-skew` |
-| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.366% on VDD and 0.390% on VSS (run t10); top 1.71% on VDD and 1.69% on VSS (run p13); sum 2.10% | tile and top sign-off `ir`; `make check-targets` |
-| DRC, LVS | kit deck, no new rule class | tile: both pass; top: LVS passes (traced to the cells' pins, SRAMs as black boxes); sign-off DRC passes on 183 of 913 windows (run p13); router markers 4 (SRAM abutments) | tile and top sign-off |
-| acceptance: flat timing | broadcast and stall paths met at SS and FF across the hierarchy | met into every tile: broadcast setup at least 361.1 ps (SS) and hold at least 30.4 ps (FF); stall setup at least 348.7 ps and hold at least 64.6 ps; the check as a whole fails at FF on the top's own -7.8 ps hold path | `make check-flat-timing` on run p13 with t10 |
+| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 28,503 placed and routed; top 34,615 synthesized, 46,611 routed | sign-off `size` and `7_final.rpt` of runs t12 and p17 |
+| outline | 8:1 strip; die at most 86,000 um2, tile at most 6,550 um2 | 829.44 x 103.68 um (8.00:1, 85,996 um2), tile 63.936 x 101.25 um (6,473.5 um2) | sign-off `goals` of both levels (runs t12 and p17), `doc/implementation.rst` |
+| utilization | tiles 58%, top 52%, as placement densities | tile 58.4% placed, 61.8% routed with the clock tree and hold buffers; center 34.3% placed, 39.7% routed (runs t12 and p17) | `make check-floorplan-final` (`scripts/check_floorplan.py` on `5_place.odb` and `7_final.odb`) |
+| channels | at most 12 um | 11.99 um, a whole number of sites (run p17) | `make check-floorplan-final` |
+| layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5; top signals M2 to M7 with no signal net above M7, supplies up to M9 (run p17) | sign-off `routing` of both levels; `make check-floorplan-final` |
+| Vt | SLVT at most 32% of cells | tile 0.6%, top 0.3%, whole macro 0.6% | `make check-targets` on runs t12 and p17 |
+| skew | 100 ps across the hierarchy | 54.7 ps at SS (500.9 to 555.6 ps) and 60.6 ps at FF over 33,993 clock pins of the top and all eight tiles (run p17 with t12); tile alone 33.8 ps; 318.0 ps on the first outline's chained trunk (run p10) | `make check-skew` |
+| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.366% on VDD and 0.390% on VSS (run t12); top 2.12% on VDD and 1.78% on VSS (run p17), both worst at an SRAM clock leaf; sum 2.51% | tile and top sign-off `ir`; `make check-targets` |
+| DRC, LVS | kit deck, no new rule class | tile: both pass; top: LVS passes (traced to the cells' pins, SRAMs as black boxes), sign-off DRC passes on 183 of 913 windows, 0 router markers (run p17) | tile and top sign-off |
+| acceptance: flat timing | broadcast and stall paths met at SS and FF across the hierarchy | met into every tile: broadcast setup at least 344.5 ps (SS) and hold at least 33.0 ps (FF); stall setup at least 288.5 ps and hold at least 80.5 ps; the whole check passes in both modes at both corners | `make check-flat-timing` on run p17 with t12 |
 | acceptance: sustained workload | W ready low a random third of cycles, bit-exact, at most 8.0 ready cycles a block | bit-exact, 5.39 ready cycles a block | sign-off `bench` (`test=workload`) of both levels |
 | coverage | 90% lines and branches | top 100% and 100% (800 lines, 391 branches); tile 100% and 100% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20 (seed 1), 30 of 30 and 20 of 20 (seed 2); tile 29 of 30 and 19 of 20 | `signoff --only mutants`, `runs/mutants.rst` |
