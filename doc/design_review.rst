@@ -146,8 +146,9 @@ were shown, and the revision carries every fix.
      - The middle of the center's arrivals is lined up with the middle of the tiles' flop arrivals, so the
        tile pins are due about 150 ps before the center's mean at SS. The due time is set and checked at SS
        and at FF.
-     - The skew check across the hierarchy (``make check-skew``) at SS and FF. On the routed top of run p13
-       with the new tree it gives 79.3 ps at SS and 67.1 ps at FF over 33,993 clock pins, and passes. Run
+     - The skew check across the hierarchy (``make check-skew``) at SS and FF. On the routed top of run p17
+       with the new tree it gives 54.7 ps at SS and 60.6 ps at FF over 33,993 clock pins, and passes (79.3 ps
+       and 67.1 ps on run p13). Run
        p10, with the chained trunk, gave 318.0 ps at SS and 288.5 ps at FF.
        The runs since showed that the 195 ps was the tile's mean flop arrival, not its latest. The middle
        of the flops is 193.0 ps on the first tile and 199.8 ps on the 374-row tile (run t10). The pins are
@@ -158,8 +159,8 @@ were shown, and the revision carries every fix.
      - minor
      - The trunk is routed at minimum width with a free track on each side, or at 0.16 um, and its balance
        is computed with that wire's resistance.
-     - The top's sign-off DRC. On run p13, with the tile tree at 0.16 um on M6 and M7, it passes on the 183
-       windows that it draws.
+     - The top's sign-off DRC. On runs p13 and p17, with the tile tree at 0.16 um on M6 and M7, it passes on
+       the 183 windows that it draws.
    * - Hold buffers on QN-to-SI scan hops between flops of different clock-gate leaves (about 2,100 of them)
        took the tile from 58% placed to about 64% routed, so a tile drawn at 6,550 um2 would again read
        about 63% routed against 58%.
@@ -179,4 +180,4 @@ were shown, and the revision carries every fix.
      - The top's goal is 86,000 um2, derived with every rule at its limit (:doc:`implementation`,
        Floorplan). With 10 um channels the die would be about 84,200 um2.
      - The ``die_area_um2`` goals of both levels in their sign-off runs. The tile's passes at 6,473.5 um2
-       (run t10), and the top's at 85,996 um2 (run p13).
+       (runs t10 and t12), and the top's at 85,996 um2 (runs p13 and p17).

@@ -266,8 +266,8 @@ The tile's own IR analysis is fed where the top's stacks land on its straps
 Clock tree
 ----------
 
-Inside the 374-row tile the clock reaches its flops 182.7 to 216.9 ps after the pin at SS (middle 199.8 ps) and
-98.0 to 119.2 ps at FF (run t10, ``flow/tile/clock_range.tcl``). The top's tree therefore reaches each tile's
+Inside the 374-row tile the clock reaches its flops 184.6 to 220.2 ps after the pin at SS (middle 202.4 ps) and
+98.4 to 123.0 ps at FF (run t12, ``build/fbc_tile/clock_range.txt``, written by ``flow/tile/clock_range.tcl``). The top's tree therefore reaches each tile's
 ``clk`` pin that middle ahead of its own registers, so that the two levels' arrivals are centred on each other.
 
 The core clock enters at the south center. A tree of four buffer levels reaches the tile pins: a root at the
