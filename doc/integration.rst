@@ -354,5 +354,5 @@ latest register, and 206.2 ps is close to the time at which the tree reaches the
 writer reads them this way was not traced. Until it is, the insertion table above is what the chip's tree
 should balance against. The ``pclk`` pin has no clock tree path in these views.
 
-The release build has not run: no commit is tagged, and ``signoff run --release`` has not been run on
-either level.
+The release build has not run and no commit is tagged. On the p17 build, ``signoff run --release`` passes at
+both levels (``runs/top_closure.rst``).

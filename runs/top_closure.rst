@@ -658,6 +658,11 @@ The project's own checks on p17 and t12 (``build/checks``):
   walk now ends only at a net seen before (``scripts/check_floorplan.py``; it still fails the tile with one
   SE pin cut). A 64-buffer chain on ``scan_en`` is legal and timed (shift-mode setup passes by 4.3 ns),
   but it is long: the repair buffers follow one path across the die rather than a tree.
+- ``make handoff`` writes the views of both levels from p17 and t12 into ``build/handoff/``.
+- ``signoff run signoff/<level>.toml --release`` on the same build, with its own ``--out``: ``SIGNOFF PASS
+  fbc_tile: 28 passed`` and ``SIGNOFF PASS fbc_top: 30 passed``, the record check matching every figure of
+  ``runs/signoff.csv``. This is the release bars run on p17. It is not the release build, which
+  starts from a clean checkout at a tagged commit.
 - ``make check-boundary``: the tile's Liberty view against the flat tile on 32 boundary paths a check.
   Liberty minus flat is 4.3 to 83.2 ps on setup and -15.3 to +14.9 ps on hold at SS, 1.8 to 60.4 ps and
   -1.9 to +7.5 ps at FF; the largest at both corners is W3's broadcast setup. No path that the view meets

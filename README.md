@@ -26,7 +26,8 @@ W ready low a random third of the time is bit-exact at 5.39 ready cycles a block
 
 What was not done or stays open: `make signoff` as one command was not run on p17 (its steps were started one
 by one with the target's arguments, after the first build chain stopped at the top's clock stage, which the
-flow now guards against); the release build and tag are not made; the tile's Liberty view is optimistic on
+flow now guards against); the release build and tag are not made (on the p17 build, `signoff run --release` passes at both levels, 28 and
+30 checks, but the release asks for a clean checkout at a tagged commit); the tile's Liberty view is optimistic on
 its boundary paths by up to 83.2 ps on setup and 14.9 ps on hold (`make check-boundary`, cause not traced);
 the top's static drop on VDD is 2.12% against 2.25%; and `scan_en` reaches some flops through a path of 64
 repair buffers.
