@@ -81,24 +81,36 @@ ci: model-test
 	$(MAKE) early-top
 
 # full sign-off from a clean checkout: both levels to GDS, the command on each, then the own checks.
-# Every step runs even after an earlier one failed, and the target fails if any did.
-SIGNOFF_STEPS = signoff-tile signoff-top check-scan check-reset-x check-flat-timing check-skew check-targets \
-  check-floorplan-final
-.PHONY: $(SIGNOFF_STEPS) check-floorplan-final
-signoff-tile:
+# Steps that read different folders run side by side, in four phases; every phase runs even after an
+# earlier one failed (make -k), and the target fails if any did. Only one make at a time reads the
+# top's stage stamps, since two would race on them.
+#   1. the tile's database, views and clock range, which the top's stages read
+#   2. sign-off of the tile beside the top's stages to GDS
+#   3. sign-off of the top beside the checks that read only the final databases
+#   4. the checks that read the top's sign-off output (its parasitics, netlist and report)
+SIGNOFF_TOP_THREADS ?= 8
+.PHONY: tile-ready top-ready signoff-tile signoff-top signoff-top-run check-floorplan-final
+tile-ready:
 	$(MAKE) tile-final tile-views build/fbc_tile/clock_range.txt
-	signoff run signoff/fbc_tile.toml -j 4 --out build/signoff/fbc_tile
-signoff-top: signoff-tile
+top-ready: tile-ready
 	$(MAKE) top-final
-	signoff run signoff/fbc_top.toml -j 4 --out build/signoff/fbc_top
+signoff-tile: tile-ready
+	signoff run signoff/fbc_tile.toml -j 4 --out build/signoff/fbc_tile
+signoff-top-run:
+	signoff run signoff/fbc_top.toml -j $(SIGNOFF_TOP_THREADS) --out build/signoff/fbc_top
+signoff-top: top-ready
+	$(MAKE) signoff-top-run
 check-floorplan-final:
 	@status=0; for level in fbc_tile fbc_top; do \
 	  openroad -python -no_splash -exit -threads 4 scripts/check_floorplan.py --level $$level \
 	    --odb build/$$level/7_final.odb --placed build/$$level/5_place.odb || status=1; \
 	done; exit $$status
+SIGNOFF_PHASES = "tile-ready" "signoff-tile top-ready" \
+  "signoff-top-run check-scan check-reset-x check-floorplan-final" "check-flat-timing check-skew check-targets"
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
+	@failed=""; for phase in $(SIGNOFF_PHASES); do \
+	  echo "sign-off phase: $$phase ($$(date -u +%H:%M))"; \
+	  $(MAKE) -k -j 4 --output-sync=target $$phase || failed="$$failed ($$phase)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; false; else echo "every sign-off step passed"; fi
 

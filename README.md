@@ -98,7 +98,7 @@ through global placement, `signoff run --early` on both levels and the floorplan
 | `make cases` | test vectors from the reference model (`tests/gen_cases.py`) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level |
 | `make tile-final`, `make top-final` | scan, clock tree, routing, fill and GDS of a level |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on the tile and the top and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on the tile and the top and the project's own checks, in four phases: the tile; the tile's sign-off beside the top's stages; the top's sign-off beside the checks on the final databases; the checks that read the top's sign-off output |
 | `make check-scan`, `check-reset-x`, `check-flat-timing`, `check-skew`, `check-targets`, `check-floorplan-final` | the project's own checks on the final databases (`scripts/checks.mk`); `make signoff` runs them all |
 | `make check-boundary` | the tile's Liberty view against the flat tile on every path across the tile's ports, at SS and FF (`scripts/boundary_check.tcl`) |
 | `make pin-tables`, `make ir-map`, `make top-clock-picture` | the pin tables `doc/pins_*.csv`, the top's VDD drop map from its sign-off run, and the clock nets over the floorplan |
