@@ -50,7 +50,7 @@ check-flat-timing:
 	@status=0; for mode in func shift; do for corner in $(CHECK_CORNERS); do \
 	  log=$(CHECKS_BUILD)/flat_timing_$${mode}_$$corner.log; \
 	  env $(call flat_env,$$corner) MODE=$$mode $(CHECK_STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-	  echo "$$mode $$corner: $$(grep -hE '^(setup|hold) +WNS|PASS|FAIL' $$log | tr -s ' ' | paste -sd ';')"; \
+	  echo "$$mode $$corner: $$(grep -hE '^(setup|hold) +WNS|^max_(slew|capacitance) |PASS|FAIL' $$log | tr -s ' ' | paste -sd ';')"; \
 	done; done; exit $$status
 
 # clock skew over the top and its tiles

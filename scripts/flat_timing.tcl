@@ -69,6 +69,22 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# Slew and capacitance against the kit's limits, over the flat design. The tile's sign-off times its
+# inputs from the BUFx2 that its SDC assumes, and the tile's view gives its input pins no limit. Run
+# p17's flat design had 9 pins inside the tiles over the 320 ps slew limit at SS, on broadcast nets
+# from the top; the top's sign-off listed none (its worst pin was a top cell at 312.8 ps).
+foreach check {max_slew max_capacitance} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators
+  set report [sta::redirect_string_end]
+  set over [regexp -all {\(VIOLATED\)} $report]
+  puts [format "%-15s %5d pins over the limit" $check $over]
+  if {$over} {
+    puts $report
+    incr failed
+  }
+}
+
 # paths between the top and its tiles
 if {$mode eq "func"} {
   set kinds {broadcast {bcast_row[*] bcast_tag[*]} stall stall reset rst compare {res_valid res_error[*] res_code[*]}}

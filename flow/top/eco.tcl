@@ -76,6 +76,17 @@ proc worst_of {misses corner} {
 set shift_before [shift_misses $input_copy $input_spef before]
 file delete $input_copy
 
+# Slew at the tiles' inputs
+# A tile's Liberty view gives its input pins no slew limit, so no repair of the top saw the slew
+# there. Behind each input pin stands a cell of the kit whose limit is 320 ps. Run p17's flat timing
+# read up to 586 ps at SS at W3's bcast_row[125] (9 tile-internal pins over 320 ps on four west
+# broadcast nets), and its tile view timed that path 83 ps optimistic, since the view's input
+# constraints are single values taken at a sharp edge. The timer takes no limit on an instance's pin
+# (STA-0100), so the kit's 320 ps goes on the whole design: the kit's cells carry it already, and the
+# tiles' pins get it too. The pins over it are listed before repair.
+set_max_transition 320 [current_design]
+report_check_types -max_slew -violators -corner ss
+
 # Figures compared before and after, slew and capacitance counted at SS as sign-off counts them
 proc misses {check} {
   sta::redirect_string_begin
