@@ -92,8 +92,9 @@ SIGNOFF_TOP_THREADS ?= 8
 .PHONY: tile-ready top-ready signoff-tile signoff-top signoff-top-run check-floorplan-final
 tile-ready:
 	$(MAKE) tile-final tile-views build/fbc_tile/clock_range.txt
+# The top's sign-off also reads the tile's typical view, written beside the top (flow/top.mk).
 top-ready: tile-ready
-	$(MAKE) top-final
+	$(MAKE) top-final $(TILE_TYPICAL)
 signoff-tile: tile-ready
 	signoff run signoff/fbc_tile.toml -j 4 --out build/signoff/fbc_tile
 signoff-top-run:

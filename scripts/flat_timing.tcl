@@ -116,6 +116,6 @@ report_checks -path_delay max -format full_clock -fields {fanout cap slew} -digi
 report_checks -path_delay min -format full_clock -fields {fanout cap slew} -digits 1
 
 if {$failed} {
-  fail "$failed negative slacks"
+  fail "$failed checks failed: negative slacks, or pins over a slew or capacitance limit"
 }
 puts "FLAT PASS"
