@@ -6,8 +6,8 @@ two neighbours, with the render back-end on the north long edge, the fabric to t
 edge and the APB bus on the east edge. This page gives what a chip team needs to place, connect, clock and
 power it.
 
-Every figure names the run that made it and the file it was read from. The top's figures are from run p17, whose final
-database ``build/signoff/fbc_top`` signed off, and the tile's from run t12, which repeats t10 with every
+Every figure names the run that made it and the file it was read from. The top's figures are from run p18, whose final
+database ``build/signoff/fbc_top`` signed off, and the tile's from run t13, which repeats t10 with every
 recorded figure equal. When the top's final database is replaced, each figure is read again from the file and
 field named next to it. ``report.json`` below means ``build/signoff/fbc_top/report.json`` for the top and
 ``build/signoff/fbc_tile/report.json`` for the tile, and a field named ``figures.X`` is read from it.
@@ -17,11 +17,11 @@ Pins
 
 ``doc/pins_fbc_top.csv`` and ``doc/pins_fbc_tile.csv`` list every signal pin with its direction, edge,
 layer and center, and each supply net with its layers and extent. Both are written by ``make pin-tables``
-(``scripts/pin_table.py``) from the final databases, the top's from run p17 and the tile's from run t12. The
+(``scripts/pin_table.py``) from the final databases, the top's from run p18 and the tile's from run t13. The
 table below groups the top's pins. North pins are centred at y = 103.638 um, south pins at y = 0.042 um and
 east pins at x = 829.405 um.
 
-.. list-table:: Pins of ``fbc_top`` (run p17, ``doc/pins_fbc_top.csv``)
+.. list-table:: Pins of ``fbc_top`` (run p18, ``doc/pins_fbc_top.csv``)
    :header-rows: 1
 
    * - pins
@@ -85,7 +85,7 @@ east pins at x = 829.405 um.
      - M9
      - x = 5.080 to 827.880, y = 1.071 to 102.609
 
-Inside the macro, signals are routed on M2 to M7 and no signal wire is on M8 or M9 (run p17,
+Inside the macro, signals are routed on M2 to M7 and no signal wire is on M8 or M9 (run p18,
 ``figures.wire_length_M1_um`` to ``figures.wire_length_M9_um``). The tile has
 its 306 signal pins on M4 along its east edge at x = 63.816 um, the results at y = 6.684 to 50.460 um, the
 controls and ``clk`` in between and the broadcast row and tag at y = 54.204 to 94.524 um
@@ -106,7 +106,7 @@ registers, on extracted parasitics with the 5% derates. The mean is sign-off's
 early and late. ``pclk`` passes the test clock mux first, which it leaves 179.1 ps after the pin at SS (the
 ``origin`` row of the same file).
 
-.. list-table:: Insertion delay of the top's own registers (run p17)
+.. list-table:: Insertion delay of the top's own registers (run p18)
    :header-rows: 1
 
    * - clock, mode
@@ -132,8 +132,8 @@ early and late. ``pclk`` passes the test clock mux first, which it leaves 179.1 
 
 In shift mode the register block runs on ``clk`` through the test clock mux, which gives the late end of that
 range. Across the top and all eight tiles, ``clk`` reaches its 33,993 register and SRAM clock pins at 500.9 to
-555.6 ps at SS and 282.9 to 343.5 ps at FF, a skew of 54.7 ps and 60.6 ps against the specification's 100 ps
-(``make check-skew`` on run p17 with tile t12, ``build/checks/clock_skew_SS.log`` and ``_FF.log``, line
+555.6 ps at SS and 282.9 to 343.5 ps at FF, a skew of 54.7 ps and 60.5 ps against the specification's 100 ps
+(``make check-skew`` on run p18 with tile t13, ``build/checks/clock_skew_SS.log`` and ``_FF.log``, line
 ``all``). Inside the tile alone the arrivals span 33.8 ps at SS and 28.9 ps at FF. The registers behind the
 ports lie within 23.1 ps of the mean at SS (``checks.clocks``, item ``port_skew/func/SS/clk`` of the top's
 ``report.json``).
@@ -144,7 +144,7 @@ chip clocks the partner registers of a port the mean insertion later than the ma
 later for ``clk`` at SS. Any difference from that moves into the budget one for one. Each clock pin is timed
 with a BUFx2 as its driver, like every other input. The Liberty views carry the insertion on the clock pin as
 ``max_clock_tree_path`` and ``min_clock_tree_path``, which a chip's tree builder can balance against. The
-tile's views of run t12 give 201.8 ps at SS (``max_clock_tree_path``, rise, in
+tile's views of run t13 give 201.8 ps at SS (``max_clock_tree_path``, rise, in
 ``build/fbc_tile/views/fbc_tile_ss.lib``) and 93.9 ps at FF (``min_clock_tree_path``, rise, in ``_ff.lib``),
 for example.
 
@@ -220,10 +220,10 @@ The chip gets these budgets as plain numbers in the hand-off SDC (below). There 
 mean arrival to the clock pin. An input delay is the budget plus ``A`` and an output delay the budget minus
 ``A``, where ``A`` is the clock's arrival at the register nearest the mean, the late one for ``-max`` and the
 early one for ``-min``. For ``pclk``, ``A`` counts from the test clock mux, because the timer adds the delay up
-to the mux itself. At SS, for example, ``pix_data`` gets ``-max`` 938.53 ps and ``-min`` 490.20 ps, and
-``smp_data`` gets ``-max`` -178.53 ps and ``-min`` -490.20 ps.
+to the mux itself. At SS, for example, ``pix_data`` gets ``-max`` 938.59 ps and ``-min`` 490.16 ps, and
+``smp_data`` gets ``-max`` -178.59 ps and ``-min`` -490.16 ps.
 
-.. list-table:: ``A`` in the hand-off SDC of run p17 (header of each ``fbc_top.<mode>.<corner>.sdc``)
+.. list-table:: ``A`` in the hand-off SDC of run p18 (header of each ``fbc_top.<mode>.<corner>.sdc``)
    :header-rows: 1
 
    * - clock, mode
@@ -231,20 +231,20 @@ to the mux itself. At SS, for example, ``pix_data`` gets ``-max`` 938.53 ps and 
      - TT late, early (ps)
      - FF late, early (ps)
    * - ``clk``, ``func``
-     - 558.53, 490.20
-     - 410.82, 361.43
-     - 325.79, 287.37
+     - 558.59, 490.16
+     - 411.62, 360.65
+     - 325.72, 287.45
    * - ``pclk``, ``func``
      - 177.30, 154.48
      - 131.97, 114.82
      - 106.19, 92.84
    * - ``clk``, ``shift``
-     - 561.56, 490.58
-     - 411.58, 362.29
-     - 326.14, 287.54
+     - 562.13, 490.02
+     - 411.67, 362.20
+     - 326.03, 287.66
 
 The tile's own budgets are derived in :doc:`implementation` ("Tile port budgets"). In its hand-off SDC of run
-t12, ``A`` is 211.50 and 179.64 ps at SS, 156.15 and 133.11 ps at TT, and 124.27 and 107.04 ps at FF, in both
+t13, ``A`` is 211.50 and 179.64 ps at SS, 156.15 and 133.11 ps at TT, and 124.27 and 107.04 ps at FF, in both
 modes.
 
 Power
@@ -273,13 +273,13 @@ The current comes from the sustained workload (``test=workload``, seed 1, functi
      - VDD drop
      - VSS drop
      - limit
-   * - ``fbc_top``, p17
+   * - ``fbc_top``, p18
      - 159.0 mW, of which 138.1 mW in the tiles and SRAMs
      - 227 mA
      - 2.12% (14.8 mV)
      - 1.78% (12.5 mV)
      - 2.25%
-   * - ``fbc_tile``, t12
+   * - ``fbc_tile``, t13
      - 11.26 mW
      - 16.1 mA
      - 0.366% (2.56 mV)
@@ -289,7 +289,7 @@ The current comes from the sustained workload (``test=workload``, seed 1, functi
 The power is ``figures.power_mw`` and ``figures.macro_power_mw``, the current is that power over the 0.7 V in
 the ``IR report`` of ``build/signoff/<level>/ir/VDD.log``, and the top counts each tile at the 11.26 mW of the
 tile's own run. Summed over the two levels the worst drop is 0.39% + 2.12% = 2.51% against 3% (``make
-check-targets`` on run p17 with tile t12). Both worst points of the top are SRAM clock leaves
+check-targets`` on run p18 with tile t13). Both worst points of the top are SRAM clock leaves
 (``clk_sram_0`` and ``clk_sram_1``).
 
 Scan
@@ -300,7 +300,7 @@ the top's flops and then through chain ``i mod 2`` of tile ``i div 2``. Every fl
 output is QN, so data inverts at every stage. Clock gates take ``scan_en`` on their test enable. To shift, both
 ``scan_en`` and ``test_mode`` are 1, and ``clk`` runs at 100 MHz.
 
-``make check-scan`` on run p17 with tile t12 shifted every chain (``runs/top_closure.rst``). The
+``make check-scan`` on run p18 with tile t13 shifted every chain (``runs/top_closure.rst``). The
 even-numbered chains hold 2,152 flops and the odd-numbered ones 2,151, 34,424 in all, and 1,684 of each chain
 are in its tile. The odd-numbered chains have an odd number of stages, so their data comes out inverted.
 
@@ -334,25 +334,52 @@ corner, such as ``build/handoff/fbc_top/fbc_top.func.ss.sdc``. It reads no file 
 tool, and its port delays are plain numbers against the clock, which is why there is one file for each corner.
 Each file's header names the database, its SPEF and their SHA-256, and lists the reference register and ``A``
 of each clock. The numbers hold only with the macro's own tree and parasitics, so the SDC propagates the
-clocks. All twelve files have been written from run p17's top and run t12's tile (``make handoff``), and the reference register in each is the one that sign-off's timing
+clocks. All twelve files have been written from run p18's top and run t13's tile (``make handoff``), and the reference register in each is the one that sign-off's timing
 of the same mode and corner used.
 
 ``make check-boundary`` (``scripts/boundary_check.tcl``) times the tile's Liberty view against the flat tile
 on the paths across the tiles' ports, the broadcast row and tag, ``stall`` and ``rst`` into each tile and the
-results out of it. On run p17 with tile t12 the Liberty view is optimistic on setup by 4.3 to 83.2 ps at SS
-and 1.8 to 60.4 ps at FF, most on the broadcast into W3. On hold it differs from flat by -15.3 to 14.9 ps at SS
-and -1.9 to 7.5 ps at FF. No path that the Liberty view meets misses flat at either corner (``make
-check-boundary``, lines ``setup:``, ``hold:`` and ``largest
-difference`` of ``boundary_SS.log`` and ``boundary_FF.log``).
+results out of it. On run p18 with tile t13 the Liberty view is optimistic on setup by 4.3 to 45.5 ps at SS
+and 1.8 to 32.6 ps at FF, most on the broadcast (into E3 at SS, into W3 at FF). On hold it differs from flat
+by -15.3 to 14.9 ps at SS and -1.9 to 7.5 ps at FF. No path that the Liberty view meets misses flat at
+either corner (``make check-boundary``, lines ``setup:``, ``hold:`` and ``largest difference`` of
+``boundary_SS.log`` and ``boundary_FF.log``). That is more than the few picoseconds that the hand-off asks
+for, and the cause is the edge at the pin (next section). On p17, whose broadcast nets reached W3 with
+edges of up to 586 ps, the view was 83.2 ps optimistic.
 
-``make handoff`` has run on p17 and t12 (``build/handoff/``): GDS, LEF, Liberty at SS, TT and FF, netlist,
+Input edges
+~~~~~~~~~~~
+
+The Liberty views of both levels give each input pin one setup value and one hold value (scalar
+``setup_rising`` and ``hold_rising``), taken with a sharp edge at the pin: ``flow/common/views.tcl`` writes
+them without the SDC's driving cell, since the writer would count that cell into every arc, the clock's
+too. A slower edge adds delay in the first cell behind the pin that the view does not show. Every input of
+the top meets a buffer first (``checks.electrical``, item ``port_buffers``); the kit's BUFx2 at SS with a
+1.44 fF load takes 19.1 ps at a 5 ps edge and 49.2 ps at 320 ps (rise, the kit's SS Liberty). The
+hand-off SDC times every input with a BUFx2 as its driver. A chip that drives a pin more slowly should take
+the difference out of that pin's budget, and must keep every input edge within the kit's 320 ps limit, which
+the views do not carry as ``max_transition``. Inside the macro the ECO stage holds the tiles' pins to that
+limit (run p18: 9 slew buffers on the west broadcast nets), and flat timing counts no pin over it at SS or
+FF (``make check-flat-timing``, lines ``max_slew``).
+
+``make handoff`` has run on p18 and t13 (``build/handoff/``): GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF and the twelve SDC files of both levels. The top's Liberty views are not yet fit to balance a chip's tree
 against. Their ``clk`` pin gives ``min_clock_tree_path`` 264.8 ps and ``max_clock_tree_path`` 206.2 ps at FF
 (rise, ``fbc_top_ff.lib``), so the minimum is larger than the maximum, and at SS 295.7 and 528.4 ps.
 The registers' own arrivals at FF are 282.9 to 343.5 ps (table above), so neither figure is the
-latest register, and 206.2 ps is close to the time at which the tree reaches the tiles' ``clk`` pins. Why the
-writer reads them this way was not traced. Until it is, the insertion table above is what the chip's tree
-should balance against. The ``pclk`` pin has no clock tree path in these views.
+latest register, and 206.2 ps is close to the time at which the tree reaches the tiles' ``clk`` pins. The
+writer's source (OpenSTA's ``MakeTimingModel::makeClkTreePaths``, read in its public repository, not in the
+installed build) picks the earliest and the latest clock sink by their whole latency, but writes only the
+part of it up to the sink's pin. When the latest sink is a tile's flop, behind the tile's own
+``max_clock_tree_path`` (128.4 ps at FF, rise), the tile's part is left out: 206.2 + 128.4 = 334.6 ps,
+later than the top's own latest register at FF (331.9 ps, table above), which fits. The figures were not
+checked against the installed writer. Until the views are corrected, the insertion table above is what the
+chip's tree should balance against. The ``pclk`` pin has no clock tree path in these views.
 
-The release build has not run and no commit is tagged. On the p17 build, ``signoff run --release`` passes at
-both levels (``runs/top_closure.rst``).
+Release
+-------
+
+``v1.0`` is commit ``acdd396``. Its release build, run p18 with tile t13, built both levels from an empty
+build folder; ``make signoff`` from a clean checkout of ``acdd396`` passed every step on it, then
+``signoff run --release`` passed on both levels and ``make handoff`` wrote the views (README, "Release 1.0";
+``runs/top_closure.rst``, "Run p18: the release build"). Every figure on this page is from that build.

@@ -272,6 +272,17 @@ fakeram's typical-only view are estimates.
      - 28,503
      - 3,989
      - every figure in ``runs/signoff.csv`` equal to t11's; the tile flow took 41 min
+   * - t13, the release build of ``v1.0`` (``make signoff`` from a clean checkout of 56b6db0 into an empty build folder, then at acdd396 on the same folder)
+     - tile
+     - 7_final (extracted), signed off (``signoff run signoff/fbc_tile.toml -j 4``, 28 passed; ``--release``, 28 passed)
+     - +26.2
+     - 0
+     - +10.4
+     - 0
+     - 0 router; sign-off DRC pass
+     - 28,503
+     - 3,989
+     - ``7_final.rpt`` and the SS view equal to t12's; the record check passes; the tile's stages took 30 min
    * - p11, 376-row outline, tile tree, first grid
      - top
      - 6_cts; 7_1_groute stopped in hold repair
@@ -348,4 +359,15 @@ fakeram's typical-only view are estimates.
      - 0 router markers; sign-off DRC pass on 183 of 913 windows
      - 46,611
      - 6,581 (standard cells)
+     - :doc:`top_closure`
+   * - p18, the release build of ``v1.0`` (``make signoff`` from a clean checkout of 56b6db0 into an empty build folder, then at acdd396 on the same folder): p17's flow with the kit's slew limit on the tiles' pins in the ECO stage
+     - top
+     - 7_final (extracted), signed off (``signoff run signoff/fbc_top.toml -j 8``, 30 passed; ``--release``, 30 passed)
+     - +23.1 at sign-off (+31.1 in the flow)
+     - 0
+     - +13.3 at FF; shift mode +15.2 at SS and +13.3 at FF (ECO stage: 454 shift-mode, 15 hold and 9 slew buffers)
+     - 0 at global route
+     - 0 router markers; sign-off DRC pass on 183 of 913 windows
+     - 46,619
+     - 6,587 (standard cells)
      - :doc:`top_closure`

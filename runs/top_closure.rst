@@ -667,7 +667,166 @@ The project's own checks on p17 and t12 (``build/checks``):
   Liberty minus flat is 4.3 to 83.2 ps on setup and -15.3 to +14.9 ps on hold at SS, 1.8 to 60.4 ps and
   -1.9 to +7.5 ps at FF; the largest at both corners is W3's broadcast setup. No path that the view meets
   misses flat, so the check passes, but the view is optimistic on setup by up to 83.2 ps (45.9 ps on p13)
-  and on hold by up to 14.9 ps, where the hand-off asks for a few picoseconds. Its cause is not yet traced.
+  and on hold by up to 14.9 ps, where the hand-off asks for a few picoseconds. Its cause is traced under run p18.
+
+Run p18: the release build
+--------------------------
+
+Run p18 (tile t13) is the release build of ``v1.0``. Its flow differs from p17's in the ECO stage only,
+for the cause traced below. It ran in these steps, each from a fresh clone, into one build folder that was
+empty at the start:
+
+1. ``make signoff`` at ``56b6db0``, from 22:03 UTC. The tile's stages took 30 minutes and the top's 2 h
+   32 min (synthesis to GDS, 22:33 to 01:05). The tile's sign-off passed (28 checks). The top's sign-off
+   stopped in every check that times: ``there is no file build/fbc_top/tile_views/views/fbc_tile_tt.lib``,
+   the tile's typical view that ``signoff/fbc_top.toml`` reads. Only ``make handoff`` wrote it, which the
+   p17 build had run before its sign-off. The checks that read the top's sign-off output failed with it;
+   scan, the four-state reset and the floorplan passed.
+2. ``acdd396`` adds the typical view to the target's top step and changes no file that a stage hashes.
+   ``make signoff`` at ``acdd396`` on the same build folder, from 01:26: no stage ran again by its content
+   stamp. The via, names and GDS steps, whose rules follow file dates, ran again on the new clone's dates;
+   the final stage's stamp, which hashes the database they give, did not change, and both GDS files were
+   written again from the same final databases. It ended ``every sign-off step passed`` at 02:10: ``SIGNOFF PASS fbc_tile: 28 passed``
+   and ``SIGNOFF PASS fbc_top: 30 passed`` (``-j 8``, the record check within 2% of
+   ``runs/signoff.csv`` on every figure), and every own check passed (below).
+3. ``signoff run signoff/<level>.toml --release`` on both levels, each with its own ``--out``:
+   ``SIGNOFF PASS fbc_tile: 28 passed`` and ``SIGNOFF PASS fbc_top: 30 passed``, the record check within 2%
+   of ``runs/signoff.csv`` on every figure. Then ``make handoff`` wrote the views of both levels into
+   ``build/handoff/``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the twelve stand-alone SDC files.
+   Against p17's hand-off, the SDC's reference registers of the top's ``clk`` moved with the mean, and ``A``
+   by at most 0.8 ps (TT, functional); the tile's files and the top's Liberty clock pins give the same
+   figures.
+
+The tile's view on the boundary paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On p17, ``make check-boundary`` found the tile's Liberty view 83.2 ps optimistic on W3's broadcast setup
+at SS. The worst path through ``u_tile_w3/bcast_row[125]`` was read in both sessions (``report_checks
+-through``, ``-fields {slew cap}``). It starts at ``u_block_reader.u_launch_west.row[125]_reg``, whose
+INVx3 drives the row bit to the four west tiles over 44.3 fF, and it reaches W3's pin with a 562.5 ps edge
+flat (585.8 ps in the session with the view). Flat, the first cell behind the pin, a BUFx2 hold buffer,
+takes 88.3 ps at that edge. The view gives the pin one setup value and one hold value (``setup_rising`` and
+``hold_rising``, scalar), taken with a sharp edge at the pin, because ``flow/common/views.tcl`` writes the
+views without the SDC's driving cell. For scale, the kit's BUFx2 at SS with a 1.44 fF load takes 19.1 ps
+at a 5 ps edge and 49.2 ps at 320 ps, the last point of its table (rise).
+
+The edge was over the kit's 320 ps limit as well. With a slew and capacitance count added to flat timing
+(``scripts/flat_timing.tcl``, part of ``make check-flat-timing``), p17's flat design fails the check at
+SS: ``max_slew 9 pins over the limit``, all of them hold buffers inside W1 to W3, up to 585.9 ps, on the
+nets of ``bcast_row[121]``, ``[122]``, ``[125]`` and ``[126]`` (6 pins at FF). Neither level's sign-off
+lists them. The tile's sign-off times its inputs from the BUFx2 that its SDC assumes. The top's sign-off
+reports its worst pin as a top cell at 312.8 ps, and the tile's view gives its input pins no limit, so no
+repair of the top saw them either.
+
+The ECO stage now puts the kit's 320 ps on the whole design (``set_max_transition 320
+[current_design]``), so that the tiles' pins carry it too; the timer takes no limit on an instance's pin
+(STA-0100). The stage was first run on p17's routed database (p17e): 12 pins over before repair, 10 of them
+tiles' pins; ``repair_design`` put 9 buffers on 5 nets. Two pins stay over in the stage's count,
+``test_mode`` into W3 and W2 at 348.2 and 326.7 ps. Every mode holds ``test_mode`` constant, and
+``repair_design`` passes constant nets by, so the flat check, which holds it as sign-off does, does not
+count them. p17e's incremental route ended with 0 violations, its sign-off passed (30 checks) and its
+flat timing counted 0 pins over either limit. p18's stages up to detailed routing give p17's figures, so
+its ECO stage starts from the same database as p17e's.
+
+Stages and ECO
+~~~~~~~~~~~~~~
+
+The tile (t13) took 30 minutes and its ``7_final.rpt`` and SS view equal t12's. The top's stages up to
+detailed routing give p17's figures to the tenth of a picosecond (``build/fbc_top/PROGRESS.txt``).
+The ECO stage (``7_2_eco.rpt``, "ECO figures"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - slew misses at SS
+     - 12 (10 on the tiles' pins)
+     - 2 (``test_mode``, held constant)
+   * - setup WNS at SS
+     - +31.1 ps
+     - +31.1 ps
+   * - hold WNS at FF
+     - -1.7 ps
+     - +13.3 ps
+   * - shift-mode hold WNS at SS
+     - -11.2 ps (163 endpoints under the 15 ps margin)
+     - met
+   * - shift-mode hold WNS at FF
+     - -4.6 ps (411 endpoints under)
+     - +13.3 ps
+   * - router markers
+     - 0
+     - 0
+
+It placed 454 shift-mode hold buffers on 435 endpoints, 9 slew buffers and 15 hold buffers, 478 cells in
+all, and routed 933 nets again, the router's count going 847, 289, 288, 0 over four passes.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both sign-off runs of step 2 give the figures of p17e's sign-off to the last digit (every figure of the two
+``report.json``), and the tile's equal t12's. The top against p17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - p17
+     - p18
+   * - slack, setup
+     - +23.1 ps at SS
+     - +23.1 ps at SS (``enc_axi_awready`` to a code FIFO register); +148.7 ps at TT, +218.6 ps at FF
+   * - slack, functional hold
+     - +13.3 ps at FF
+     - +13.3 ps at FF (``u_decoder.row_address[3]_reg`` to an SRAM's ``addr_in[3]``), +19.8 ps at SS
+   * - slack, shift-mode hold
+     - +15.1, +16.6, +13.3 ps at SS, TT, FF
+     - +15.2, +16.7, +13.3 ps at SS, TT, FF
+   * - clocks
+     - clock slew 22.9 ps at TT; port registers 23.1 ps from the mean (``clk``)
+     - the same
+   * - electrical
+     - worst slew 312.8 ps at SS, 16.6 fF
+     - the same (a top cell, ``_39792_/B``)
+   * - ir
+     - 2.12% VDD, 1.78% VSS
+     - 2.12% VDD (14.8 mV at ``clk_sram_0``), 1.78% VSS, against 2.25%
+   * - routing
+     - 0 opens, shorts and violations of 48,213 nets
+     - 0 of 48,221 nets
+   * - drc, lvs
+     - pass; DRC on 183 of 913 windows
+     - the same
+   * - cells, area, wire
+     - 6,584.5 um2 of cells, 534,189 um of wire
+     - 6,586.8 um2, 534,066 um
+   * - power
+     - 159.0 mW at TT on the workload
+     - 159.0 mW
+
+The own checks of step 2 (``build/checks``):
+
+- ``make check-flat-timing``: both modes at SS and FF pass, with no pin over the slew or capacitance limit.
+  Functional SS setup +20.1 ps and hold +19.8 ps, FF setup +208.0 ps and hold +10.4 ps; shift-mode hold
+  +15.2 ps at SS and +10.4 ps at FF. Into every tile the broadcast paths meet setup by at least 374.4 ps at
+  SS (``east_row[90]`` into E3; p17: 344.5 ps, into W3 behind the slow edge) and hold by at least 33.0 ps at
+  FF (``east_row[99]`` into E0); the stall paths by at least 288.5 ps and 80.5 ps; the scan hops into the
+  tiles hold by at least 18.3 ps at FF.
+- ``make check-skew``: 54.7 ps at SS (500.9 to 555.6 ps) and 60.5 ps at FF (282.9 to 343.5 ps) over
+  33,993 clock pins, against 100 ps.
+- ``make check-scan``: the tile's two chains of 1,684 flops and the top's 16 chains of 2,151 to 2,152
+  flops shift.
+- ``make check-reset-x``: passes on the RTL and on both final netlists (3,379 samples, none unknown).
+- ``make check-targets``: SLVT 0.6% of the tile, 0.3% of the top, 0.6% of the whole macro; IR 0.39% +
+  2.12% = 2.51% against 3%.
+- ``make check-floorplan-final``: the tile places at 58.4% and routes at 61.8%, the center 34.3% and 39.7%;
+  ``scan_en`` reaches the top's scan flops through at most 64 buffers.
+- ``make check-boundary`` (after step 2, on the same build): Liberty minus flat 4.3 to 45.5 ps on setup and
+  -15.3 to +14.9 ps on hold at SS, 1.8 to 32.6 ps and -1.9 to +7.5 ps at FF; the largest is E3's broadcast
+  setup at SS and W3's at FF (p17: 83.2 ps and 60.4 ps, both W3). No path that the view meets misses flat.
+  The hold figures equal p17's.
 
 Scan
 ----
@@ -680,17 +839,25 @@ domain (:doc:`tile_outline`).
 Not run or still open
 ---------------------
 
-- p13's misses (hold in both modes, clock slew at TT, the SRAM abutment markers) are closed on p17 by the
+- p13's misses (hold in both modes, clock slew at TT, the SRAM abutment markers) are closed since p17 by the
   clock stage's gate trees (p14), the SRAM gap in the floorplan and the ECO stage; ``signoff/pending`` is
   empty.
-- ``make signoff`` as one command was not run on p17: the levels were built by ``make tile-final
-  tile-views`` and ``make top-final`` (the first chain stopped at the clock stage, see above), then each
-  ``signoff run`` and own check was started by hand with the same arguments as the target's.
-- The tile's Liberty view is optimistic on the boundary paths by up to 83.2 ps on setup and 14.9 ps on hold
-  (``make check-boundary``); its cause is not traced.
+- ``make signoff`` as one command ran on p18 in two steps (above): at ``56b6db0`` it built everything and
+  stopped the top's sign-off for want of the tile's typical view; at ``acdd396`` it passed on the same build
+  folder without rebuilding a stage.
+- The tile's Liberty view is optimistic on the boundary paths by up to 45.5 ps on setup and 14.9 ps on hold
+  (``make check-boundary`` on p18). The cause is the edge at the pin: the views' input constraints are
+  single values taken with a sharp edge, and the broadcast nets reach the tiles with edges of up to 320 ps.
+  A view with constraints that follow the input edge, or broadcast nets held to much sharper edges, was
+  not tried.
+- The top's Liberty views give ``min_clock_tree_path`` above ``max_clock_tree_path`` at FF, and none for
+  ``pclk``. As read in the writer's public source, the latest sink's latency is written without a tile's own
+  clock tree; this was not checked against the installed writer, and the views were not corrected.
 - Static IR on VDD is 2.12% against 2.25%, 0.41 points above p13's with the same grid; the share of the
   added hold buffers in it is not read.
 - ``scan_en`` reaches some flops through 64 repair buffers in one path across the die.
+- ``test_mode`` reaches W3 and W2 with 348.2 and 326.7 ps edges in the ECO stage's count; the net is held
+  constant in every mode and ``repair_design`` passes it by.
 - ``flow/top/global_route.tcl`` repeats the route and repair steps of ``flow/common/global_route.tcl`` so
   that the balance can sit between them. Moving the balance into a hook of the common script would change
   the tile's stamps, so it waits for the tile's next rebuild.
