@@ -693,6 +693,10 @@ empty at the start:
    ``SIGNOFF PASS fbc_tile: 28 passed`` and ``SIGNOFF PASS fbc_top: 30 passed``, the record check within 2%
    of ``runs/signoff.csv`` on every figure. Then ``make handoff`` wrote the views of both levels into
    ``build/handoff/``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the twelve stand-alone SDC files.
+   ``signoff run signoff/fbc_top.toml -j 8 --record`` on the same build (``SIGNOFF PASS fbc_top:
+   29 passed``, the record check not applicable) then wrote p18's figures into ``runs/signoff.csv``: cell
+   area 6,586.82 um2, wire 534,066 um, setup slack 23.089 ps and power 158.994 mW in place of p17's; the
+   tile's figures did not change.
    Against p17's hand-off, the SDC's reference registers of the top's ``clk`` moved with the mean, and ``A``
    by at most 0.8 ps (TT, functional); the tile's files and the top's Liberty clock pins give the same
    figures.
