@@ -9,6 +9,8 @@
 # early one), SDC (stand-alone), NETLIST, SPEF, OUTPUT (folder); at the top TILE_NETLIST and TILE_SPEF.
 # Bars: a view may be optimistic by OPTIMISTIC ps at most (5) and pessimistic by PESSIMISTIC ps (25);
 # a clock tree path must lie within TREE ps (5) of the flat arrival.
+# TRACE_PORTS (optional): ports whose worst setup and hold paths each session prints in full, with slews,
+# loads and the wire, to see where a view and flat timing part.
 
 set level $::env(LEVEL)
 set mode $::env(MODE)
@@ -125,6 +127,23 @@ proc port_slacks {held clocks} {
     }
   }
   return $found
+}
+
+proc trace_ports {session} {
+  if {![info exists ::env(TRACE_PORTS)]} {
+    return
+  }
+  foreach name $::env(TRACE_PORTS) {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      fail "TRACE_PORTS: no port $name"
+    }
+    set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+      puts "trace ($session): $name, [expr {$side eq "max" ? "setup" : "hold"}]"
+      report_checks $option $port -path_delay $side -fields {slew cap input_pins} -digits 2
+    }
+  }
 }
 
 proc save {file values} {
@@ -250,6 +269,7 @@ if {[info exists ::env(VIEW_SESSION)]} {
   set_propagated_clock [all_clocks]
   set clocks [clock_ports]
   save $output/${tag}_view_slacks.tsv [port_slacks $held $clocks]
+  trace_ports view
 
   # The view's clock tree paths at the edge that the SDC's driver gives each clock pin, read from the
   # view's tables: this timer adds no Liberty clock tree delay to a macro's clock latency.
@@ -303,6 +323,7 @@ if {[regexp -line {^set_case_analysis 1 \[get_ports scan_en\]} $text]} {
 }
 set clocks [clock_ports]
 set flat_slacks [port_slacks $held $clocks]
+trace_ports flat
 
 set misses {}
 puts "$level, $mode mode, corner $corner: the view against flat timing"
