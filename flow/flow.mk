@@ -28,6 +28,10 @@ VIEW_TREE_SLEW = 30
 # The top's clock pins are the chip's to drive, so their tree paths are given at the edge that the SDC's
 # driver (a BUFx2) gives them, counted from the pin.
 VIEW_TREE_SLEW_fbc_top = driver
+# The top's APB pins lie 70 um from their buffers, behind tile E3: its early views give hold without that
+# wire, which a chip's timer already charges through the pin's lumped capacitance (flow/common/liberty_view.py).
+# The tile's wires are short, and its views are among the top's stage inputs.
+VIEW_EARLY_HOLD_fbc_top = --early-hold-without-wire
 VIEW_SCRIPTS = flow/common/characterize.tcl flow/common/liberty_view.py scripts/sta_common.tcl
 VIEW_STA = timeout 3h sta -no_init -no_splash -threads 4 -exit
 
@@ -59,7 +63,7 @@ $(2)/views/$(1)_%.lib: $(2)/7_final.odb $(4) $(VIEW_SCRIPTS) flow/sdc/$(1).func.
 	  OUTPUT=$(2)/characterize/$$* DATA_SLEWS='$(VIEW_DATA_SLEWS)' CLOCK_SLEWS='$(VIEW_CLOCK_SLEWS)' \
 	  $(VIEW_STA) flow/common/characterize.tcl,$(2)/characterize_$$*.log)
 	$$(call run_logged,python3 flow/common/liberty_view.py --folder $(2)/characterize/$$* \
-	  --data-slews '$(VIEW_DATA_SLEWS)' --clock-slews '$(VIEW_CLOCK_SLEWS)' --tree-slew $(or $(VIEW_TREE_SLEW_$(1)),$(VIEW_TREE_SLEW)) \
+	  --data-slews '$(VIEW_DATA_SLEWS)' --clock-slews '$(VIEW_CLOCK_SLEWS)' --tree-slew $(or $(VIEW_TREE_SLEW_$(1)),$(VIEW_TREE_SLEW)) $(VIEW_EARLY_HOLD_$(1)) \
 	  --output $$@.new --early-output $(2)/views/$(1)_$$*_early.lib.new,$(2)/liberty_$$*.log)
 	$$(call run_logged,echo 'read_liberty $$@.new; read_liberty $(2)/views/$(1)_$$*_early.lib.new' \
 	  | sta -no_init -no_splash -exit /dev/stdin,$(2)/liberty_read_$$*.log)

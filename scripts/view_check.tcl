@@ -10,7 +10,8 @@
 # Bars: a view may be optimistic by OPTIMISTIC ps at most (5) and pessimistic by PESSIMISTIC ps (25);
 # a clock tree path must lie within TREE ps (5) of the flat arrival.
 # TRACE_PORTS (optional): ports whose worst setup and hold paths each session prints in full, with slews,
-# loads and the wire, to see where a view and flat timing part.
+# loads and the wire, to see where a view and flat timing part. TRACE_EDGE (ps, optional): those ports
+# then get an ideal edge of that transition in place of the SDC's driver, in both sessions.
 
 set level $::env(LEVEL)
 set mode $::env(MODE)
@@ -232,6 +233,18 @@ proc tree_path {library port side slew} {
 }
 
 set text [constraints]
+# TRACE_EDGE: the SDC's driver stays on every other input, and the traced ones get an ideal edge
+# (the timer keeps a driving cell once set, whatever transition follows)
+proc untraced_inputs {} {
+  return [lmap port [all_inputs] {expr {[get_full_name $port] in $::env(TRACE_PORTS) ? [continue] : $port}}]
+}
+if {[info exists ::env(TRACE_EDGE)] && [info exists ::env(TRACE_PORTS)]} {
+  set count [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]\s*$} $text {\1[untraced_inputs]} text]
+  if {$count == 0} {
+    fail "TRACE_EDGE: the SDC has no set_driving_cell on all inputs to take the traced ports from"
+  }
+  append text "\nset_input_transition $::env(TRACE_EDGE) \[get_ports \{$::env(TRACE_PORTS)\}\]\n"
+}
 set held [held_ports $text]
 
 # the view's session

@@ -117,12 +117,22 @@ def characterization(folder, drop_margin=False):
     (folder / 'tree.tsv').write_text('\n'.join(tree) + '\n')
 
 
-def run(folder):
+def run(folder, *extra):
     output = folder / 'view.lib'
     result = subprocess.run([sys.executable, str(SCRIPT), '--folder', str(folder), '--data-slews', '5 320',
                              '--clock-slews', '5 80', '--tree-slew', '80', '--output', str(output),
-                             '--early-output', str(folder / 'view_early.lib')], capture_output=True, text=True)
+                             '--early-output', str(folder / 'view_early.lib'), *extra],
+                            capture_output=True, text=True)
     return result, output
+
+
+def wires(folder, drop=None):
+    """Wire delays from the pin to the first cell: 3 ps at a 5 ps edge and 7 ps at 320 ps (rise), 4 and 9
+    (fall), at the first clock edge; the rows at the other clock edge must not be read."""
+    delays = {('rise', 5): 3.0, ('rise', 320): 7.0, ('fall', 5): 4.0, ('fall', 320): 9.0}
+    lines = [f'd[0]\tclk\t{rf}\t{data}\t5\t{wire:.3f}' for (rf, data), wire in delays.items() if (rf, data) != drop]
+    lines.append('d[0]\tclk\trise\t5\t80\t50.000')
+    (folder / 'wires.tsv').write_text('\n'.join(lines) + '\n')
 
 
 def test_view_tables(tmp_path):
@@ -223,3 +233,37 @@ def test_early_after_late_fails(tmp_path):
 def test_unreadable_text_fails():
     with pytest.raises(ValueError):
         liberty_view.parse('library (x) { cell ("a") { area : 1; }')
+
+
+def test_early_hold_without_wire(tmp_path):
+    """The early view's hold constraints grow by the wire from the pin to the first cell; the late view and
+    the early view's setup stay as measured."""
+    characterization(tmp_path)
+    wires(tmp_path)
+    result, output = run(tmp_path, '--early-hold-without-wire')
+    assert result.returncode == 0, result.stderr
+
+    def constraint(path, timing_type, rf):
+        library = liberty_view.parse(path.read_text().split('*/', 1)[1])
+        pins = {pin.name(): pin for pin in liberty_view.all_pins(library.groups('cell')[0])}
+        timings = {t.attr('timing_type'): t for t in pins['d[0]'].groups('timing')}
+        return liberty_view.numbers(timings[timing_type].groups(f'{rf}_constraint')[0].complex('values'))
+
+    late_hold = [0.5 - 1 + 1, 0.5 - 16 + 1, 32 - 1 + 1, 32 - 16 + 1]
+    assert constraint(output, 'hold_rising', 'rise') == late_hold
+    early = tmp_path / 'view_early.lib'
+    assert constraint(early, 'hold_rising', 'rise') == [late_hold[0] + 3, late_hold[1] + 3, late_hold[2] + 7,
+                                                        late_hold[3] + 7]
+    assert constraint(early, 'hold_rising', 'fall') == [late_hold[0] + 4, late_hold[1] + 4, late_hold[2] + 9,
+                                                        late_hold[3] + 9]
+    assert constraint(early, 'setup_rising', 'rise') == constraint(output, 'setup_rising', 'rise')
+    assert 'without the wire' in early.read_text().split('*/', 1)[0]
+
+
+def test_missing_wire_fails(tmp_path):
+    characterization(tmp_path)
+    wires(tmp_path, drop=('fall', 320))
+    result, output = run(tmp_path, '--early-hold-without-wire')
+    assert result.returncode != 0
+    assert 'no wire delay at 320.0 ps' in result.stderr
+    assert not output.exists()

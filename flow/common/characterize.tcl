@@ -8,6 +8,8 @@
 #                          clock-to-output tables over load, any input-to-output arcs
 #   checks.tsv             setup and hold margins of each data input, for each input and clock edge of
 #                          the grid, measured on the derated design
+#   wires.tsv              the delay of the wire from each data input to the first cell on its worst hold
+#                          path, at the same points
 #   tree.tsv               earliest and latest clock arrival behind each clock port, for each clock edge
 #   outputs.tsv            each output's early and late arrival without derates, for each clock edge
 #   outputs_load.tsv       the same over the load, for the outputs that a generated clock launches
@@ -282,6 +284,7 @@ if {[info exists ::env(GRID)] && $::env(GRID) eq "full"} {
   }
 }
 set channel [open $output/checks.tsv w]
+set wire_channel [open $output/wires.tsv w]
 set started [clock seconds]
 foreach port $clock_ports {
   # The delays are set again for each clock port, so that each input has one launch clock at a time.
@@ -299,13 +302,28 @@ foreach port $clock_ports {
       set bound [expr {[dict exists $bounds $input] ? [dict get $bounds $input] : $period}]
       foreach rf {rise fall} {
         set worst {}
+        set wire {}
         foreach path [find_timing_paths -${rf}_from [get_ports $input] -to $clocks -path_delay min_max \
                         -group_path_count 1 -endpoint_path_count 1] {
           set check [expr {[$path min_max] eq "max" ? "setup" : "hold"}]
           set slack [get_property $path slack]
           if {[string is double -strict $slack] && (![dict exists $worst $check] || $slack < [dict get $worst $check])} {
             dict set worst $check $slack
+            # the wire's delay: from the pin to the path's next point
+            if {$check eq "hold"} {
+              set points [get_property $path points]
+              if {[llength $points] < 2} {
+                fail "$input: the hold path has no point past the pin"
+              }
+              set wire [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]
+              if {$wire < 0} {
+                fail "$input: a wire delay of $wire ps at [get_full_name [get_property [lindex $points 1] pin]]"
+              }
+            }
           }
+        }
+        if {$wire ne ""} {
+          puts $wire_channel [format "%s\t%s\t%s\t%s\t%s\t%.3f" $input $port $rf $data_slew $clock_slew $wire]
         }
         dict for {check slack} $worst {
           dict set reached $input 1
@@ -318,6 +336,7 @@ foreach port $clock_ports {
   }
 }
 close $channel
+close $wire_channel
 puts "margins measured in [expr {[clock seconds] - $started}] s"
 
 # The clock tree paths once more with the SDC's own driver on each clock port, counted from the end of the

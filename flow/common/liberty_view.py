@@ -18,7 +18,13 @@ input-to-output arcs, at one clock edge a file. This script keeps that skeleton 
 - gives every input the kit's 320 ps max_transition, which the writer leaves out;
 - drops the arcs of ports that the mode holds constant;
 - adds the clock-to-output arcs of outputs that a generated clock launches, measured over the load, which
-  the writer leaves out (it names the generated clock's own pin, inside the level).
+  the writer leaves out (it names the generated clock's own pin, inside the level);
+- with --early-hold-without-wire, gives the early view's hold constraints without the delay of the wire
+  from the pin to the first cell. A pin has one lumped capacitance, so a chip's timer charges that wire
+  through its driver's delay and would count the wire a second time in a constraint measured from the
+  pin; flat timing of the top's APB inputs, whose pins lie 70 um from their buffers, had 9.5 to 10.3 ps
+  less hold slack than the view. A driver into the lumped capacitance is never later than into the wire
+  itself (Elmore), so the early view then errs on the safe side, and the late view keeps the wire.
 """
 import argparse
 import collections
@@ -218,6 +224,8 @@ def main():
                              'or "driver" for the edge that the SDC\'s driving cell gives each clock port')
     parser.add_argument('--output', required=True, help='late view')
     parser.add_argument('--early-output', required=True, help='early view')
+    parser.add_argument('--early-hold-without-wire', action='store_true',
+                        help="take each input's wire to its first cell (wires.tsv) off the early view's hold")
     args = parser.parse_args()
     data_slews = [float(value) for value in args.data_slews.split()]
     clock_slews = [float(value) for value in args.clock_slews.split()]
@@ -254,6 +262,17 @@ def main():
                 fail(f'checks.tsv line not understood: {line!r}')
             name, clock, rf, check, data, clock_slew, margin = fields
             checks[(name, clock, check)][(rf, float(data), float(clock_slew))] = float(margin)
+
+    wires = {}   # (input, clock port, rf, data slew) -> delay of the wire to the first cell, at the first clock edge
+    if args.early_hold_without_wire:
+        with open(f'{args.folder}/wires.tsv') as handle:
+            for line in handle:
+                fields = line.rstrip('\n').split('\t')
+                if len(fields) != 6:
+                    fail(f'wires.tsv line not understood: {line!r}')
+                name, clock, rf, data, clock_slew, wire = fields
+                if float(clock_slew) == clock_slews[0]:
+                    wires[(name, clock, rf, float(data))] = float(wire)
 
     tree = {}   # (port, edge) -> [(low, high)] over clock slews
     with open(f'{args.folder}/tree.tsv') as handle:
@@ -439,7 +458,17 @@ def main():
                                     row.append(margin(data, first_clock) + margin(first_data, clock_slew)
                                                - margin(first_data, first_clock))
                             rows.append(row)
-                        timing.add(table(f'{rf}_constraint', 'view_check', [data_slews, clock_slews], rows))
+                        constraint = table(f'{rf}_constraint', 'view_check', [data_slews, clock_slews], rows)
+                        timing.add(constraint)
+                        # the hold margin grows by the wire that the data path no longer counts
+                        if check == 'hold' and args.early_hold_without_wire:
+                            early_rows = []
+                            for data, row in zip(data_slews, rows):
+                                if (name, clock, rf, data) not in wires:
+                                    fail(f'{name} {rf} to {clock}: no wire delay at {data} ps')
+                                early_rows.append([value + wires[(name, clock, rf, data)] for value in row])
+                            early_tables.append((constraint, rows, early_rows))
+                            counts['hold without the wire, early'] += 1
                     pin.add(timing)
                     counts[check] += 1
 
@@ -471,7 +500,9 @@ def main():
         group.items.append(('complex', 'values', ', '.join(quoted(row) for row in early_rows)))
     with open(args.early_output, 'w') as out:
         out.write(f'/* Early timing view written by flow/common/liberty_view.py from {args.folder}: the late view\n'
-                  f'   with each clock-to-output delay at the early arrival */\n')
+                  f'   with each clock-to-output delay at the early arrival'
+                  + (', and each hold constraint without the wire from its pin' if args.early_hold_without_wire else '')
+                  + ' */\n')
         write(base, out)
     print(f'wrote {args.output} and {args.early_output}: '
           + ', '.join(f'{count} {what}' for what, count in sorted(counts.items())))
