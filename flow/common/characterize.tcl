@@ -311,13 +311,13 @@ foreach port $clock_ports {
             dict set worst $check $slack
             # the wire's delay: from the pin to the path's next point
             if {$check eq "hold"} {
-              set points [get_property $path points]
-              if {[llength $points] < 2} {
+              set path_points [get_property $path points]
+              if {[llength $path_points] < 2} {
                 fail "$input: the hold path has no point past the pin"
               }
-              set wire [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]
+              set wire [expr {[get_property [lindex $path_points 1] arrival] - [get_property [lindex $path_points 0] arrival]}]
               if {$wire < 0} {
-                fail "$input: a wire delay of $wire ps at [get_full_name [get_property [lindex $points 1] pin]]"
+                fail "$input: a wire delay of $wire ps at [get_full_name [get_property [lindex $path_points 1] pin]]"
               }
             }
           }
