@@ -210,3 +210,22 @@ were shown, and the revision carries every fix.
        two APB address inputs' hold (10.3 ps optimistic at SS, 6.6 ps at FF), a listed miss; the tile's
        views inside the top lie within -0.8 and +2.0 ps of flat. Release 1.0's method fails by up to
        45.1 ps inside the top and 503 ps on the top's own ports.
+   * - The VIA12 step turned a pad along an M1 stub that ends at the cut, so the pad overhung the stub by
+       2 nm, 16 nm in x and in y from another net's pad: one M1 corner-spacing violation in the top's
+       sign-off on run p19, which the router had not seen.
+     - serious
+     - The step tests each overhang against the technology LEF's M1 spacing and end-of-line keep-out of
+       every other net's M1, and gives a via whose overhang breaks one a pad the size of its cut
+       (``flow/common/via12_fix.py``).
+     - The top's sign-off ``routing`` (0 violations on run p20); the step prints each via it keeps so, and
+       on p19's database it keeps exactly the one via that sign-off had found.
+   * - The top's views counted the wire from an input pin to its first cell twice for hold: once in the
+       chip's driver, which charges the pin's lumped capacitance, and once inside the constraint, measured
+       from the pin. The APB pins lie 70 um from their buffers, and ``apb_paddr[2]`` and ``[4]`` were 9.5
+       and 10.3 ps optimistic at SS (run p19).
+     - moderate
+     - The top's early views give each hold constraint without that wire (``flow/common/liberty_view.py
+       --early-hold-without-wire``), so they err on the safe side for any driver; the late views keep it.
+     - ``make check-views``; ``view_check.tcl``'s ``TRACE_PORTS`` and ``TRACE_EDGE`` show each session's
+       path with the SDC's driver or an ideal edge (``runs/timing_views.rst``). On run p20 the two inputs
+       are 4.4 to 9.0 ps pessimistic at SS and FF, and all eight views pass.

@@ -6,11 +6,13 @@ two neighbours, with the render back-end on the north long edge, the fabric to t
 edge and the APB bus on the east edge. This page gives what a chip team needs to place, connect, clock and
 power it.
 
-Every figure names the run that made it and the file it was read from. Release 1.0 is run p18, whose top
-signed off, with tile t13; release 1.0.1, not yet released, is run p19 with tile t14, whose timing views
-this page describes and whose top's sign-off still fails on one routing marker (README, "Release 1.0.1").
-The tile is the same in all of them (t14 repeats t10 with every recorded figure equal). A figure names p18
-or p19. When the top's final database is replaced, each figure is read again from the file and
+Every figure names the run that made it and the file it was read from. Release 1.0 is run p18 with tile
+t13; release 1.0.1 is run p20 with tile t14, whose timing views this page describes (README, "Release
+1.0.1"). Run p20 is run p19's build folder with the VIA12 step's fix: it reran only the top's VIA12, names,
+final and GDS steps and the views, and one via's pad differs, so a figure of p19 below also holds for p20
+where it was read again (the sign-off figures, the hand-off SDC's ``A`` and the skew check's range are
+equal). The tile is the same in all of them (t14 repeats t10 with every recorded figure equal). A figure
+names p18, p19 or p20. When the top's final database is replaced, each figure is read again from the file and
 field named next to it. ``report.json`` below means ``build/signoff/fbc_top/report.json`` for the top and
 ``build/signoff/fbc_tile/report.json`` for the tile, and a field named ``figures.X`` is read from it.
 
@@ -364,9 +366,10 @@ Timing views
 Each level has a late and an early view of each mode at SS, TT and FF, such as ``fbc_top_func_ss.lib`` and
 ``fbc_top_func_ss_early.lib``. A chip reads the pair of a corner, the late view for the late analysis and the
 early view for the early one (in OpenSTA ``read_liberty -max fbc_top_func_ss.lib`` and ``read_liberty -min
-fbc_top_func_ss_early.lib``). The two differ only in their clock-to-output delays: this timer's early
+fbc_top_func_ss_early.lib``). The two differ in their clock-to-output delays: this timer's early
 analysis runs faster than its late one inside the macro even with no derate, and one delay can't serve
-both. A tool that takes one view a corner should take the late one where setup is checked and the early
+both. The top's early views also give each input's hold without the wire from its pin to the first cell
+(below). A tool that takes one view a corner should take the late one where setup is checked and the early
 one where hold is; the top's own sign-off does so (late at SS and TT, early at FF).
 
 - The chip's functional mode reads the ``func`` views, with ``scan_en`` and ``test_mode`` held at 0.
@@ -389,14 +392,20 @@ The views are measured on the routed design (``flow/common/characterize.tcl``, `
   takes them off the clock-to-output delay at the slew of the unbuilt clock net, which a table would turn
   into nonsense before the chip's tree is built);
 - every input carries the kit's 320 ps ``max_transition``, and no port that a mode holds constant has an
-  arc in that mode's views.
+  arc in that mode's views;
+- in the top's early views, each input's hold constraint leaves out the wire from the pin to the first cell
+  on its worst hold path. A pin has one lumped capacitance, which the chip's timer charges through its
+  driver, wire included, so a constraint measured from the pin would count the wire's delay twice. The APB
+  pins lie about 70 um from their buffers, over tile E3, and their wires take up to 15.2 ps at SS and 15.3 ps at FF (``apb_paddr[4]``; half of the inputs take under 0.1 ps, run p20). A driver
+  into the lumped capacitance is never later than at the wire's far end, so the early view errs on the safe
+  side for any driver; the late view keeps the wire and errs on the safe side for setup.
 
 ``make check-views`` (``scripts/view_check.tcl``) times each view of both levels and both modes at SS and FF
 as the only cell of a wrapper, against the routed design flat, with the same stand-alone SDC: every port's
 worst setup and hold slack, and each clock pin's tree paths against the arrival range behind it. The bars
-are 5 ps optimistic and 25 ps pessimistic on a slack and 5 ps on a tree path. On run p19 with tile t14:
+are 5 ps optimistic and 25 ps pessimistic on a slack and 5 ps on a tree path. On run p20 with tile t14:
 
-.. list-table:: Views against flat timing, view less flat (``make check-views``, run p19 with tile t14)
+.. list-table:: Views against flat timing, view less flat (``make check-views``, run p20 with tile t14)
    :header-rows: 1
 
    * - view
@@ -416,32 +425,39 @@ are 5 ps optimistic and 25 ps pessimistic on a slack and 5 ps on a tree path. On
      - pass
    * - ``fbc_top``, ``func``, SS
      - -9.1 to +4.1
-     - -2.4 to +10.3
+     - -4.9 to +3.6
      - -1.1 (``clk``), -3.0 (``pclk``)
-     - fail: ``apb_paddr[4]`` and ``[2]`` hold 10.3 and 9.5 ps optimistic
+     - pass
    * - ``fbc_top``, ``func``, FF
      - -7.3 to +3.5
-     - -2.9 to +6.6
+     - -9.0 to +3.0
      - -1.3, -3.3
-     - fail: ``apb_paddr[2]`` and ``[4]`` hold 6.6 and 6.3 ps optimistic
+     - pass
    * - ``fbc_top``, ``shift``, SS
      - -1.0 to +3.4
-     - -1.7 to +2.4
+     - -4.0 to +2.4
      - -1.1
      - pass
    * - ``fbc_top``, ``shift``, FF
      - -1.5 to +2.7
-     - -2.7 to +1.7
+     - -4.9 to +1.7
      - -1.3
      - pass
 
-Two APB address inputs miss the bar on hold; a chip should add 11 ps of hold margin on ``apb_paddr[2]`` and
-``apb_paddr[4]`` until the cause is traced (``runs/timing_views.rst``). The views written as release 1.0
-wrote them fail the same check by up to 503 ps (``make check-views-writer``).
+On run p19, before the early views left out the pin's wire, ``apb_paddr[2]`` and ``[4]`` were 9.5 and
+10.3 ps optimistic on hold at SS and 6.6 and 6.3 ps at FF; on p20 they are 4.4 and 4.8 ps pessimistic at SS
+and 7.5 and 9.0 ps at FF (``runs/timing_views.rst``). The views written as release 1.0 wrote them fail the
+same check by up to 503 ps (``make check-views-writer``, run p19).
+
+Under the stand-alone SDC the flat hold slack of nine APB inputs is negative at FF in this check, down to
+-30.5 ps on ``apb_penable``, and the views agree with it. The cause has not been traced: the check deletes
+``pclk``'s generated clock, while the SDC's ``A`` for ``pclk`` counts from the test clock mux. Sign-off's own
+functional hold, with the generated clock, is +11.8 ps; a chip that times the APB inputs with these views
+should confirm their hold against its own ``pclk`` tree.
 
 ``make check-boundary`` (``scripts/boundary_check.tcl``) times the tile's functional views inside the top
 against the flat design on the paths across the tiles' ports, with the top's SDC and each tile's own edges:
-on run p19 it is -0.3 to +2.0 ps on setup and -0.8 to +1.2 ps on hold at SS, and -0.1 to +1.4 ps and
+on runs p19 and p20 it is -0.3 to +2.0 ps on setup and -0.8 to +1.2 ps on hold at SS, and -0.1 to +1.4 ps and
 -0.7 to +0.4 ps at FF, over the broadcast, ``stall``, ``rst`` and results of every tile. With release 1.0's
 tile view on the same database it is +4.3 to +45.1 ps on setup at SS and fails on 51 paths.
 
@@ -464,7 +480,6 @@ build folder; ``make signoff`` from a clean checkout of ``acdd396`` passed every
 views" replaces: written by the timer's writer, scalar, in the functional mode only, and with the top's clock
 tree paths wrong (``runs/timing_views.rst``).
 
-Release 1.0.1 carries the timing views described above. Its build, run p19 with tile t14, passes the tile's
-sign-off, every own check and every view check, but the top's sign-off fails on one M1 corner-spacing marker
-that the VIA12 step made and on the record of one exact count, so it is not released and ``make handoff``
-has not been run on it (README, "Release 1.0.1").
+Release 1.0.1 (``a348c8b``) carries the timing views described above. Its build, run p20 with tile t14,
+passes sign-off at both levels with ``--release``, every own check and every view check, and ``make
+handoff`` wrote its views into ``build/handoff/`` (README, "Release 1.0.1").

@@ -393,3 +393,14 @@ fakeram's typical-only view are estimates.
      - 47,429
      - 6,640 (standard cells)
      - :doc:`timing_views`
+   * - p20, release 1.0.1: p19's build folder at 0fc295d, the VIA12 step and the top's names, final and GDS steps run again
+     - top
+     - 7_final (extracted); ``SIGNOFF PASS fbc_top`` (29 passed with ``--record``; 30 with ``--release``)
+     - +17.7 at sign-off (+18.8 in the flow); flat +12.8
+     - 0
+     - +11.8 at FF; shift mode +19.4 at SS and +11.8 at FF
+     - 0 at global route
+     - 0 router markers; sign-off routing 0 violations (1 VIA12 given a cut-sized pad); sign-off DRC pass on 183 of 913 windows
+     - 47,429
+     - 6,640 (standard cells)
+     - :doc:`timing_views`

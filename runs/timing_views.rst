@@ -263,3 +263,153 @@ and bumps 50 um apart: with every cell switching, and with the 7,722 hold buffer
 points of sign-off's 1.94%. Its absolute figures are not sign-off's (its worst point, 80.4 mV, lies
 elsewhere), and p13's database no longer exists, so the 0.41-point rise from p13 to p18 was not split
 further: at most about half of it can be the hold buffers'.
+
+Run p20: the VIA12 step's fix
+-----------------------------
+
+The routing miss of p19 came from ``flow/common/via12_fix.py``, which turns a VIA12's M1 pad along a
+cell's horizontal M1 stub. A turned pad reaches 2 nm past the cut on both sides along the stub, so where a
+stub ends at the cut the pad overhangs it, and the router never saw that overhang. From ``0fc295d`` the
+step tests each overhang against the M1 of other nets and of no net (pins, obstructions, rails, routed
+wires and pads, turned ones included) with the technology LEF's M1 spacing (18 nm, the corner rule judged
+as plain spacing in both directions) and end-of-line keep-out, and where one would break a rule it gives
+the via a pad the size of its cut, which adds no M1 to the pin's own. On p19's top ECO database it turned
+37 of the 38 VIA12s and gave ``_21017_``'s at (410.697, 51.723) the cut-sized pad, the one via that
+sign-off's routing check had found; the detailed router's checker (``drt::check_drc`` in a box around it)
+then reads 0 markers, 1 before. On the tile's routed database the step writes a file equal byte for byte to
+t14's (9,775 turned, none kept), so the tile's stages and views are t14's.
+
+Run p20 is p19's build folder at ``0fc295d``: ``make top-ready`` ran the VIA12 step of both levels again
+(the tile's database came out equal, so its final stage did not rerun) and the top's names, final and GDS
+steps; the tile's typical and shift-mode views, older than ``fed5cb5``'s change to the characterization,
+were measured again (the views that the top's stages read, ``fbc_tile_func_ss.lib`` and
+``fbc_tile_func_ff_early.lib``, are equal to their hashes in the top's stage stamps). The top's final
+report: setup +18.8 ps at SS, hold +11.8 ps at FF, 47,429 cells.
+
+.. list-table:: Run p20's sign-off and checks (``build/signoff``, ``build/checks``)
+   :header-rows: 1
+
+   * - step
+     - verdict
+   * - ``signoff run signoff/fbc_top.toml -j 8 --record``
+     - ``SIGNOFF PASS fbc_top: 29 passed`` (record written to ``runs/signoff.csv``, not compared)
+   * - ``signoff run signoff/fbc_top.toml -j 8 --release``
+     - ``SIGNOFF PASS fbc_top: 30 passed``, every record figure equal to the file
+   * - ``signoff run signoff/fbc_tile.toml -j 4 --release``
+     - ``SIGNOFF PASS fbc_tile: 28 passed``
+   * - ``make check-scan``, ``check-reset-x``, ``check-floorplan-final``, ``handoff-sdc``
+     - pass
+   * - ``make check-flat-timing``, ``check-skew``, ``check-targets``, ``check-boundary``
+     - pass, with p19's figures (below)
+   * - ``make check-views`` on p20's first views
+     - 6 of 8 pass; the top's functional views miss on ``apb_paddr[2]`` and ``[4]`` hold as on p19
+
+The top's figures (``report.json``): routing 0 violations and 0 router markers; setup +17.7 ps at SS;
+functional hold +11.8 ps at FF; shift-mode hold +19.4 / +16.4 / +11.8 ps at SS / TT / FF; port skew 29.3 ps
+on ``clk`` (limit 47.2) and 34.9 ps on ``pclk``; static drop 1.943% on VDD at ``clk_sram_0`` and 2.020% on VSS
+at ``clk_sram_1``; power 159.1 mW; cell area 6,640.0 um2; wire 534,889 um; DRC passes on 183 of 913 windows;
+LVS (traced to the cells' pins) passes. ``runs/signoff.csv`` moved from p18's figures: setup 23.1 to 17.7 ps,
+hold 13.3 to 11.8 ps, excepted endpoints 1,967 to 1,959, power 159.0 to 159.1 mW, cell area 6,586.8 to
+6,640.0 um2. The own checks read as on p19: flat functional setup +12.8 ps (SS) and hold +10.4 ps (FF),
+skew 61.7 ps (SS) and 57.9 ps (FF), boundary -0.3 to +2.0 ps, targets IR 0.39% + 2.02% = 2.41%.
+
+The APB address inputs' hold: the third attempt
+-----------------------------------------------
+
+``scripts/view_check.tcl`` prints, for the ports named in ``TRACE_PORTS``, each session's worst setup and
+hold path in full; with ``TRACE_EDGE`` those ports get an ideal edge of that transition in both sessions in
+place of the SDC's BUFx2. On p20 at SS:
+
+.. list-table:: ``apb_paddr[2]``'s worst hold path, p20, SS (ps)
+   :header-rows: 1
+
+   * - 
+     - view, SDC's BUFx2
+     - flat, SDC's BUFx2
+     - view, ideal 77 ps edge
+     - flat, ideal 77 ps edge
+   * - driver's delay to the pin; edge at the pin
+     - 35.55; 77.00
+     - 41.11; 90.46
+     - 0; 77.00
+     - 0; 77.00
+   * - wire to the first cell (``input5/A``); edge there
+     - in the view's constraint
+     - 0.00; 106.02
+     - in the view's constraint
+     - 13.99; 123.67
+   * - hold slack
+     - 144.44
+     - 134.89
+     - 108.89
+     - 110.21
+   * - view less flat
+     - +9.5 (optimistic)
+     -
+     - -1.3
+     -
+
+With an ideal edge the view and flat timing agree within 1.3 ps (setup +2.6 ps), so the view's tables are
+right at the pin. The miss is in the pin's load: Liberty gives a pin one lumped capacitance (17.76 fF here,
+the 70 um of wire from the pin on the east edge, over tile E3, to its buffer in the channel), so the chip's
+timer charges that wire through its driver's delay, and the view's constraint, measured from the pin,
+counts the wire's delay (13.99 ps at this edge) a second time. Flat timing with a driver into the routed
+net has the driver's delay and the wire's in 41.11 ps; the view has 35.55 ps plus the wire inside its
+constraint. The inputs whose pins carry the most wire miss by the most: ``apb_paddr[2]`` and ``[4]``
+(17.8 and 18.0 fF) by 9.5 and 10.3 ps, ``[0]`` and ``[1]`` (11.7 and 11.4 fF) by 3.2 and 3.4 ps, the
+others (7 to 9 fF) by 1.3 ps at most.
+
+The fix (``609e7b7``): the characterization records, on each input's worst hold path, the delay of the wire
+from the pin to the first cell (``wires.tsv``), and the top's early views give each hold constraint without
+it (``flow/common/liberty_view.py --early-hold-without-wire``). A driver into the lumped capacitance is
+never later than at the wire's far end (Elmore), so the early view then errs on the safe side whatever
+drives the pin, and the late view, which keeps the wire, errs on the safe side for setup. The tile's
+views are left as they are: its pins' wires are short, its views lie within 1.7 ps of flat, and they are
+among the top's stage inputs.
+
+The top's views were measured again with the fix, at ``a348c8b``'s flow (``make -j 4 top-views``; a first
+attempt at ``609e7b7`` stopped at ``pclk``'s margins in the functional mode, since the wire's path points
+had overwritten the list of grid points, and ``a348c8b`` renames them; the shift mode, with one clock port,
+was not touched). The tile's views, measured again on the new script's date, came out equal to the hashes in
+the top's stage stamps. The wire to the first cell is under 0.1 ps on half of the top's inputs and largest on
+``apb_paddr[4]``: 15.2 ps at SS and 15.3 ps at FF (``build/fbc_top/characterize/func_*/wires.tsv``).
+``make check-views`` then passes on all eight views:
+
+.. list-table:: The top's views against flat timing, p20 with the fix (view less flat, ps)
+   :header-rows: 1
+
+   * - view
+     - setup
+     - hold
+     - ``apb_paddr[2]``, ``[4]`` hold
+     - verdict
+   * - ``func``, SS
+     - -9.1 to +4.1
+     - -4.9 to +3.6
+     - -4.4, -4.8
+     - pass
+   * - ``func``, FF
+     - -7.3 to +3.5
+     - -9.0 to +3.0
+     - -7.5, -9.0
+     - pass
+   * - ``shift``, SS
+     - -1.0 to +3.4
+     - -4.0 to +2.4
+     -
+     - pass
+   * - ``shift``, FF
+     - -1.5 to +2.7
+     - -4.9 to +1.7
+     -
+     - pass
+
+The tile's four views give the figures of p19 (-0.8 to +1.7 ps; tree paths within 3.9 ps), and the top's
+tree paths are unchanged (``clk`` -1.1 and -1.3 ps, ``pclk`` -3.0 and -3.3 ps at SS and FF). ``make handoff``
+then wrote both levels' GDS, LEF, netlist, SPEF, stand-alone SDC and views into ``build/handoff/``.
+
+One more reading of the same logs, not traced: under the stand-alone SDC, the flat hold slack of nine APB
+inputs is negative at FF, down to -30.5 ps on ``apb_penable`` (``apb_psel`` -9.6 ps at SS), in both this and
+p19's check, with the views agreeing. The check deletes ``pclk``'s generated clock, while the hand-off SDC's
+``A`` for ``pclk`` counts from the test clock mux; whether that accounts for it was not run. Sign-off's
+functional hold, with the generated clock, is +11.8 ps.

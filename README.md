@@ -9,18 +9,17 @@ the top logic and eight 256x64 SRAMs.
 
 ![routed top](doc/images/fbc_top_route.png)
 
-*The routed top, 829.44 x 103.68 um: eight tiles in one row with the center between W0 and E0, under the M8 and M9 supply straps (`make top-final`, run p18, the release build). A zoom of the center on M1 to M7 is `doc/images/fbc_top_center.png`, the core clock over the floorplan `doc/images/fbc_top_clock.png`, and the top's static drop on VDD `doc/images/fbc_top_ir_vdd.png`.*
+*The routed top, 829.44 x 103.68 um: eight tiles in one row with the center between W0 and E0, under the M8 and M9 supply straps (`make top-final`, run p20, the build of release 1.0.1). A zoom of the center on M1 to M7 is `doc/images/fbc_top_center.png`, the core clock over the floorplan `doc/images/fbc_top_clock.png`, and the top's static drop on VDD `doc/images/fbc_top_ir_vdd.png`.*
 
 ![routed tile](doc/images/fbc_tile_route.png)
 
 *The signed-off candidate tile at the core's height, 63.936 x 101.25 um, with its M5 strap pairs and its pins on the east edge (`make tile-route`, run t10, scaled down; runs t12 and t13 give the same figures).*
 
-**Status: release 1.0 (`acdd396`, run p18 with tile t13) is signed off at both levels. Release 1.0.1, timing
-views that agree with the layout, is built (run p19 with tile t14) but not released.** Its views of both
-levels and both modes now agree with flat timing of the routed design within the bars on every port but two (two APB address inputs of the top miss the hold bar by up to 5.3 ps), and the tile's
-sign-off passes, but the top's sign-off on p19 fails on one M1 corner-spacing marker that the VIA12 step
-made, and on the record of one exact count ("Release 1.0.1" below). The targets table gives release 1.0's build
-(p18), which is the signed-off design, with a row for the timing views; p19's own figures are in
+**Status: release 1.0.1 (`a348c8b`, run p20 with tile t14) is signed off at both levels, with timing views
+that agree with the layout.** `SIGNOFF PASS` at both levels with `--release`, every own check
+passes, and every view of both levels and both modes lies within the bars against flat timing of the routed
+design (`make check-views`). Release 1.0 (`acdd396`, run p18 with tile t13) stays buildable. The targets
+table gives p20 (the tile's figures are t13's and t14's, which agree); the views' record is
 `runs/timing_views.rst`.
 
 ## Targets and results
@@ -29,41 +28,38 @@ Figures name the run that gave them; the run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +26.2 ps, hold +10.4 ps, both modes, every corner. Top: setup +23.1 ps at SS; functional hold +13.3 ps at FF; shift-mode hold +15.2 ps at SS, +16.7 ps at TT, +13.3 ps at FF. First outline (p10): setup -85.1 ps, shift-mode hold -943.7 ps | `make signoff` in the release build, run p18 with tile t13, at `acdd396` |
-| throughput | one block every 16/LANES = 8 cycles; at most 8 W-ready cycles a block with W ready low a third of the time | 5.39 W-ready cycles a block; 64 codes in 512 cycles at full rate | sign-off `bench` of both levels (`test=workload`, `test=full_rate`), run p18 |
-| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 28,503 placed and routed; top 34,615 synthesized, 46,619 routed | sign-off `size` and `7_final.rpt` of runs t13 and p18 |
-| outline | 8:1 strip; die at most 86,000 um2, tile at most 6,550 um2 | 829.44 x 103.68 um (8.00:1, 85,996 um2), tile 63.936 x 101.25 um (6,473.5 um2) | sign-off `goals` of both levels (runs t13 and p18), `doc/implementation.rst` |
-| utilization | tiles 58%, top 52%, as placement densities | tile 58.4% placed, 61.8% routed with the clock tree and hold buffers; center 34.3% placed, 39.7% routed (runs t13 and p18) | `make check-floorplan-final` (`scripts/check_floorplan.py` on `5_place.odb` and `7_final.odb`) |
-| channels | at most 12 um | 11.99 um, a whole number of sites (run p18) | `make check-floorplan-final` |
-| layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5; top signals M2 to M7 with no signal net above M7, supplies up to M9 (run p18) | sign-off `routing` of both levels; `make check-floorplan-final` |
-| Vt | SLVT at most 32% of cells | tile 0.6%, top 0.3%, whole macro 0.6% | `make check-targets` on runs t13 and p18 |
-| skew | 100 ps across the hierarchy | 54.7 ps at SS (500.9 to 555.6 ps) and 60.5 ps at FF over 33,993 clock pins of the top and all eight tiles (run p18 with t13); tile alone 33.8 ps; 318.0 ps on the first outline's chained trunk (run p10) | `make check-skew` |
-| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.366% on VDD and 0.390% on VSS (run t13); top 2.12% on VDD and 1.78% on VSS (run p18), both worst at an SRAM clock leaf; sum 2.51% | tile and top sign-off `ir`; `make check-targets` |
-| DRC, LVS | kit deck, no new rule class | tile: both pass; top: LVS passes (traced to the cells' pins, SRAMs as black boxes), sign-off DRC passes on 183 of 913 windows, 0 router markers (run p18) | tile and top sign-off |
-| acceptance: flat timing | broadcast and stall paths met at SS and FF across the hierarchy | met into every tile: broadcast setup at least 374.4 ps (SS) and hold at least 33.0 ps (FF); stall setup at least 288.5 ps and hold at least 80.5 ps; the whole check passes in both modes at both corners, with no pin over the kit's slew or capacitance limit | `make check-flat-timing` on run p18 with t13 |
-| acceptance: sustained workload | W ready low a random third of cycles, bit-exact, at most 8.0 ready cycles a block | bit-exact, 5.39 ready cycles a block | sign-off `bench` (`test=workload`) of both levels, run p18 |
-| coverage | 90% lines and branches | top 100% and 100% (800 lines, 391 branches); tile 100% and 100% (159 lines, 70 branches) | sign-off `coverage`, run p18 |
-| timing views | a view is never optimistic by more than 5 ps against flat timing, nor pessimistic by more than 25 ps; clock tree paths within 5 ps of the skew check's range, min not above max | tile, both modes, SS and FF: -0.8 to +1.7 ps, tree paths within 3.9 ps; tile inside the top: -0.8 to +2.0 ps; top, both modes: -9.1 to +4.1 ps on setup and -2.9 to +10.3 ps on hold, tree paths within 3.3 ps, min below max for `clk` and `pclk`. Misses: `apb_paddr[2]` and `[4]` hold, 10.3 ps optimistic at SS and 6.6 ps at FF. Release 1.0's method: up to 503 ps, and `min` above `max` at FF | `make check-views` and `make check-boundary` on run p19 with t14 |
-| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20 (seed 1), 30 of 30 and 20 of 20 (seed 2); tile 29 of 30 and 19 of 20 | `signoff --only mutants`, `runs/mutants.rst` |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +26.2 ps, hold +10.4 ps, both modes, every corner. Top: setup +17.7 ps at SS; functional hold +11.8 ps at FF; shift-mode hold +19.4 ps at SS, +16.4 ps at TT, +11.8 ps at FF (p18: +23.1, +13.3 and +15.2 / +16.7 / +13.3 ps). First outline (p10): setup -85.1 ps, shift-mode hold -943.7 ps | sign-off of run p20 with tile t14 (`runs/timing_views.rst`) |
+| throughput | one block every 16/LANES = 8 cycles; at most 8 W-ready cycles a block with W ready low a third of the time | 5.39 W-ready cycles a block; 64 codes in 512 cycles at full rate | sign-off `bench` of both levels (`test=workload`, `test=full_rate`), run p20 |
+| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 28,503 placed and routed; top 34,615 synthesized, 47,429 routed | sign-off `size` and `7_final.rpt` of runs t14 and p20 |
+| outline | 8:1 strip; die at most 86,000 um2, tile at most 6,550 um2 | 829.44 x 103.68 um (8.00:1, 85,996 um2), tile 63.936 x 101.25 um (6,473.5 um2) | sign-off `goals` of both levels (runs t14 and p20), `doc/implementation.rst` |
+| utilization | tiles 58%, top 52%, as placement densities | tile 58.4% placed, 61.8% routed with the clock tree and hold buffers; center 34.3% placed, 39.9% routed (runs t14 and p20) | `make check-floorplan-final` (`scripts/check_floorplan.py` on `5_place.odb` and `7_final.odb`) |
+| channels | at most 12 um | 11.99 um, a whole number of sites (run p20) | `make check-floorplan-final` |
+| layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5; top signals M2 to M7 with no signal net above M7, supplies up to M9 (run p20) | sign-off `routing` of both levels; `make check-floorplan-final` |
+| Vt | SLVT at most 32% of cells | tile 0.6%, top 0.3%, whole macro 0.6% | `make check-targets` on runs t14 and p20 |
+| skew | 100 ps across the hierarchy | 61.7 ps at SS (519.1 to 580.8 ps) and 57.9 ps at FF over 33,993 clock pins of the top and all eight tiles (run p20 with t14; p18: 54.7 and 60.5 ps); tile alone 33.8 ps; 318.0 ps on the first outline's chained trunk (run p10) | `make check-skew` |
+| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.366% on VDD and 0.390% on VSS (run t13); top 1.94% on VDD and 2.02% on VSS (run p20), both worst at an SRAM clock leaf; sum 2.41% | tile and top sign-off `ir`; `make check-targets` |
+| DRC, LVS | kit deck, no new rule class | tile: both pass; top: LVS passes (traced to the cells' pins, SRAMs as black boxes), sign-off DRC passes on 183 of 913 windows, 0 router markers, 0 routing violations (run p20) | tile and top sign-off |
+| acceptance: flat timing | broadcast and stall paths met at SS and FF across the hierarchy | met into every tile: broadcast setup at least 353.3 ps (SS) and hold at least 32.4 ps (FF); stall setup at least 199.3 ps and hold at least 76.1 ps; the whole check passes in both modes at both corners, with no pin over the kit's slew or capacitance limit | `make check-flat-timing` on run p20 with t14 |
+| acceptance: sustained workload | W ready low a random third of cycles, bit-exact, at most 8.0 ready cycles a block | bit-exact, 5.39 ready cycles a block | sign-off `bench` (`test=workload`) of both levels, run p20 |
+| coverage | 90% lines and branches | top 100% and 100% (800 lines, 391 branches); tile 100% and 100% (159 lines, 70 branches) | sign-off `coverage`, run p20 |
+| timing views | a view is never optimistic by more than 5 ps against flat timing, nor pessimistic by more than 25 ps; clock tree paths within 5 ps of the skew check's range, min not above max | tile, both modes, SS and FF: -0.8 to +1.7 ps, tree paths within 3.9 ps; tile inside the top: -0.8 to +2.0 ps; top, both modes: -9.1 to +4.1 ps on setup and -9.0 to +3.6 ps on hold, tree paths within 3.3 ps, min below max for `clk` and `pclk`; every view passes. Release 1.0's method: up to 503 ps, and `min` above `max` at FF | `make check-views` and `make check-boundary` on run p20 with t14 |
+| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20 (seed 1; run p20 the same), 30 of 30 and 20 of 20 (seed 2); tile 29 of 30 and 19 of 20 | `signoff --only mutants`, `runs/mutants.rst` |
 
 ## Releases
 
 | release | commit | build | verdicts |
 |---|---|---|---|
 | 1.0 | `acdd396` | run p18 with tile t13 | `SIGNOFF PASS fbc_tile` (28 passed), `SIGNOFF PASS fbc_top` (30 passed), every own check; `--release` passes at both levels |
-| 1.0.1 | not released | run p19 with tile t14 | `SIGNOFF PASS fbc_tile` (28 passed); `SIGNOFF FAIL fbc_top` (28 passed; routing, record); every own check passes; every view check but the top's functional views on two APB inputs |
+| 1.0.1 | `a348c8b` | run p20 with tile t14 | `SIGNOFF PASS fbc_tile` (28 passed with `--release`), `SIGNOFF PASS fbc_top` (29 passed with `--record`, 30 with `--release`); every own check; every view check |
 
 The tags of these commits do not reach the landed repository, so each release is named by its commit.
 `acdd396` still rebuilds p18: the flow it holds is unchanged by the later commits, which sit beside it in
-the history.
+the history. The commits after `a348c8b` change records only.
 
 ## Release 1.0.1
 
-Release 1.0.1 is the timing views that agree with the layout. It is not yet released: its build signs off
-the tile and passes every own check and every view check but one bar on two inputs, while the top's
-sign-off fails on one routing marker that the build met for the first time (below).
-
-What changed since 1.0 (`runs/timing_views.rst`):
+Release 1.0.1 is the timing views that agree with the layout, with the VIA12 step's fix that its build
+called for. What changed since 1.0 (`runs/timing_views.rst`):
 
 - Each level's views are measured on its routed design, one mode and corner a session
   (`flow/common/characterize.tcl`, `flow/common/liberty_view.py`), the top flat with every tile as its
@@ -73,58 +69,62 @@ What changed since 1.0 (`runs/timing_views.rst`):
   late one; the clock tree paths are the earliest and latest arrival at the registers and SRAMs behind each
   clock pin, `pclk`'s through the test clock mux; every input carries the kit's 320 ps `max_transition`.
   There are views of the `func` and `shift` modes at SS, TT and FF.
+- The top's early views give each input's hold constraint without the wire from its pin to the first cell.
+  A pin has one lumped capacitance, so the chip's timer charges that wire through its driver and would
+  count it twice; the APB pins lie 70 um from their buffers, behind tile E3, and `apb_paddr[2]` and `[4]`
+  were 9.5 and 10.3 ps optimistic on hold at SS without this. The tile's views, whose pins' wires are
+  short, are unchanged.
 - The top's stages read the tile's late view at SS and its early view at FF; its sign-off reads the late
   views at SS and TT and the early one at FF.
 - `make check-views` holds every view of both levels and both modes at SS and FF against flat timing of
   the routed design with the stand-alone SDC, and `make check-boundary` holds the tile's views against flat
   timing inside the top; both have bars of 5 ps optimistic and 25 ps pessimistic, and 5 ps on a clock
   tree path. `make check-views-writer` runs them on views written as 1.0 wrote them, and they fail.
+- The VIA12 step (`flow/common/via12_fix.py`) keeps a pad the size of its cut where a pad turned along an
+  M1 stub would overhang the stub within another net's M1 spacing; on p19 one such pad broke the top's
+  sign-off on corner spacing.
 
-The build, run p19 with tile t14, from a clean checkout into an empty build folder (`make signoff`; the
-steps and the commits it ran at are in `runs/timing_views.rst`, "Run p19 with tile t14"):
+The build. Run p19 with tile t14 was `make signoff` from a clean checkout into an empty build folder; its
+top failed sign-off on one routing marker left by the VIA12 step. Run p20 is the same folder after the
+VIA12 fix (`0fc295d`): the step gave the tile's database byte for byte as before, so only the top's VIA12,
+names, final and GDS steps ran again, and the views were measured again after the wire fix, at `a348c8b`'s
+flow. After that every one of the 55 files that the top's sign-off read (the hashes in its `report.json`)
+was still equal, so the sign-off verdicts hold for `a348c8b` (`runs/timing_views.rst`, "Run p20"):
 
 | step | verdict |
 |---|---|
-| `signoff run signoff/fbc_tile.toml -j 4` | `SIGNOFF PASS fbc_tile: 28 passed` |
-| `signoff run signoff/fbc_tile.toml --release` | `SIGNOFF PASS fbc_tile: 28 passed` |
-| `signoff run signoff/fbc_top.toml -j 8` | `SIGNOFF FAIL fbc_top: 28 passed; failed: routing, record` |
+| `signoff run signoff/fbc_tile.toml -j 4 --release` | `SIGNOFF PASS fbc_tile: 28 passed` |
+| `signoff run signoff/fbc_top.toml -j 8 --record` | `SIGNOFF PASS fbc_top: 29 passed` (record written) |
+| `signoff run signoff/fbc_top.toml -j 8 --release` | `SIGNOFF PASS fbc_top: 30 passed` |
 | `make check-scan`, `check-reset-x`, `check-flat-timing`, `check-skew`, `check-targets`, `check-floorplan-final`, `check-boundary` | all pass (targets: SLVT 0.6%, IR 0.39% + 2.02% = 2.41% against 3%) |
-| `make check-views` | 6 of 8 pass; `fbc_top_func_ss` and `_ff` fail on `apb_paddr[2]` and `[4]` hold only |
-| `make check-views-writer` (release 1.0's method) | fails, as it must: 579, 432, 1,375 and 1,043 misses on the tile and top at SS and FF, and 51 paths inside the top |
+| `make check-views` | 8 of 8 pass |
+| `make check-views-writer` (release 1.0's method, on p19) | fails, as it must: 579, 432, 1,375 and 1,043 misses on the tile and top at SS and FF, and 51 paths inside the top |
+| `make handoff` | GDS, LEF, netlist, SPEF, the stand-alone SDC and the late and early views of both modes at SS, TT and FF of both levels in `build/handoff/` |
 
-Each view against flat timing (view less flat; `runs/timing_views.rst` has every row, and those of the first
-pair, which kept `pclk`'s generated clock and missed on 47 APB inputs at SS):
+Each view against flat timing (view less flat; `runs/timing_views.rst` has every row, and those of the
+earlier attempts):
 
 | view | setup, ps | hold, ps | tree paths, ps | verdict |
 |---|---|---|---|---|
 | tile, `func` and `shift`, SS / FF | -0.5 to +1.7 / -0.1 to +1.3 | -0.3 to +1.6 / -0.8 to +0.6 | +2.1 / +3.9 | pass |
 | tile inside the top (`make check-boundary`), SS / FF | -0.3 to +2.0 / -0.1 to +1.4 | -0.8 to +1.2 / -0.7 to +0.4 | | pass |
-| top, `func`, SS | -9.1 to +4.1 | -2.4 to +10.3 | `clk` -1.1, `pclk` -3.0 | fail: `apb_paddr[4]`, `[2]` hold |
-| top, `func`, FF | -7.3 to +3.5 | -2.9 to +6.6 | -1.3, -3.3 | fail: `apb_paddr[2]`, `[4]` hold |
-| top, `shift`, SS / FF | -1.0 to +3.4 / -1.5 to +2.7 | -1.7 to +2.4 / -2.7 to +1.7 | -1.1 / -1.3 | pass |
-| release 1.0's method: tile SS, top SS, top FF | +8.0 to +17.6; +10.7 to +503.3; +1.4 to +305.5 | +6.1 to +22.2; +7.2 to +48.5; +6.9 to +28.9 | top `clk` at FF: min 292.4, max 230.2; no `pclk` | fail |
+| top, `func`, SS | -9.1 to +4.1 | -4.9 to +3.6 | `clk` -1.1, `pclk` -3.0 | pass |
+| top, `func`, FF | -7.3 to +3.5 | -9.0 to +3.0 | -1.3, -3.3 | pass |
+| top, `shift`, SS / FF | -1.0 to +3.4 / -1.5 to +2.7 | -4.0 to +2.4 / -4.9 to +1.7 | -1.1 / -1.3 | pass |
+| release 1.0's method (p19): tile SS, top SS, top FF | +8.0 to +17.6; +10.7 to +503.3; +1.4 to +305.5 | +6.1 to +22.2; +7.2 to +48.5; +6.9 to +28.9 | top `clk` at FF: min 292.4, max 230.2; no `pclk` | fail |
 
-
-The top's sign-off fails on:
-
-- **routing**: one M1 corner-spacing marker between nets `_21017_` and `_21020_` at (410.716, 51.740) um. The
-  router left both VIA12s with the kit's pad; the VIA12 step (`flow/common/via12_fix.py`) then turned
-  `_21017_`'s pad along its cell's M1 stub, 16 nm from the corner of the other net's pad in x and in y. The
-  fix (the router seeing the turned pads, or the step moving such a via along the stub) was not tried.
-- **record**: the excepted endpoints are 1,959 against 1,967 in `runs/signoff.csv`, an exact count; every
-  other figure is within 2% of p18's. `--record` was left for the build that passes.
-
-So `runs/signoff.csv` still holds p18's figures, the top's `--release` and `make handoff` were not run on
-p19, and 1.0 remains the released design.
+`apb_paddr[2]` and `[4]`, the two misses of p19 (hold 10.3 ps optimistic at SS and 6.6 ps at FF), are now
+4.4 and 4.8 ps pessimistic at SS and 7.5 and 9.0 ps at FF. Three attempts led there: keeping `pclk`'s
+generated clock (47 misses), deleting it (these two left), and tracing them with an ideal edge in both
+sessions, which put the miss in the pin's lumped load.
 
 Nothing is on `signoff/pending`. Still open, with figure and cause:
 
 | item | figure | cause |
 |---|---|---|
-| The top's sign-off on p19 | `routing` fails on one M1 corner-spacing marker; `record` on the excepted-endpoint count | The VIA12 step turns a pad next to another net's pad; the count moved with the new views' hold repair. |
-| Release 1.0.1 | not released | It waits for the top's sign-off on a build with the routing fix, then `--record`, `--release` at both levels and `make handoff`. |
-| The top's functional views on `apb_paddr[2]` and `apb_paddr[4]` | hold 10.3 ps optimistic at SS and 6.6 ps at FF against the 5 ps bar, setup pessimistic by as much | Two attempts: the first pair kept the generated clock and missed on 47 APB inputs; with it deleted, these two remain. Their cause was not traced; a chip should keep 11 ps of hold margin on them. |
-| Static IR drop of the top | p19: 1.94% on VDD and 2.02% on VSS against 2.25% (p18: 2.12% and 1.78%; p13: 1.71% on VDD, same grid) | Worst at the SRAM clock leaves `clk_sram_0` and `_1`. At `clk_sram_0` the hold buffers carry 10.7% of the VDD drop in the timer's own analysis (`make ir-share`), about 0.21 points. |
+| A clean build of `a348c8b` | not run | p20 reran only the steps whose inputs changed after p19's clean build; a clean build takes about seven hours, more than a session leaves after the fixes. |
+| The APB inputs' hold under the stand-alone SDC | in `make check-views` the flat hold slack of 9 APB inputs is negative at FF, down to -30.5 ps (`apb_penable`), and the views agree with it | Not traced. The check deletes `pclk`'s generated clock, while the SDC's `A` for `pclk` counts from the test clock mux, which may account for it; the hand-off SDC with its generated clock was not timed flat on these inputs. Sign-off's own functional hold is +11.8 ps. |
+| Static IR drop of the top | p20: 1.94% on VDD and 2.02% on VSS against 2.25% (p18: 2.12% and 1.78%; p13: 1.71% on VDD, same grid) | Worst at the SRAM clock leaves `clk_sram_0` and `_1`. At `clk_sram_0` the hold buffers carry 10.7% of the VDD drop in the timer's own analysis (`make ir-share`, p19), about 0.21 points. |
 | `scan_en` | reaches some top flops through 64 repair buffers in one path | Repair buffered one path across the die rather than a tree; it is timed and met. |
 | `test_mode` | held constant in every mode; the views give it no arc | A capture mode with `test_mode` at 1 and `scan_en` at 0 has no constraints and no views. |
 | SRAM figures | power, current and IR drop | `fakeram_256x64` has a typical view only; these are estimates. |
@@ -159,7 +159,7 @@ Liberty view leaves out (p17's flat design had 9 pins inside W1 to W3 over it, u
 level's sign-off listed), and `make check-flat-timing` now counts slew and capacitance over the kit's limits
 in the flat design; it fails on p17 and passes on p18.
 
-What 1.0 left open, its views above all, is taken up by release 1.0.1.
+What 1.0 left open, its views above all, was taken up by release 1.0.1.
 
 ## RTL freeze
 
@@ -220,7 +220,7 @@ Each stage saves a database under `build/<level>/` and reruns only when the cont
 `build/` is not part of the repository.
 
 `duplicates` still finds repeated blocks in the flow scripts, left as they are because every stage hashes its
-scripts and an edit would rebuild the runs that the records name (t13 and p18, the release build) from that stage on:
+scripts and an edit would rebuild the runs that the records name (t13 and p18, release 1.0; t14 and p20, release 1.0.1) from that stage on:
 the global routing set-up in `flow/common/global_route.tcl` and `flow/top/global_route.tcl`, the walk below a
 clock net in `flow/top/clock_balance.tcl` and `flow/top/cts.tcl`, the chain order in
 `flow/common/scan_stitch.py` and `flow/top/scan.py`, the placement settings in `flow/common/global_place.tcl`
