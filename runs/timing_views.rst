@@ -413,3 +413,9 @@ inputs is negative at FF, down to -30.5 ps on ``apb_penable`` (``apb_psel`` -9.6
 p19's check, with the views agreeing. The check deletes ``pclk``'s generated clock, while the hand-off SDC's
 ``A`` for ``pclk`` counts from the test clock mux; whether that accounts for it was not run. Sign-off's
 functional hold, with the generated clock, is +11.8 ps.
+
+Last, ``make signoff`` at ``a856f3e`` (records after ``a348c8b``) on the same folder ran no stage again by
+content and ended ``every sign-off step passed`` in 48 minutes (00:19 to 01:07 UTC): ``SIGNOFF PASS fbc_tile:
+28 passed``, ``SIGNOFF PASS fbc_top: 30 passed`` (the record check against the p20 figures), the checks of
+the third and fourth phases, and ``VIEW PASS`` on all eight views. A build of ``a348c8b`` from an empty folder
+was not run.

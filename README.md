@@ -50,7 +50,7 @@ Figures name the run that gave them; the run records are in `runs/`.
 | release | commit | build | verdicts |
 |---|---|---|---|
 | 1.0 | `acdd396` | run p18 with tile t13 | `SIGNOFF PASS fbc_tile` (28 passed), `SIGNOFF PASS fbc_top` (30 passed), every own check; `--release` passes at both levels |
-| 1.0.1 | `a348c8b` | run p20 with tile t14 | `SIGNOFF PASS fbc_tile` (28 passed with `--release`), `SIGNOFF PASS fbc_top` (29 passed with `--record`, 30 with `--release`); every own check; every view check |
+| 1.0.1 | `a348c8b` | run p20 with tile t14 | `SIGNOFF PASS fbc_tile` (28 passed with `--release`), `SIGNOFF PASS fbc_top` (29 passed with `--record`, 30 with `--release`); every own check; every view check; `make signoff` on the build folder: every step passed |
 
 The tags of these commits do not reach the landed repository, so each release is named by its commit.
 `acdd396` still rebuilds p18: the flow it holds is unchanged by the later commits, which sit beside it in
@@ -100,6 +100,7 @@ was still equal, so the sign-off verdicts hold for `a348c8b` (`runs/timing_views
 | `make check-views` | 8 of 8 pass |
 | `make check-views-writer` (release 1.0's method, on p19) | fails, as it must: 579, 432, 1,375 and 1,043 misses on the tile and top at SS and FF, and 51 paths inside the top |
 | `make handoff` | GDS, LEF, netlist, SPEF, the stand-alone SDC and the late and early views of both modes at SS, TT and FF of both levels in `build/handoff/` |
+| `make signoff` at `a856f3e` (records after `a348c8b`) on the same folder | ran no stage again and ended `every sign-off step passed` in 48 minutes: `SIGNOFF PASS fbc_tile: 28 passed`, `SIGNOFF PASS fbc_top: 30 passed`, every own check and all eight view checks |
 
 Each view against flat timing (view less flat; `runs/timing_views.rst` has every row, and those of the
 earlier attempts):
@@ -122,7 +123,7 @@ Nothing is on `signoff/pending`. Still open, with figure and cause:
 
 | item | figure | cause |
 |---|---|---|
-| A clean build of `a348c8b` | not run | p20 reran only the steps whose inputs changed after p19's clean build; a clean build takes about seven hours, more than a session leaves after the fixes. |
+| A build of `a348c8b` from an empty folder | not run | p20 reran only the steps whose inputs changed after p19's clean build, and `make signoff` then passed on that folder; a build from empty takes about seven hours, more than the session had left after the fixes. |
 | The APB inputs' hold under the stand-alone SDC | in `make check-views` the flat hold slack of 9 APB inputs is negative at FF, down to -30.5 ps (`apb_penable`), and the views agree with it | Not traced. The check deletes `pclk`'s generated clock, while the SDC's `A` for `pclk` counts from the test clock mux, which may account for it; the hand-off SDC with its generated clock was not timed flat on these inputs. Sign-off's own functional hold is +11.8 ps. |
 | Static IR drop of the top | p20: 1.94% on VDD and 2.02% on VSS against 2.25% (p18: 2.12% and 1.78%; p13: 1.71% on VDD, same grid) | Worst at the SRAM clock leaves `clk_sram_0` and `_1`. At `clk_sram_0` the hold buffers carry 10.7% of the VDD drop in the timer's own analysis (`make ir-share`, p19), about 0.21 points. |
 | `scan_en` | reaches some top flops through 64 repair buffers in one path | Repair buffered one path across the die rather than a tree; it is timed and met. |
