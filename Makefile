@@ -10,6 +10,7 @@ all: tile-place top-place
 
 include flow/flow.mk
 -include flow/top.mk
+include flow/eco.mk
 include scripts/checks.mk
 
 # reference model, and the view writer on a small made-up characterization
