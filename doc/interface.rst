@@ -225,8 +225,9 @@ Registers
 The APB port has no wait states: ``pready`` is high in every access phase while ``presetn`` is released, and
 low while the APB domain is in reset. Writes take effect at the end of the access phase and never wait on the
 core, also while the core is held in reset. A read or a write to an address not listed, and a write to a
-read-only register, ends with ``pslverr`` high and changes nothing. Such a read returns 0. ``START`` is
-write-only and reads as 0 without an error.
+read-only register (``0x14`` to ``0x2C``), ends with ``pslverr`` high and changes nothing. Such a read returns 0.
+``START`` is write-only and reads as 0 without an error. A write to ``STATUS`` ends without an error and only
+clears error bits, as described below.
 
 .. list-table::
    :header-rows: 1
@@ -258,10 +259,11 @@ write-only and reads as 0 without an error.
      - bits 31:10; bits 9:0 read as zero
    * - ``0x10``
      - ``STATUS``
-     - RO
+     - RW1C
      - ``0x0``
-     - bit 0 ``FRAME_ERR``, bit 1 ``BRESP_ERR``, bit 2 ``RRESP_ERR`` (sticky until a core reset),
-       bit 3 ``ENC_OPEN``, bit 4 ``DEC_OPEN`` (frame state of the core)
+     - bit 0 ``FRAME_ERR``, bit 1 ``BRESP_ERR``, bit 2 ``RRESP_ERR`` (sticky, cleared by writing 1 or by a
+       core reset), bit 3 ``ENC_OPEN``, bit 4 ``DEC_OPEN`` (frame state of the core, read-only and ignored on
+       a write)
    * - ``0x14``
      - ``ENC_TILES``
      - RO
@@ -315,8 +317,11 @@ write-only and reads as 0 without an error.
 
 The counters are 32 bits and wrap. They live in the core domain and are cleared by a core reset. The core
 copies the configuration registers over and over, and pushes the status and counters into a snapshot on the
-APB side, so a write reaches the core and a counter reaches ``prdata`` within 40 ``pclk`` cycles. A register
-write and a core event in the same cycle never conflict, because the two sides own separate registers.
+APB side, so a write reaches the core and a counter reaches ``prdata`` within 40 ``pclk`` cycles. A copy is
+taken in two steps. The APB side loads its registers into a held copy, and the core then captures the held
+copy. A register write and a core event in the same cycle never conflict, because the two sides own separate
+registers. The one exception is a clear of a ``STATUS`` error bit, which the core applies to its own register
+as described below.
 
 A write of 1 to a ``START`` bit leaves a pending start on the APB side, and a 0 bit does nothing. The next
 copy that the core takes carries the pending start, and the pending bit clears as that copy is taken. The
@@ -329,6 +334,39 @@ first count as one.
 ``DEC_OPEN`` from the cycle in which a decoder start reaches the core until the last burst of tile
 ``DEC_COUNT - 1`` has been requested. While a start waits to be applied its bit is set, also when its count is
 0.
+
+Clearing the error bits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``FRAME_ERR``, ``BRESP_ERR`` and ``RRESP_ERR`` stay set until software clears them or the core is reset.
+Software clears a bit by writing 1 to it in ``STATUS``. A write of 1 to bit ``n`` (``n`` = 0 to 2) leaves a
+pending clear for that bit on the APB side. A 0 bit does nothing, and bits 4:3 are ignored. Reads of
+``STATUS`` change nothing.
+
+Pending clears travel to the core exactly as pending starts do. They are loaded into the held copy when it is
+loaded, and each pending bit is cleared in that cycle unless it is written again in the same cycle. A
+``STATUS`` write in the cycle of a copy load therefore stays pending for the next copy, as a ``START`` write
+does. Two clears of one bit before a copy count as one.
+
+The core clears the bit when it captures the copy that carries the clear. An error of the same kind in that
+cycle sets the bit, and the set wins. An error after the write and before the capture is cleared with it, but
+its counter still counts it. Software that must not miss an error therefore reads the counter after clearing,
+and does not rely on the bit alone.
+
+A cleared bit reads 0 at ``prdata`` within 80 ``pclk`` cycles, unless an error of its kind sets it again. The
+clear reaches the core within 40 ``pclk`` cycles like any write, and the cleared bit then reaches ``prdata``
+within another 40 like a counter. The 80 cycles count from the end of the write's access phase or from the
+end of the last core reset (three ``clk`` cycles after ``rst_n`` rises), whichever is later, because the
+snapshot is not refreshed while the core is in reset. Before the bound a read can return either value. An
+error of the same kind in the first 40 cycles after the write can be cleared or can set the bit again, and it
+is counted either way. An APB reset in those 40 cycles can drop the clear (see Resets).
+
+For example, with ``BRESP_ERR`` set, software writes ``0x2`` to ``STATUS``. ``FRAME_ERR`` and ``RRESP_ERR``
+are untouched. If no write response other than OKAY arrives after the write, ``BRESP_ERR`` reads 0 from 80
+``pclk`` cycles after the write on, and ``BRESP_ERRORS`` tells whether one came while the clear was on its
+way.
+
+In release 1.0.1 ``STATUS`` was read-only. A write to it ended with ``pslverr`` high and changed nothing.
 
 Resets
 ------
@@ -346,9 +384,23 @@ the reset of the pixel source, the sampler and both AXI4 partners, so bursts ope
 abandoned on both sides, as AXI4 defines for ARESETn. The APB registers keep their values, and the core fetches
 them again after its reset. Since both frames are closed, no beat is taken and no code is read until software
 starts a frame. A start can be lost if the core is reset after its copy was taken and before the core captured
-it, so after a core reset software checks ``STATUS.ENC_OPEN`` and ``DEC_OPEN`` and starts again.
+it, so after a core reset software checks ``STATUS.ENC_OPEN`` and ``DEC_OPEN`` and starts again. A copy that
+the APB side loads in the first three ``pclk`` cycles of a core reset is never captured either, so a start
+that was still pending when the reset took effect can be lost in the same way.
 
-An APB reset alone returns every register to its reset value and clears the snapshot and any pending start.
+A clear of a ``STATUS`` error bit is lost in the same cases as a start. Its copy is not loaded again, because
+the pending bit was cleared at the load, but the reset has already cleared the bit, so there is nothing left
+to clear. A clear that is still pending after those first cycles, or that is written while the core is in
+reset, is taken with the first copy after the reset. No error can be set before that copy is captured,
+because both frames are closed, so whether such a clear is lost or taken cannot be seen at the registers.
+
+While the core is in reset the snapshot is not refreshed. ``STATUS`` and the counters keep reading the values
+from before the reset for as long as it lasts, and read their reset values within 40 ``pclk`` cycles after it
+ends.
+
+An APB reset alone returns every register to its reset value and clears the snapshot, any pending start and
+any pending clear. A clear or start already loaded into the held copy is still captured by the core, so a
+``STATUS`` write in the 40 ``pclk`` cycles before an APB reset may or may not clear its bits.
 The core keeps running with its frames as they are and takes the new configuration when it next fetches it
 (``ENC_EN`` and ``DEC_EN`` act then, ``CAND_EN`` at the next tile start, and the bases and counts only with
 the next start).
