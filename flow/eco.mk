@@ -17,3 +17,17 @@ $(ECO_SRC)/applied.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied.stamp
+
+ECO_B = build/fbc_top_eco
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(fbc_top_RTL))
+ECO_START = $(fbc_top_BUILD)/7_final.odb
+
+# synthesis of the patched RTL with the release's own script and settings
+$(ECO_B)/1_synth.stamp: $(ECO_SRC)/applied.stamp FORCE
+	@mkdir -p $(ECO_B)/synth
+	@$(call stamp,$@,$(ECO_RTL) flow/common/synth.tcl $(fbc_top_LIBS_SS),$(fbc_top_ENV) $(fbc_top_SYNTH))
+
+$(ECO_B)/synth/1_synth.v: $(ECO_B)/1_synth.stamp
+	$(call run_logged,env $(fbc_top_ENV) BUILD_DIR=$(ECO_B)/synth $(fbc_top_SYNTH) RTL_FILES='$(ECO_RTL)' TMPDIR=/tmp \
+	  yosys -c flow/common/synth.tcl,$(ECO_B)/synth/1_synth.log)
+	@grep -E "Chip area|cells$$" $(ECO_B)/synth/synth_stat.txt | tail -2
