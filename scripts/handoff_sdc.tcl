@@ -53,22 +53,42 @@ if {[regexp -line {^set_case_analysis 1 \[get_ports scan_en\]} $text]} {
   set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "name == SE"]
 }
 
-# Arrival of a clock's rising edge at a register clock pin, counted from where the clock is defined. For a
-# generated clock the timer adds the delay up to its own pin to any port delay, so that part is left out.
+# The clock of each clock port, and of each generated clock the clock of its source port
+set port_clocks {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    set definition [get_property $clock sources]
+    if {[llength [get_ports -quiet [get_full_name $definition]]] != 1} {
+      error "[get_name $clock] is defined on [get_full_name $definition], neither a port nor a generated clock"
+    }
+    dict set port_clocks [get_name $clock] [get_name $clock]
+  }
+}
+foreach {- name port} [regexp -all -inline -line \
+    {^create_generated_clock -name (\w+) -source \[get_ports (\w+)\]} [regsub -all {\\\n} $text " "]] {
+  set masters [lmap clock [all_clocks] {
+    expr {![get_property $clock is_generated] && [get_full_name [get_property $clock sources]] eq $port
+      ? [get_name $clock] : [continue]}
+  }]
+  if {[llength $masters] != 1} {
+    error "generated clock $name: its source port $port has [llength $masters] clocks, not one"
+  }
+  dict set port_clocks $name [lindex $masters 0]
+}
+
+# Arrival of a clock's rising edge at a register clock pin, counted from the clock port. A generated
+# clock's arrival already includes the path from its source port to its own pin.
 proc clock_arrival {clock pin side} {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
     error "[get_full_name $pin] sees clocks [lmap other $clocks {get_name $other}], not only $clock"
   }
+  if {![dict exists $::port_clocks $clock]} {
+    error "$clock is neither a port's clock nor a generated clock with a source port"
+  }
   set arrival [get_property $pin arrival_${side}_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     error "no $side arrival of $clock at [get_full_name $pin]: $arrival"
-  }
-  set definition [get_property [get_clocks $clock] sources]
-  if {[get_property [get_clocks $clock] is_generated]} {
-    set arrival [expr {$arrival - [get_property $definition arrival_${side}_rise]}]
-  } elseif {[llength [get_ports -quiet [get_full_name $definition]]] != 1} {
-    error "$clock is defined on [get_full_name $definition], neither a port nor a generated clock"
   }
   return $arrival
 }
@@ -81,7 +101,7 @@ foreach {match variable clock} [regexp -all -inline -line {^set (\w+) \[at_mean_
     error "at_mean_arrival $clock found no register with a propagated clock in $database"
   }
   set pin [dict get $words -reference_pin]
-  dict set references $variable [dict create clock $clock pin [get_full_name $pin] \
+  dict set references $variable [dict create clock [dict get $port_clocks $clock] pin [get_full_name $pin] \
     max [clock_arrival $clock $pin max] min [clock_arrival $clock $pin min]]
 }
 if {![dict size $references]} {
@@ -187,12 +207,13 @@ set header [list \
   "#" \
   "# The flow gives each port budget from the mean clock arrival at the macro's registers. Here each" \
   "# budget is moved to the clock pin: an input delay is the budget plus A, an output delay the budget" \
-  "# minus A. A is the clock's arrival at the register nearest that mean, counted from where the clock is" \
-  "# defined (its port, or the pin of a generated clock), late for -max and early for -min:" \
+  "# minus A. A is the clock's arrival at the register nearest that mean, counted from the clock port," \
+  "# late for -max and early for -min. The ports of a clock that the macro generates inside (pclk after" \
+  "# the test clock mux) are given against the clock of its port, which the timing views also carry:" \
   "#"]
-lappend header [format "#   %-6s %-60s %8s %8s" clock register "late A" "early A"]
+lappend header [format "#   %-8s %-60s %8s %8s" clock register "late A" "early A"]
 dict for {variable reference} $references {
-  lappend header [format "#   %-6s %-60s %8.2f %8.2f" [dict get $reference clock] [dict get $reference pin] \
+  lappend header [format "#   %-8s %-60s %8.2f %8.2f" [dict get $reference clock] [dict get $reference pin] \
     [dict get $reference max] [dict get $reference min]]
 }
 lappend header "#"

@@ -50,6 +50,11 @@ proc constraints {} {
     if {![regexp -line "^create_clock -name (\\w+) .*\\\[get_ports $port\\\]" $text -> master]} {
       fail "the source port $port of generated clock $name has no clock of its own"
     }
+    # A port delay against the generated clock would lose the delay from the port to the clock's pin,
+    # which the timer adds to it, once the clock is gone.
+    if {[regexp -line "^set_(input|output)_delay .*-clock $name\\M" $text]} {
+      fail "the SDC gives port delays against generated clock $name, which the view has no pin for"
+    }
     set text [string map [list $line ""] $text]
     dict set renamed $master $name
   }
