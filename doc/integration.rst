@@ -233,12 +233,16 @@ BUFx2 as its driver and every output with a 5 fF load. Hold is checked with a mi
 
 The chip gets these budgets as plain numbers in the hand-off SDC (below). There each budget is moved from the
 mean arrival to the clock pin. An input delay is the budget plus ``A`` and an output delay the budget minus
-``A``, where ``A`` is the clock's arrival at the register nearest the mean, the late one for ``-max`` and the
-early one for ``-min``. For ``pclk``, ``A`` counts from the test clock mux, because the timer adds the delay up
-to the mux itself. At SS on p19, for example, ``pix_data`` gets ``-max`` 965.03 ps and ``-min`` 511.80 ps, and
-``smp_data`` gets ``-max`` -205.03 ps and ``-min`` -511.80 ps.
+``A``, where ``A`` is the clock's arrival at the register nearest the mean, counted from the clock pin, the
+late one for ``-max`` and the early one for ``-min``. At SS on p19, for example, ``pix_data`` gets ``-max``
+965.03 ps and ``-min`` 511.80 ps, and ``smp_data`` gets ``-max`` -205.03 ps and ``-min`` -511.80 ps.
 
-.. list-table:: ``A`` in the hand-off SDC of run p19 (header of each ``fbc_top.<mode>.<corner>.sdc``)
+The functional SDC defines ``pclk`` again as a generated clock at the test clock mux, which the views have no
+pin for. The APB ports' delays are therefore given against ``pclk_pin``, the clock of the ``pclk`` pin, and
+read the same with or without that generated clock. At SS the APB inputs get ``-max`` 2872.78 ps and
+``-min`` 326.49 ps.
+
+.. list-table:: ``A`` in the hand-off SDC of run p20 (header of each ``fbc_top.<mode>.<corner>.sdc``)
    :header-rows: 1
 
    * - clock, mode
@@ -249,14 +253,20 @@ to the mux itself. At SS on p19, for example, ``pix_data`` gets ``-max`` 965.03 
      - 585.03, 511.80
      - 428.77, 376.07
      - 339.90, 298.43
-   * - ``pclk``, ``func``
-     - 182.81, 159.88
-     - 136.04, 119.03
-     - 109.31, 95.97
+   * - ``pclk_pin``, ``func``
+     - 372.78, 326.49
+     - 284.31, 249.52
+     - 234.56, 206.40
    * - ``clk``, ``shift``
      - 587.84, 514.20
      - 430.40, 377.47
      - 339.84, 300.12
+
+The SDC files delivered with release 1.0.1 give the APB ports' delays against the generated clock ``pclk``
+instead, with ``A`` counted from the mux (182.81 and 159.88 ps at SS, 136.04 and 119.03 ps at TT, 109.31 and
+95.97 ps at FF). They are right only where that generated clock exists. Read with the views, they put every
+APB input's hold 189.97 ps too low at SS and 125.25 ps at FF, and every APB output's hold 166.6 and 110.4 ps
+too high. The files written by ``make handoff-sdc`` from ``62e0e39`` on replace them.
 
 On p18 ``clk``'s ``A`` in the functional mode was 558.59 and 490.16 ps at SS: every budget moves with its
 build, so the SDC of the build that is handed over is the one to use.
@@ -358,7 +368,9 @@ tool, and its port delays are plain numbers against the clock, which is why ther
 Each file's header names the database, its SPEF and their SHA-256, and lists the reference register and ``A``
 of each clock. The numbers hold only with the macro's own tree and parasitics, so the SDC propagates the
 clocks. All twelve files have been written from run p19's top and run t14's tile, and the reference register
-in each is the one that sign-off's timing of the same mode and corner used.
+in each is the one that sign-off's timing of the same mode and corner used. They were written again from
+run p20 with the APB ports against ``pclk_pin`` (Port timing, above), which changed only the top's three
+functional files outside their header.
 
 Timing views
 ~~~~~~~~~~~~
@@ -449,11 +461,15 @@ On run p19, before the early views left out the pin's wire, ``apb_paddr[2]`` and
 and 7.5 and 9.0 ps at FF (``runs/timing_views.rst``). The views written as release 1.0 wrote them fail the
 same check by up to 503 ps (``make check-views-writer``, run p19).
 
-Under the stand-alone SDC the flat hold slack of nine APB inputs is negative at FF in this check, down to
--30.5 ps on ``apb_penable``, and the views agree with it. The cause has not been traced: the check deletes
-``pclk``'s generated clock, while the SDC's ``A`` for ``pclk`` counts from the test clock mux. Sign-off's own
-functional hold, with the generated clock, is +11.8 ps; a chip that times the APB inputs with these views
-should confirm their hold against its own ``pclk`` tree.
+With release 1.0.1's delivered SDC this check read the hold of nine APB inputs as negative at FF, down to
+-30.5 ps on ``apb_penable``, with the views in agreement. That came from the SDC's ``pclk`` delays, which
+counted from the test clock mux (Port timing, above). With the SDC written again on run p20 the two
+functional checks pass with the same ranges, and the worst APB input's hold is +79.9 ps flat and +75.8 ps in
+the view at FF (``apb_penable``), and +157.1 and +153.8 ps at SS (``apb_psel``). The functional SDC reads the
+same inputs 14.8 ps higher at FF and 23.4 ps higher at SS (``apb_penable`` +94.8 ps), because it credits the
+reconvergence on the path from the pin to the mux, which a chip's launching register does not share. The
+hand-off SDC leaves that credit out (``runs/timing_views.rst``, "The APB inputs' hold under the stand-alone
+SDC").
 
 ``make check-boundary`` (``scripts/boundary_check.tcl``) times the tile's functional views inside the top
 against the flat design on the paths across the tiles' ports, with the top's SDC and each tile's own edges:

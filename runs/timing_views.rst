@@ -412,10 +412,226 @@ One more reading of the same logs, not traced: under the stand-alone SDC, the fl
 inputs is negative at FF, down to -30.5 ps on ``apb_penable`` (``apb_psel`` -9.6 ps at SS), in both this and
 p19's check, with the views agreeing. The check deletes ``pclk``'s generated clock, while the hand-off SDC's
 ``A`` for ``pclk`` counts from the test clock mux; whether that accounts for it was not run. Sign-off's
-functional hold, with the generated clock, is +11.8 ps.
+functional hold, with the generated clock, is +11.8 ps. The last section traces it.
 
 Last, ``make signoff`` at ``a856f3e`` (records after ``a348c8b``) on the same folder ran no stage again by
 content and ended ``every sign-off step passed`` in 48 minutes (00:19 to 01:07 UTC): ``SIGNOFF PASS fbc_tile:
 28 passed``, ``SIGNOFF PASS fbc_top: 30 passed`` (the record check against the p20 figures), the checks of
 the third and fourth phases, and ``VIEW PASS`` on all eight views. A build of ``a348c8b`` from an empty folder
 was not run.
+
+The APB inputs' hold under the stand-alone SDC
+----------------------------------------------
+
+On p20, ``make check-views`` read the flat hold slack of nine APB inputs as negative at FF, down to -30.5 ps
+on ``apb_penable`` (``apb_psel`` -9.6 ps at SS), and the top's functional views agreed with it within
+4.2 ps. Sign-off's functional hold is +11.8 ps. The check's figure, and with it the views' agreement, was
+the wrong one. The layout meets hold at these ports with a wide margin.
+
+The functional SDC defines ``pclk`` a second time as a generated clock at the output of the test clock mux
+(``_33779_``, an AO21x1), and ``scripts/handoff_sdc.tcl`` wrote the APB ports' delays against that
+generated clock, with ``A`` counted from the mux (-min 95.97 ps at FF). Read as written, with the
+generated clock, the timer adds the clock's arrival at the mux (110.43 ps early at FF) to every such delay
+and credits the reconvergence on the path from the pin to the mux, which the launch and the capture then
+share (14.83 ps). The views have no pin for the generated clock, so the check deletes it and times
+``pclk`` from its pin, as a chip's timer reading the views with this SDC must. The same numbers then count
+from the pin, and each APB input's hold loses the late arrival at the mux, 125.25 ps at FF and 189.97 ps at
+SS. The outputs' hold gained the early arrival (110.4 and 166.6 ps) in the same way, where it was
+optimistic.
+
+We timed the routed top flat (the top's and the tile's final netlists and SPEF, as ``view_check.tcl``
+reads them, ``sta -threads 3``) with the SDC of p20's hand-off read three ways: as delivered, with its
+generated clock; as ``view_check.tcl`` rewrites it; and with the functional SDC that sign-off reads. The
+worst path, ``apb_penable`` into ``fbc_apb_slave_79_reg_3`` at FF, as delivered:
+
+.. code-block:: text
+
+     0.00    0.00   clock pclk (rise edge)
+   110.43  110.43   clock network delay (propagated)
+    95.97  206.40 ^ input external delay
+    12.40  218.79 ^ apb_penable (in)
+    12.80  231.60 ^ input12/Y (BUFx3_ASAP7_75t_L)
+   ...
+     0.25  341.80 v fbc_apb_slave_79_reg_3/D (SDFHx1_ASAP7_75t_L)
+           341.80   data arrival time
+
+    17.41   17.41 ^ pclk (in)
+    17.96  105.18 ^ wire10089/Y (BUFx10_ASAP7_75t_SL)
+    14.27  125.25 ^ _33779_/Y (AO21x1_ASAP7_75t_L)
+   ...
+     3.08  247.99 ^ fbc_apb_slave_79_reg_3/CLK (SDFHx1_ASAP7_75t_L)
+     8.00  255.99   clock uncertainty
+   -14.83  241.16   clock reconvergence pessimism
+     5.88  247.04   library hold time
+            94.76   slack (MET)
+
+The data takes 135.4 ps from the input delay to the flop, the BUFx2 of the SDC included, through three
+buffers from the pin on the east edge to the register block and four gates of the APB decode. The clock
+passes the SDC's BUFx2, four repeaters to the mux and five tree buffers. As the check rewrote the SDC, the
+same path starts at 0 ps (``clock network delay (propagated)`` 0.00, ``input external delay`` 95.97), gets
+no reconvergence credit, and ends at -30.49 ps. The functional SDC with ``at_mean_arrival`` gives +94.77 ps,
+equal to the delivered SDC's reading within 0.01 ps on every APB input at SS and FF and every APB
+output at FF. Sign-off's own report lists each
+endpoint's worst path only, and its worst into ``fbc_apb_slave_79_reg_3/D`` at FF is +62.5 ps from
+``apb_released_reg``, so the port's path there is no worse.
+
+The fix (``62e0e39``) is in the stand-alone SDC, since the chip reads it with the views. The ports of a
+generated clock are now given against the clock of its source port (``pclk_pin``), with ``A`` counted from
+that pin like ``clk``'s: -min 206.40 ps and -max 234.56 ps at FF, 326.49 and 372.78 ps at SS, 249.52 and
+284.31 ps at TT. Read with the generated clock or without it, the delays then count from the same point.
+``view_check.tcl`` now stops on a port delay written against a generated clock that it deletes. Read with
+its generated clock, the new SDC gives ``apb_penable`` +79.94 ps at FF, equal to the check's flat figure,
+and no path runs between ``pclk_pin`` and ``clk``, whose crossing exceptions name ``pclk`` only.
+
+.. list-table:: APB inputs' hold at SS, p20 (ps): the views and flat timing in ``make check-views`` with the delivered and the new SDC, and flat timing with the functional SDC
+   :header-rows: 1
+
+   * - input
+     - view, delivered
+     - flat, delivered
+     - view, new
+     - flat, new
+     - flat, functional SDC
+   * - ``apb_psel``
+     - -12.8
+     - -9.6
+     - 153.8
+     - 157.1
+     - 180.4
+   * - ``apb_penable``
+     - 1.6
+     - 4.2
+     - 168.2
+     - 170.8
+     - 194.2
+   * - ``apb_pwrite``
+     - 23.2
+     - 26.2
+     - 189.8
+     - 192.8
+     - 216.2
+   * - ``apb_paddr[8]``
+     - 23.9
+     - 26.6
+     - 190.5
+     - 193.2
+     - 216.5
+   * - ``apb_paddr[7]``
+     - 26.3
+     - 29.0
+     - 193.0
+     - 195.6
+     - 218.9
+   * - ``apb_paddr[6]``
+     - 26.5
+     - 29.2
+     - 193.1
+     - 195.8
+     - 219.2
+   * - ``apb_paddr[9]``
+     - 28.8
+     - 31.7
+     - 195.4
+     - 198.3
+     - 221.6
+   * - ``apb_paddr[10]``
+     - 36.9
+     - 39.5
+     - 203.5
+     - 206.1
+     - 229.5
+   * - ``apb_paddr[11]``
+     - 38.6
+     - 41.2
+     - 205.2
+     - 207.8
+     - 231.2
+
+.. list-table:: APB inputs' hold at FF, p20 (ps), as above
+   :header-rows: 1
+
+   * - input
+     - view, delivered
+     - flat, delivered
+     - view, new
+     - flat, new
+     - flat, functional SDC
+   * - ``apb_penable``
+     - -34.7
+     - -30.5
+     - 75.8
+     - 79.9
+     - 94.8
+   * - ``apb_psel``
+     - -33.1
+     - -29.3
+     - 77.3
+     - 81.1
+     - 96.0
+   * - ``apb_paddr[8]``
+     - -16.6
+     - -12.8
+     - 93.8
+     - 97.7
+     - 112.5
+   * - ``apb_paddr[7]``
+     - -15.1
+     - -11.2
+     - 95.3
+     - 99.2
+     - 114.0
+   * - ``apb_paddr[6]``
+     - -15.0
+     - -11.1
+     - 95.4
+     - 99.4
+     - 114.2
+   * - ``apb_paddr[9]``
+     - -14.1
+     - -9.9
+     - 96.3
+     - 100.5
+     - 115.3
+   * - ``apb_pwrite``
+     - -11.6
+     - -7.7
+     - 98.8
+     - 102.7
+     - 117.5
+   * - ``apb_paddr[10]``
+     - -7.7
+     - -3.9
+     - 102.7
+     - 106.5
+     - 121.3
+   * - ``apb_paddr[11]``
+     - -7.0
+     - -3.1
+     - 103.5
+     - 107.3
+     - 122.2
+
+The views still agree with flat timing (view less flat -2.6 to -4.2 ps on these inputs), and both checks
+pass with the ranges of p20: hold -4.9 to +3.6 ps at SS and -9.0 to +3.0 ps at FF. With the new SDC, flat
+timing stays below the functional SDC's reading by exactly the reconvergence credit on the path from the
+pin to the mux, 23.3 to 23.4 ps at SS and 14.8 to 14.9 ps at FF, on setup as on hold. We leave that credit
+out on purpose: a chip's launching register is not clocked through the macro's mux. The APB outputs now
+equal the functional SDC's reading within 0.01 ps. Against the functional SDC, then, the views are
+pessimistic by 26.0 to 26.6 ps at SS, just past the check's 25 ps bar, and by 18.6 to 19.0 ps at FF. The
+check itself compares only the views with flat timing under the stand-alone SDC.
+
+The runs were made in a copy of p20's build folder with a checkout at ``62e0e39``. Its tracked files were
+given a date older than the build's files, so that rules on file dates (the VIA12 step, the tile's views)
+did not start, and all 22 stage stamps were compared first and found equal. ``make handoff-sdc`` wrote
+all twelve files again. Only the top's three functional files changed outside their header comment, in
+the delays of ``pclk``'s ports (``presetn`` included). ``make check-view-fbc_top_func_ff`` and
+``check-view-fbc_top_func_ss`` then gave ``VIEW PASS`` with ``TRACE_PORTS="apb_penable apb_psel"``. No
+stage ran.
+
+Not run: the other six view checks, whose SDCs differ only in the header; ``make check-views`` as one
+target; ``make handoff``, so the release's hand-off folder still holds the old SDC; and sign-off, which
+reads the functional SDC and is unchanged. In the same sessions, every ``clk`` port also differs from the
+functional SDC's reading, by 6.48 ps on hold at FF (the stand-alone SDC's inputs pessimistic and its
+outputs optimistic) and 11.22 ps on setup (the other way round), both before and after the fix. It was not
+traced. The worst output's hold at FF is +23.8 ps with the stand-alone SDC and +17.3 ps with the functional
+one (``smp_data[58]``), so no miss hides behind it, and it is listed in the README.

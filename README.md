@@ -124,7 +124,8 @@ Nothing is on `signoff/pending`. Still open, with figure and cause:
 | item | figure | cause |
 |---|---|---|
 | A build of `a348c8b` from an empty folder | not run | p20 reran only the steps whose inputs changed after p19's clean build, and `make signoff` then passed on that folder; a build from empty takes about seven hours, more than the session had left after the fixes. |
-| The APB inputs' hold under the stand-alone SDC | in `make check-views` the flat hold slack of 9 APB inputs is negative at FF, down to -30.5 ps (`apb_penable`), and the views agree with it | Not traced. The check deletes `pclk`'s generated clock, while the SDC's `A` for `pclk` counts from the test clock mux, which may account for it; the hand-off SDC with its generated clock was not timed flat on these inputs. Sign-off's own functional hold is +11.8 ps. |
+| The APB ports in release 1.0.1's delivered stand-alone SDC | read with the views, the APB inputs' hold is 125.25 ps too low at FF and 189.97 ps at SS (`apb_penable` -30.5 ps at FF, +94.8 ps by the functional SDC) | The delays counted from the test clock mux, where the SDC defines `pclk` again, and the views have no pin there. From `62e0e39` they count from the `pclk` pin; written again on p20's data, the two functional view checks pass and `apb_penable` reads +79.9 ps flat at FF. The release's hand-off folder still holds the old files (`make handoff` was not run again). |
+| `clk` ports against the functional SDC | the stand-alone SDC reads them 6.48 ps apart on hold at FF and 11.22 ps on setup, the outputs' hold on the optimistic side (worst output +23.8 ps against +17.3 ps) | Not traced (`runs/timing_views.rst`). |
 | Static IR drop of the top | p20: 1.94% on VDD and 2.02% on VSS against 2.25% (p18: 2.12% and 1.78%; p13: 1.71% on VDD, same grid) | Worst at the SRAM clock leaves `clk_sram_0` and `_1`. At `clk_sram_0` the hold buffers carry 10.7% of the VDD drop in the timer's own analysis (`make ir-share`, p19), about 0.21 points. |
 | `scan_en` | reaches some top flops through 64 repair buffers in one path | Repair buffered one path across the die rather than a tree; it is timed and met. |
 | `test_mode` | held constant in every mode; the views give it no arc | A capture mode with `test_mode` at 1 and `scan_en` at 0 has no constraints and no views. |
