@@ -4,7 +4,7 @@
 # rtl/ and tb/ stay as released, so that the release's stages still rebuild its databases. The patches
 # apply in order to a copy, which the ECO's synthesis and its bench read.
 ECO_SRC = build/eco/src
-ECO_PATCHES = eco/status_clear_rtl.patch
+ECO_PATCHES = eco/status_clear_rtl.patch eco/status_clear_tb.patch
 
 $(ECO_SRC)/applied.stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	rm -rf $(ECO_SRC)
