@@ -15,7 +15,7 @@ include scripts/checks.mk
 
 # reference model, and the view writer on a small made-up characterization
 model-test:
-	python3 -m pytest -q model tests/test_liberty_view.py
+	python3 -m pytest -q model tests/test_liberty_view.py tests/test_eco_netlist.py
 
 # test vectors, written by tests/gen_cases.py from the model
 cases:

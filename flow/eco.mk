@@ -31,3 +31,55 @@ $(ECO_B)/synth/1_synth.v: $(ECO_B)/1_synth.stamp
 	$(call run_logged,env $(fbc_top_ENV) BUILD_DIR=$(ECO_B)/synth $(fbc_top_SYNTH) RTL_FILES='$(ECO_RTL)' TMPDIR=/tmp \
 	  yosys -c flow/common/synth.tcl,$(ECO_B)/synth/1_synth.log)
 	@grep -E "Chip area|cells$$" $(ECO_B)/synth/synth_stat.txt | tail -2
+
+# Register names back to the release's, the changed logic, and the cells to copy (flow/top/eco_netlist.py).
+# The name map stops unless every release register matches exactly one patched register.
+ECO_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_*.lib.gz $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_*.lib.gz $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_*.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib) $(fbc_top_LIBS_SS)
+ECO_RTL_PATCHES = eco/status_clear_rtl.patch
+
+$(ECO_B)/1_synth.v: $(ECO_B)/synth/1_synth.v $(fbc_top_BUILD)/1_synth.v flow/top/eco_netlist.py $(ECO_RTL_PATCHES)
+	$(call run_logged,python3 flow/top/eco_netlist.py --release $(fbc_top_BUILD)/1_synth.v --patched $(ECO_B)/synth/1_synth.v \
+	  --patch $(ECO_RTL_PATCHES) --liberty $(ECO_LIBERTY) --mapped $@.new --edit $(ECO_B)/edit.json \
+	  --report $(ECO_B)/eco_netlist.rpt,$(ECO_B)/eco_netlist.log)
+	mv $@.new $@
+	@head -3 $(ECO_B)/eco_netlist.rpt
+
+# the edit on the released top's final database, repair and incremental routing (flow/top/eco_functional.py)
+ECO_ENV = $(fbc_top_ENV) BUILD_DIR=$(ECO_B) SPEF=$(fbc_top_BUILD)/7_final.spef EDIT=$(ECO_B)/edit.json \
+  TILE_CHAINS=$(TILE_BUILD)/scan_chains.txt SCAN_CHAINS=16 HOLD_MARGIN=15 SETUP_MARGIN=10 \
+  ROUTE_ADJUSTMENTS='M2 0.6 M3 0.45 M4 0.2 M5 0.2 M6 0.0 M7 0.0' FILL_CELLS='$(FILL_CELLS)' ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+
+$(ECO_B)/2_edit.stamp: $(ECO_START) $(ECO_B)/1_synth.v FORCE
+	@$(call stamp,$@,$(ECO_START) $(fbc_top_BUILD)/7_final.spef $(ECO_B)/edit.json $(fbc_top_SETUP) flow/top/eco_functional.py \
+	  flow/top/route_capacity.tcl $(TILE_BUILD)/scan_chains.txt,$(ECO_ENV))
+
+$(ECO_B)/2_edit.odb: $(ECO_B)/2_edit.stamp
+	$(call run_logged,env $(ECO_ENV) STAGE=2_edit INPUT=$(ECO_START) OUTPUT=$@ \
+	  openroad -python -no_splash -threads $(TOP_THREADS) -exit flow/top/eco_functional.py,$(ECO_B)/2_edit.log)
+	@cat $(ECO_B)/2_edit.rpt
+
+$(ECO_B)/3_via12.odb: $(ECO_B)/2_edit.odb flow/common/via12_fix.py
+	$(call run_logged,env INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/common/via12_fix.py,$(ECO_B)/3_via12.log)
+	@tail -1 $(ECO_B)/3_via12.log
+
+$(ECO_B)/4_names.odb: $(ECO_B)/3_via12.odb flow/top/names.py
+	$(call run_logged,env INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/top/names.py,$(ECO_B)/4_names.log)
+	@tail -1 $(ECO_B)/4_names.log
+
+$(ECO_B)/7_final.stamp: $(ECO_B)/4_names.odb FORCE
+	@$(call stamp,$@,$< $(fbc_top_SETUP) flow/top/final.tcl flow/common/final.tcl flow/top/clock_report.tcl,$(fbc_top_ENV))
+
+$(ECO_B)/7_final.odb: $(ECO_B)/7_final.stamp
+	$(call run_logged,env $(fbc_top_ENV) BUILD_DIR=$(ECO_B) STAGE=7_final INPUT=$(ECO_B)/4_names.odb OUTPUT=$@ \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/top/final.tcl,$(ECO_B)/7_final.log)
+	@head -12 $(ECO_B)/7_final.rpt
+
+$(ECO_B)/7_final.gds: $(ECO_B)/7_final.odb flow/common/gds.py
+	$(call run_logged,env DESIGN=fbc_top PLATFORM_DIR=$(PLATFORM_DIR) CELL_GDS='$(fbc_top_GDS)' \
+	  EXTRA_LEFS='$(fbc_top_LEFS)' EMPTY_CELLS=fakeram_256x64 INPUT=$(ECO_B)/7_final.def OUTPUT=$@ klayout -zz -r flow/common/gds.py,$(ECO_B)/7_final_gds.log)
+	@tail -1 $(ECO_B)/7_final_gds.log
+
+.PHONY: top-eco
+top-eco: $(ECO_B)/7_final.gds

@@ -2,6 +2,8 @@ include = "signoff/fbc_top_eco.limits.toml"
 design = "designs/fbc_top_eco.json"
 patience = 4
 
+# The ECO's own sign-off: release 1.0.1's final top is the start, and equivalence is against the patched
+# RTL's synthesis with the release's register names (flow/top/eco_netlist.py).
 [files]
 synth = "build/fbc_top_eco/1_synth.v"
 odb = "build/fbc_top_eco/7_final.odb"
@@ -119,11 +121,6 @@ scheme = "static"
 from = ["u_tile_*.res_code[115]", "u_tile_*.res_code[116]", "u_tile_*.res_code[117]", "u_tile_*.res_code[118]", "u_tile_*.res_code[119]", "u_tile_*.res_code[120]", "u_tile_*.res_code[121]", "u_tile_*.res_code[122]", "u_tile_*.res_code[123]", "u_tile_*.res_code[124]", "u_tile_*.res_code[125]", "u_tile_*.res_code[126]", "u_tile_*.res_code[127]"]
 reason = "tied low inside fbc_tile: the code bits above the widest payload are zero (doc/spec.rst, Code layout), and the tile's netlist drives them from TIELO cells"
 
-[[coverage.exclude]]
-module = "fbc_apb_slave"
-text = ["default: ;"]
-reason = "a write reaches the case only at one of the four writable offsets, each with its own item, so the default item is never taken"
-
 # Supply bumps 50 um apart in two rows for each rail, fed on the M9 strap under each bump (written by
 # scripts/top_power_sources.py from the grid stage)
 [power]
@@ -148,3 +145,24 @@ sources.VSS = [
   ["M9", 632.480, 25.9], ["M9", 632.480, 77.8], ["M9", 682.880, 25.9], ["M9", 682.880, 77.8],
   ["M9", 733.280, 25.9], ["M9", 733.280, 77.8], ["M9", 783.680, 25.9], ["M9", 783.680, 77.8],
 ]
+
+# What the ECO keeps from release 1.0.1's final top
+[frozen]
+start = "build/fbc_top/7_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_status_clear_*"]
+reason = "cells of the STATUS clear logic copied in by the ECO"
+
+# Bounds of the ECO, from the plan's estimate before its first run: about 9 new registers and under 150
+# new cells, none of the start's cells moved, and the nets of those cells and of the scan hops routed again
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
