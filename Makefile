@@ -101,7 +101,9 @@ ci: model-test
 	$(MAKE) -j 2 --output-sync=target early-tile check-floorplan
 	$(MAKE) early-top
 
-# full sign-off from a clean checkout: both levels to GDS, the command on each, then the own checks.
+# Release 1.0.1's full sign-off from a clean checkout (make signoff-release): both levels to GDS, the command
+# on each, then the own checks. make signoff builds the same databases and then release 1.1's ECO, and
+# signs off the ECO top (flow/eco.mk).
 # Steps that read different folders run side by side, in five phases; every phase runs even after an
 # earlier one failed (make -k), and the target fails if any did. Only one make at a time reads the
 # top's stage stamps, since two would race on them.
@@ -125,13 +127,15 @@ signoff-top: top-ready
 	$(MAKE) signoff-top-run
 check-floorplan-final:
 	@status=0; for level in fbc_tile fbc_top; do \
+	  final=build/$$level/7_final.odb; [ $$level = fbc_top ] && final=$(CHECK_TOP_BUILD)/7_final.odb; \
 	  openroad -python -no_splash -exit -threads 4 scripts/check_floorplan.py --level $$level \
-	    --odb build/$$level/7_final.odb --placed build/$$level/5_place.odb || status=1; \
+	    --odb $$final --placed build/$$level/5_place.odb || status=1; \
 	done; exit $$status
 SIGNOFF_PHASES = "tile-ready" "signoff-tile top-ready" \
   "signoff-top-run check-scan check-reset-x check-floorplan-final handoff-sdc" \
   "top-views check-flat-timing check-skew check-targets check-boundary" "check-views"
-signoff:
+signoff: signoff-eco
+signoff-release:
 	@failed=""; for phase in $(SIGNOFF_PHASES); do \
 	  echo "sign-off phase: $$phase ($$(date -u +%H:%M))"; \
 	  $(MAKE) -k -j 4 --output-sync=target $$phase || failed="$$failed ($$phase)"; \
@@ -215,7 +219,7 @@ check-boundary:
 	@status=0; for corner in SS FF; do \
 	  log=$(CHECKS_BUILD)/boundary_$$corner.log; \
 	  env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner OUTPUT=$(CHECKS_BUILD) \
-	    TOP_NETLIST=$(fbc_top_BUILD)/7_final.v TOP_SPEF=$(fbc_top_BUILD)/7_final.spef \
+	    TOP_NETLIST=$(CHECK_TOP_BUILD)/7_final.v TOP_SPEF=$(CHECK_TOP_BUILD)/7_final.spef \
 	    TILE_NETLIST=$(TILE_BUILD)/7_final.v TILE_SPEF=$(TILE_BUILD)/7_final.spef \
 	    TILE_LIB=$(TILE_BUILD)/views/fbc_tile_func_$${corner,,}.lib \
 	    TILE_LIB_EARLY=$(TILE_BUILD)/views/fbc_tile_func_$${corner,,}_early.lib \
@@ -228,7 +232,9 @@ check-boundary:
 # tree paths. VIEW_CHECK_VIEWS names another folder of views to check, such as those of an earlier
 # method, written from the same databases.
 VIEW_CHECK_VIEWS_fbc_tile ?= $(TILE_BUILD)/views
-VIEW_CHECK_VIEWS_fbc_top ?= $(fbc_top_BUILD)/views
+VIEW_CHECK_VIEWS_fbc_top ?= $(CHECK_TOP_BUILD)/views
+VIEW_CHECK_BUILD_fbc_tile = $(TILE_BUILD)
+VIEW_CHECK_BUILD_fbc_top = $(CHECK_TOP_BUILD)
 VIEW_CHECK_OUT ?= $(CHECKS_BUILD)/views
 VIEW_CHECKS = $(foreach level,fbc_tile fbc_top,$(foreach mode,func shift,$(foreach corner,ss ff,$(level)_$(mode)_$(corner))))
 .PHONY: check-views $(addprefix check-view-,$(VIEW_CHECKS))
@@ -244,7 +250,7 @@ check-view-$(1)_$(2)_$(3): $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc
 	@env LEVEL=$(1) MODE=$(2) CORNER=$(3) PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(VIEW_CHECK_OUT) \
 	  VIEW=$(VIEW_CHECK_VIEWS_$(1))/$(1)_$(2)_$(3).lib SDC=$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc \
 	  $(if $(VIEW_CHECK_SINGLE),,VIEW_EARLY=$(VIEW_CHECK_VIEWS_$(1))/$(1)_$(2)_$(3)_early.lib) \
-	  NETLIST=$($(1)_BUILD)/7_final.v SPEF=$($(1)_BUILD)/7_final.spef \
+	  NETLIST=$(VIEW_CHECK_BUILD_$(1))/7_final.v SPEF=$(VIEW_CHECK_BUILD_$(1))/7_final.spef \
 	  TILE_NETLIST=$(TILE_BUILD)/7_final.v TILE_SPEF=$(TILE_BUILD)/7_final.spef \
 	  timeout 2h sta -no_init -no_splash -threads 3 -exit scripts/view_check.tcl > $(VIEW_CHECK_OUT)/$(1)_$(2)_$(3).log 2>&1
 endef

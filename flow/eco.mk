@@ -83,3 +83,47 @@ $(ECO_B)/7_final.gds: $(ECO_B)/7_final.odb flow/common/gds.py
 
 .PHONY: top-eco
 top-eco: $(ECO_B)/7_final.gds
+
+# the ECO top's views, as the release top's
+$(ECO_B)/views/fbc_top.lef: $(ECO_B)/7_final.odb flow/common/views.tcl $(fbc_top_SETUP)
+	@mkdir -p $(@D)
+	$(call run_logged,env $(fbc_top_ENV) BUILD_DIR=$(ECO_B) CORNERS=ss INPUT=$< $(OPENROAD) flow/common/views.tcl,$(ECO_B)/views_lef.log)
+	@test -f $@
+$(eval $(call view_rules,fbc_top,$(ECO_B),TILE_NETLIST=$(TILE_BUILD)/7_final.v TILE_SPEF=$(TILE_BUILD)/7_final.spef,\
+  $(TILE_BUILD)/7_final.v $(TILE_BUILD)/7_final.spef))
+.PHONY: top-eco-views
+top-eco-views: $(ECO_B)/views/fbc_top.lef $(call VIEW_LIBS,fbc_top,$(ECO_B))
+
+# The ECO's sign-off: the release's tile and top databases, the tile's sign-off, the ECO, the command on the
+# ECO top, and every own check on it. The checks take the ECO top by the variables below; the tile's
+# sign-off and views are the release's.
+ECO_CHECKS = CHECK_TOP_BUILD=$(ECO_B) CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/fbc_top_eco CHECKS_BUILD=build/checks_eco \
+  CHECK_DESIGN=designs/fbc_top_eco.json HANDOFF=build/handoff_eco HANDOFF_TOP_BUILD=$(ECO_B)
+.PHONY: signoff-eco-run eco-checks-final eco-checks-signoff eco-check-views signoff-eco signoff-release
+signoff-eco-run:
+	signoff run signoff/fbc_top_eco.toml -j $(SIGNOFF_TOP_THREADS) --out $(SIGNOFF_OUT)/fbc_top_eco
+eco-checks-final: eco-src
+	$(MAKE) -k $(ECO_CHECKS) check-scan check-reset-x check-floorplan-final handoff-sdc
+eco-checks-signoff:
+	$(MAKE) -k $(ECO_CHECKS) check-flat-timing check-skew check-targets check-boundary
+eco-check-views:
+	$(MAKE) -k $(ECO_CHECKS) check-views
+ECO_PHASES = "tile-ready" "signoff-tile top-ready" "top-eco" "signoff-eco-run eco-checks-final" \
+  "top-eco-views eco-checks-signoff" "eco-check-views"
+signoff-eco:
+	@failed=""; for phase in $(ECO_PHASES); do \
+	  echo "sign-off phase: $$phase ($$(date -u +%H:%M))"; \
+	  $(MAKE) -k -j 4 --output-sync=target $$phase || failed="$$failed ($$phase)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; false; else echo "every sign-off step passed"; fi
+
+# hand-off of release 1.1: the tile's files as released, and the ECO top's
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) tile-final tile-views $(TILE_CLOCK)
+	$(MAKE) top-eco
+	$(MAKE) -j 3 $(ECO_CHECKS) handoff-sdc top-eco-views
+	mkdir -p build/handoff_eco/fbc_tile build/handoff_eco/fbc_top
+	cp $(addprefix $(TILE_BUILD)/,7_final.gds 7_final.v 7_final.spef) $(TILE_BUILD)/views/* build/handoff_eco/fbc_tile/
+	cp $(addprefix $(ECO_B)/,7_final.gds 7_final.v 7_final.spef) $(ECO_B)/views/* build/handoff_eco/fbc_top/
+	ls -l build/handoff_eco/*

@@ -5,11 +5,20 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_OUT ?= build/signoff
 CHECK_STA = timeout 2h sta -no_init -no_splash -threads 4 -exit
 CHECK_CORNERS = SS FF
+# The top that the checks read: release 1.0.1's, or the ECO's (flow/eco.mk)
+CHECK_TOP_BUILD ?= build/fbc_top
+CHECK_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/fbc_top
+CHECK_DESIGN ?= designs/fbc_top.json
 
 .PHONY: check-scan check-reset-x check-reset-x-rtl check-reset-x-netlist check-flat-timing check-skew check-targets
 
 # netlists of the final databases
 $(CHECKS_BUILD)/%_final.v: build/%/7_final.odb
+	@mkdir -p $(@D)
+	echo 'read_db $<; write_verilog $@' | openroad -no_init -no_splash -threads 4 -exit /dev/stdin > $@.log 2>&1 \
+	  || { cat $@.log; false; }
+
+$(CHECKS_BUILD)/fbc_top_final.v: $(CHECK_TOP_BUILD)/7_final.odb
 	@mkdir -p $(@D)
 	echo 'read_db $<; write_verilog $@' | openroad -no_init -no_splash -threads 4 -exit /dev/stdin > $@.log 2>&1 \
 	  || { cat $@.log; false; }
@@ -34,15 +43,15 @@ check-scan: $(CHECKS_BUILD)/fbc_tile_final.v $(CHECKS_BUILD)/fbc_top_final.v $(C
 # control outputs known after reset, on the RTL and on the netlists
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
 check-reset-x-rtl:
-	timeout 1h python3 scripts/reset_x_check.py --build $(CHECKS_BUILD)/reset_x_rtl
+	timeout 1h python3 scripts/reset_x_check.py --build $(CHECKS_BUILD)/reset_x_rtl --design $(CHECK_DESIGN)
 check-reset-x-netlist: $(CHECKS_BUILD)/fbc_tile_final.v $(CHECKS_BUILD)/fbc_top_final.v $(CHECKS_BUILD)/asap7_cells.v
 	timeout 2h python3 scripts/reset_x_check.py --build $(CHECKS_BUILD)/reset_x_netlist --models $(CHECK_MODELS) \
 	  --netlists $(CHECKS_BUILD)/fbc_top_final.v $(CHECKS_BUILD)/fbc_tile_final.v
 
 # Flat timing and skew read sign-off's own export of each level, whose net names match its parasitics.
 flat_env = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) \
-  TILE_NETLIST=$(SIGNOFF_OUT)/fbc_tile/layout/final.v TOP_NETLIST=$(SIGNOFF_OUT)/fbc_top/layout/final.v \
-  TILE_SPEF=$(SIGNOFF_OUT)/fbc_tile/parasitics/$(1).spef TOP_SPEF=$(SIGNOFF_OUT)/fbc_top/parasitics/$(1).spef
+  TILE_NETLIST=$(SIGNOFF_OUT)/fbc_tile/layout/final.v TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v \
+  TILE_SPEF=$(SIGNOFF_OUT)/fbc_tile/parasitics/$(1).spef TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef
 
 # flat timing, one mode and corner a session
 check-flat-timing:
@@ -63,6 +72,6 @@ check-skew:
 	done; exit $$status
 
 # Vt mix and IR drop of both levels
-check-targets: build/fbc_tile/7_final.odb build/fbc_top/7_final.odb
+check-targets: build/fbc_tile/7_final.odb $(CHECK_TOP_BUILD)/7_final.odb
 	openroad -python -no_splash -threads 4 -exit scripts/check_targets.py --tile build/fbc_tile/7_final.odb \
-	  --top build/fbc_top/7_final.odb --reports $(SIGNOFF_OUT)/fbc_tile/report.json $(SIGNOFF_OUT)/fbc_top/report.json
+	  --top $(CHECK_TOP_BUILD)/7_final.odb --reports $(SIGNOFF_OUT)/fbc_tile/report.json $(CHECK_TOP_SIGNOFF)/report.json
