@@ -229,3 +229,47 @@ were shown, and the revision carries every fix.
      - ``make check-views``; ``view_check.tcl``'s ``TRACE_PORTS`` and ``TRACE_EDGE`` show each session's
        path with the SDC's driver or an ideal edge (``runs/timing_views.rst``). On run p20 the two inputs
        are 4.4 to 9.0 ps pessimistic at SS and FF, and all eight views pass.
+
+Release 1.1 (``STATUS`` bits 2:0 write-one-to-clear, made as an ECO on release 1.0.1's routed top) was
+reviewed in the same way, against the plan's section, the interface specification, the register block's RTL,
+the synthesis and scan scripts and the crossing constraints. Two serious and two minor faults were shown, and
+the plan carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The release's synthesis names a flop that drives no named wire after its module and source line
+       (``fbc_config_pull_100_reg_12`` is ``request``, ``fbc_config_pull_57_reg_1012`` is ``acknowledge``). A
+       patch that adds lines to ``fbc_config_pull`` shifts both names, so a match by name finds both flops new,
+       copies them and their synchronizers in, and leaves a second handshake whose crossing is not listed.
+     - serious
+     - The ECO stage maps the patched names back to the release's, by module and the patch's line offsets,
+       then by neighbours, cone shape and function, and stops unless every release register matches exactly
+       one. The held clear bits join the existing crossing entry of the held configuration.
+     - ``flow/top/eco_netlist.py`` (7,526 registers mapped, 1,021 renamed back, 9 new);
+       ``tests/test_eco_netlist.py`` (a shifted patch maps back, a dropped register stops the stage); on the
+       real design a patch that ties ``held_start`` off stopped the stage with 349 release registers
+       unmatched (``runs/eco_release_1_1.rst``); sign-off's ``frozen`` and ``crossings`` on ``fbc_top_eco``.
+   * - The ECO's configuration had no locked limits of its own name, and the command requires one, so
+       ``fbc_top_eco`` could never pass.
+     - serious
+     - ``signoff/fbc_top_eco.limits.toml`` is locked with the same content as ``fbc_top``'s and copied into
+       the project.
+     - Sign-off's ``lock`` check on ``fbc_top_eco``, in CI from the first landing of the ECO
+       (``make bench-check-eco``).
+   * - A copy loaded with a clear and then cut off by a core reset before its capture is not loaded again,
+       because the pending bit cleared at the load; the plan said the clear would be taken after the reset.
+     - minor
+     - The specification states that such a clear can be lost, as a start can, and that nothing is left for it
+       to clear, since the reset cleared the bit and no error can be set before the first capture.
+     - ``test=status_reset`` (core resets 0 to 5 ``pclk`` cycles after a clear in mid-traffic)
+   * - The snapshot is not refreshed while the core is held in reset, so a bit cleared by that reset reads 1
+       for as long as the reset lasts, past the read bound.
+     - minor
+     - The read bound counts from the end of the last core reset or from the write, whichever is later.
+     - ``test=status_reset`` (reads of ``STATUS`` and the counters during and after a long core reset)

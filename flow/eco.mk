@@ -49,11 +49,13 @@ $(ECO_B)/1_synth.v: $(ECO_B)/synth/1_synth.v $(fbc_top_BUILD)/1_synth.v flow/top
 # the edit on the released top's final database, repair and incremental routing (flow/top/eco_functional.py)
 ECO_ENV = $(fbc_top_ENV) BUILD_DIR=$(ECO_B) SPEF=$(fbc_top_BUILD)/7_final.spef EDIT=$(ECO_B)/edit.json \
   TILE_CHAINS=$(TILE_BUILD)/scan_chains.txt SCAN_CHAINS=16 HOLD_MARGIN=15 SETUP_MARGIN=10 \
-  ROUTE_ADJUSTMENTS='M2 0.6 M3 0.45 M4 0.2 M5 0.2 M6 0.0 M7 0.0' FILL_CELLS='$(FILL_CELLS)' ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+  ROUTE_ADJUSTMENTS='M2 0.6 M3 0.45 M4 0.2 M5 0.2 M6 0.0 M7 0.0' FILL_CELLS='$(FILL_CELLS)' ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+  PAD_BUFFER=BUFx2_ASAP7_75t_L SHIFT_SDC=flow/sdc/fbc_top.shift.sdc SHIFT_FREE_INPUTS=scan_en
 
 $(ECO_B)/2_edit.stamp: $(ECO_START) $(ECO_B)/1_synth.v FORCE
 	@$(call stamp,$@,$(ECO_START) $(fbc_top_BUILD)/7_final.spef $(ECO_B)/edit.json $(fbc_top_SETUP) flow/top/eco_functional.py \
-	  flow/top/route_capacity.tcl $(TILE_BUILD)/scan_chains.txt,$(ECO_ENV))
+	  flow/top/route_capacity.tcl flow/top/shift_check.tcl flow/top/clock_balance.tcl flow/sdc/fbc_top.shift.sdc \
+	  $(TILE_BUILD)/scan_chains.txt,$(ECO_ENV))
 
 $(ECO_B)/2_edit.odb: $(ECO_B)/2_edit.stamp
 	$(call run_logged,env $(ECO_ENV) STAGE=2_edit INPUT=$(ECO_START) OUTPUT=$@ \
@@ -127,3 +129,11 @@ handoff-eco:
 	cp $(addprefix $(TILE_BUILD)/,7_final.gds 7_final.v 7_final.spef) $(TILE_BUILD)/views/* build/handoff_eco/fbc_tile/
 	cp $(addprefix $(ECO_B)/,7_final.gds 7_final.v 7_final.spef) $(ECO_B)/views/* build/handoff_eco/fbc_top/
 	ls -l build/handoff_eco/*
+
+# the center after the ECO, with the added cells marked (flow/top/eco_picture.py)
+ECO_PICTURE_WINDOW ?= 290 0 540 103.68
+$(ECO_B)/fbc_top_eco_center.png: $(ECO_B)/7_final.odb $(ECO_B)/2_edit.odb flow/top/eco_picture.py
+	$(call run_logged,env INPUT=$< CHANGES=$(ECO_B)/eco_changes.txt WINDOW='$(ECO_PICTURE_WINDOW)' OUTPUT=$(ECO_B)/fbc_top_eco_center.svg \
+	  $(OPENROAD_PYTHON) flow/top/eco_picture.py,$(ECO_B)/eco_picture.log)
+	convert $(ECO_B)/fbc_top_eco_center.svg -resize 2500x $@
+top-eco: $(ECO_B)/fbc_top_eco_center.png

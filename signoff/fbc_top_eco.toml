@@ -150,8 +150,9 @@ sources.VSS = [
 [frozen]
 start = "build/fbc_top/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_status_clear_*"]
-reason = "cells of the STATUS clear logic copied in by the ECO"
+except = ["fbc_config_pull_97_reg_*", "u_regs.u_config_pull.held_clear*", "fbc_config_pull_150_reg_*",
+  "_33740_", "_33741_", "_33742_", "_41246_", "_41247_", "_41248_"]
+reason = "the nine new registers of the STATUS clears (pending on pclk, held copy on pclk, clear pulse on clk), new sinks of the existing clock leaves; and six gates of the old next state of STATUS bits 2:0 and of the APB error response, removed once nothing read them (flow/top/eco_functional.py)"
 
 # Bounds of the ECO, from the plan's estimate before its first run: about 9 new registers and under 150
 # new cells, none of the start's cells moved, and the nets of those cells and of the scan hops routed again

@@ -2,8 +2,10 @@
 # synthesis (flow/top/eco_netlist.py), placed beside their connections, clocked from existing leaves,
 # stitched into the scan chains, then repaired and routed again incrementally
 import json
+import math
 import os
 import re
+import subprocess
 import time
 
 import odb
@@ -12,9 +14,21 @@ import openroad
 tech = openroad.Tech()
 design = openroad.Design(tech)
 flow = os.environ["FLOW_DIR"]
-design.evalTclString("set clock_tree_built 1")
-design.evalTclString(f"source {flow}/common/setup.tcl")
-design.evalTclString(f"source {flow}/top/route_capacity.tcl")
+
+
+def fail(text):
+    raise SystemExit(f"eco_functional: {text}")
+
+
+def tcl(command):
+    # A Tcl error does not stop the Python session by itself.
+    if design.evalTclString(f"catch {{{command}}} eco_message") != "0":
+        fail(f"'{command[:80]}' stopped: {design.evalTclString('set eco_message')}")
+
+
+tcl("set clock_tree_built 1")
+tcl(f"source {flow}/common/setup.tcl")
+tcl(f"source {flow}/top/route_capacity.tcl")
 block = design.getBlock()
 db = design.getDb()
 dbu = block.getDbUnitsPerMicron()
@@ -26,14 +40,6 @@ report_lines = []
 def note(text):
     print(f"eco: {text}")
     report_lines.append(text)
-
-
-def fail(text):
-    raise SystemExit(f"eco_functional: {text}")
-
-
-def tcl(command):
-    design.evalTclString(command)
 
 
 def center(inst):
@@ -153,36 +159,6 @@ note(f"{len(edit['endpoints'])} register inputs reconnected: "
      + ", ".join(f"{e['cell']}/{e['pin']}" for e in edit["endpoints"]))
 
 
-# Logic left without a load goes, back to the registers and ports.
-def loads(net):
-    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] + list(net.getBTerms())
-
-
-removed = []
-candidates = [net for net in old_drivers if net is not None]
-while candidates:
-    net = candidates.pop()
-    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND", "CLOCK") or loads(net):
-        continue
-    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-    for driver in drivers:
-        inst = driver.getInst()
-        master = inst.getMaster()
-        if master.isBlock() or master.getName().startswith(("SDFH", "DFF", "ICG", "TIE")):
-            continue
-        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
-        if any(loads(output) for output in outputs):
-            continue
-        inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
-        removed.append(f"{inst.getName()} ({master.getName()})")
-        odb.dbInst_destroy(inst)
-        for output in outputs:
-            if not list(output.getITerms()) and not list(output.getBTerms()):
-                odb.dbNet_destroy(output)
-        candidates += [n for n in inputs if n.getSigType() not in ("POWER", "GROUND")]
-note(f"{len(removed)} cells removed without a load: {', '.join(removed)}")
-
-
 # Placement beside their connections
 # Each new cell goes to the mean of the placed pins that it connects to, in a few passes so that cells
 # joined only to other new cells follow them.
@@ -235,7 +211,12 @@ for inst, partners in registers:
     existing = [partner for partner in existing if partner is not None and partner.findITerm("CLK").getNet() is not None]
     if not existing:
         fail(f"no register of the clock of {inst.getName()} in the start")
-    partner = min(existing, key=lambda other: (distance(center(other), here), other.getName()))
+    # The leaf whose buffer stands nearest keeps the clock's edge: a leaf taken by its nearest register
+    # left the new registers 86 ps edges against the limit of 60 at TT (first run of this stage).
+    def leaf_distance(other):
+        driver = [iterm for iterm in other.findITerm("CLK").getNet().getITerms() if iterm.isOutputSignal()]
+        return distance(center(driver[0].getInst()), here) if driver else float("inf")
+    partner = min(existing, key=lambda other: (leaf_distance(other), other.getName()))
     inst.findITerm("CLK").connect(partner.findITerm("CLK").getNet())
     nearest = min(flops, key=lambda other: (distance(center(other), here), other.getName()))
     inst.findITerm("SE").connect(nearest.findITerm("SE").getNet())
@@ -330,24 +311,132 @@ with open(os.path.join(os.environ["BUILD_DIR"], "scan_chains.txt"), "w") as stre
     for index, chain in sorted(chains.items()):
         stream.write(f"chain {index} {lengths_after[index]} flops, {len(chain['order'])} top flops\n")
 
-# repair of the new nets: slew and capacitance, hold at FF, setup at SS
-tcl("repair_design")
+# Shift-mode hold on the new hops
+# A hop between clocks missed shift-mode hold at sign-off by up to 88.7 ps (first run of this stage). Each
+# new hop is timed in the shift mode, a session a corner (flow/top/shift_check.tcl), before the old logic is
+# removed, so that every net of the start's parasitics is still there; the new nets count as wires of no
+# delay. A hop under the margin gets a chain of delay buffers in front of its scan input, counted as the
+# release's post-route stage counts them (18 ps a buffer at SS, 10 at FF).
+new_hops = []
+for inst, _ in registers:
+    new_hops.append(f"{inst.getName()}/SI")
+    for iterm in inst.findITerm("QN").getNet().getITerms():
+        if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() != inst.getName():
+            new_hops.append(f"{iterm.getInst().getName()}/SI")
+stitched_db = os.path.join(os.environ["BUILD_DIR"], f"{os.environ['STAGE']}_stitched.odb")
+design.writeDb(stitched_db)
+shift_slack = {}
+for corner in ("ss", "ff"):
+    misses = os.path.join(os.environ["BUILD_DIR"], f"{os.environ['STAGE']}_shift_{corner}.txt")
+    environment = dict(os.environ, CORNERS=corner, SDC_FILE=os.environ["SHIFT_SDC"],
+                       FREE_INPUTS=os.environ["SHIFT_FREE_INPUTS"], INPUT=stitched_db, MISSES=misses)
+    subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", f"{flow}/top/shift_check.tcl"],
+                   env=environment, check=True)
+    for line in open(misses):
+        match = re.match(r"^(\S+) (-?[\d.]+)$", line.strip())
+        if match is None:
+            if line.strip():
+                fail(f"shift check: unparsed line '{line.strip()}'")
+            continue
+        if match.group(1) in new_hops:
+            shift_slack.setdefault(match.group(1), {})[corner] = float(match.group(2))
+os.remove(stitched_db)
+tcl(f"source {flow}/top/clock_balance.tcl")
+for pin, slacks in sorted(shift_slack.items()):
+    count = max(int(math.ceil((float(os.environ["HOLD_MARGIN"]) - slack) / (18.0 if corner == "ss" else 10.0)))
+                for corner, slack in slacks.items())
+    if count > 0:
+        tcl(f"chain_in_front [list {{{pin}}}] {count} eco_shift_hold")
+        note(f"shift-mode hold at {pin}: {', '.join(f'{c} {s:.1f} ps' for c, s in sorted(slacks.items()))}, {count} delay buffers")
+note(f"{len(new_hops)} new scan hops timed in the shift mode, {len(shift_slack)} under the margin")
+
+# Logic left without a load goes, back to the registers and ports.
+def loads(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] + list(net.getBTerms())
+
+
+removed = []
+candidates = [net for net in old_drivers if net is not None]
+while candidates:
+    net = candidates.pop()
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND", "CLOCK") or loads(net):
+        continue
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    for driver in drivers:
+        inst = driver.getInst()
+        master = inst.getMaster()
+        if master.isBlock() or master.getName().startswith(("SDFH", "DFF", "ICG", "TIE")):
+            continue
+        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+        if any(loads(output) for output in outputs):
+            continue
+        inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+        removed.append(f"{inst.getName()} ({master.getName()})")
+        odb.dbInst_destroy(inst)
+        for output in outputs:
+            if not list(output.getITerms()) and not list(output.getBTerms()):
+                odb.dbNet_destroy(output)
+        candidates += [n for n in inputs if n.getSigType() not in ("POWER", "GROUND")]
+note(f"{len(removed)} cells removed without a load: {', '.join(removed)}")
+
+
+# Repair of the ECO's own nets: slew and capacitance, hold at FF, setup at SS
+# Every other net is held untouched, so the repair works only on the new and reconnected nets. Left free, the repair's hold margin padded 18 endpoints of the start across the die
+# that the flow reads between 0 and 15 ps (the release's own sign-off read them as met).
+added_now = {inst.getName() for inst in block.getInsts() if inst.getName() not in placed}
+eco_nets = set()
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    if connections.get(net.getName()) != terms(net) or any(iterm.getInst().getName() in added_now for iterm in net.getITerms()):
+        eco_nets.add(net.getName())
+held = []
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND") and net.getName() not in eco_nets and not net.isDoNotTouch():
+        net.setDoNotTouch(True)
+        held.append(net)
+note(f"repair limited to {len(eco_nets)} nets of the ECO")
+# Estimates from placement read the new long nets' slew low: 401 ps at SS against the kit's 320 ps on the
+# first run of this stage, so the repair keeps a margin.
+tcl("repair_design -slew_margin 25 -cap_margin 10")
 tcl(f"repair_timing -hold -hold_margin {os.environ['HOLD_MARGIN']}")
 tcl(f"repair_timing -setup -setup_margin {os.environ['SETUP_MARGIN']} -repair_tns 100 -skip_buffer_removal")
+for item in held:
+    item.setDoNotTouch(False)
 
 # Legalize the new and resized cells only: every start cell is locked.
+# A start cell that the repair resized keeps its place too, and goes back to its own size where the new one
+# would overlap a neighbour.
+start_boxes = {}
+for inst in block.getInsts():
+    if inst.getName() in placed and not inst.getMaster().getName().startswith(("FILLER", "DECAP", "TAPCELL")):
+        box = inst.getBBox()
+        start_boxes.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getName()))
+reverted = []
+for inst in block.getInsts():
+    name = inst.getName()
+    if name not in placed or inst.getMaster().getName() == placed[name][0]:
+        continue
+    box = inst.getBBox()
+    if any(low < box.xMax() and high > box.xMin() and other != name for low, high, other in start_boxes.get(box.yMin(), [])) \
+            or box.xMax() > core.xMax():
+        inst.swapMaster(db.findMaster(placed[name][0]))
+        reverted.append(name)
+if reverted:
+    note(f"{len(reverted)} start cells kept their own size, the repair's would overlap: {', '.join(reverted)}")
 locked = []
 for inst in block.getInsts():
     name = inst.getName()
-    if name in placed and inst.getMaster().getName() == placed[name][0] and inst.getPlacementStatus() == "PLACED":
+    if name in placed and inst.getPlacementStatus() == "PLACED":
         inst.setPlacementStatus("LOCKED")
         locked.append(inst)
 tcl("detailed_placement")
 for inst in locked:
     inst.setPlacementStatus("PLACED")
-moved = [inst.getName() for inst in locked if (inst.getMaster().getName(), *inst.getLocation()) != placed[inst.getName()]]
+moved = [inst.getName() for inst in locked if tuple(inst.getLocation()) != placed[inst.getName()][1:]]
 if moved:
     fail(f"start cells moved: {moved[:10]}")
+tcl("check_placement")
 
 # Nets to route again: new, reconnected, or on a new or resized cell
 touched = {}
@@ -375,7 +464,7 @@ tcl("global_route -end_incremental")
 repaired = time.time()
 
 # fill and route
-tcl(f"filler_placement {os.environ['FILL_CELLS']}")
+tcl(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
 tcl("check_placement -verbose")
 tcl("global_connect")
 tcl(f"set_thread_count {os.environ['ROUTE_THREADS']}")
