@@ -124,6 +124,10 @@ def resolve(ref):
     fail(f"unresolved reference {ref}")
 
 
+def loads_of(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] + list(net.getBTerms())
+
+
 # Copied cells and new registers
 added = []
 registers = []
@@ -155,6 +159,11 @@ for endpoint in edit["endpoints"]:
     old_drivers.append(iterm.getNet())
     iterm.disconnect()
     iterm.connect(resolve(endpoint["net"]))
+# every copied cell drives something
+for inst in added:
+    outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    if not any(net is not None and (loads_of(net) or inst.getName() in {r.getName() for r, _ in registers}) for net in outputs):
+        fail(f"{inst.getName()} was copied in but drives nothing")
 note(f"{len(edit['endpoints'])} register inputs reconnected: "
      + ", ".join(f"{e['cell']}/{e['pin']}" for e in edit["endpoints"]))
 
