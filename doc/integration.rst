@@ -499,3 +499,12 @@ tree paths wrong (``runs/timing_views.rst``).
 Release 1.0.1 (``a348c8b``) carries the timing views described above. Its build, run p20 with tile t14,
 passes sign-off at both levels with ``--release``, every own check and every view check, and ``make
 handoff`` wrote its views into ``build/handoff/`` (README, "Release 1.0.1").
+
+Release 1.1 makes ``STATUS`` bits 2:0 write-one-to-clear (``doc/interface.rst``, "Clearing the error bits"),
+as an ECO on release 1.0.1's routed top (``runs/eco_release_1_1.rst``). For the chip, the register map
+changes at ``STATUS`` only: a write there no longer ends with ``pslverr``, and a cleared bit reads 0 within
+80 ``pclk`` cycles. The ports, pins, pin order, outline and placement of every start cell are release
+1.0.1's (sign-off's ``frozen`` check on run e2), and the tile is release 1.0.1's. The ECO top's LEF and
+timing views are written by the same rules as the release's (``make top-eco-views``), with the same pins
+and arcs; its netlist, SPEF and GDS differ by the ECO's cells. Release 1.1 is not signed off yet: one
+check of its sign-off stands open (README, "Release 1.1"), and no hand-off folder of it has been written.

@@ -404,3 +404,36 @@ fakeram's typical-only view are estimates.
      - 47,429
      - 6,640 (standard cells)
      - :doc:`timing_views`
+   * - p21, release 1.0.1 from an empty build folder (``make signoff`` at ``e34245a``, records after ``a348c8b``)
+     - both
+     - every sign-off step passed; ``SIGNOFF PASS fbc_tile`` (28 passed), ``SIGNOFF PASS fbc_top`` (30 passed)
+     - +17.7 at sign-off (+18.8 in the flow); flat +12.8
+     - 0
+     - +11.8 at FF; shift mode +19.4 at SS and +11.8 at FF
+     - 0 at global route
+     - 0 router markers; sign-off routing 0 violations
+     - 47,429
+     - 6,640 (standard cells)
+     - README, "Releases": the top's final database, netlist and DEF equal p20's byte for byte
+   * - e1, release 1.1's ECO, first run, on p20's final top
+     - top
+     - 2_edit (routed), 7_final; ``signoff run signoff/fbc_top_eco.toml``: electrical, slack (shift hold), frozen, clocks and lvs fail
+     - +12.7 in the flow
+     - 0
+     - +11.0 in the flow at FF; shift mode -88.7 at SS at sign-off on one new hop
+     - 0 at global route
+     - 0 router markers
+     - 47,523
+     - 6,647 (standard cells)
+     - :doc:`eco_release_1_1`
+   * - e2, release 1.1's ECO, second run (repair on the ECO's nets only, shift hops padded, fill, nearest clock leaf)
+     - top
+     - 7_final; ``signoff run signoff/fbc_top_eco.toml``: only ``clocks`` fails (3 pins 1.1 ps over the 60 ps clock edge at TT)
+     - +18.8 in the flow
+     - 0
+     - +11.9 in the flow at FF
+     - 0 at global route
+     - 0 router markers
+     - 47,536
+     - 6,649 (standard cells)
+     - :doc:`eco_release_1_1`

@@ -15,12 +15,15 @@ the top logic and eight 256x64 SRAMs.
 
 *The signed-off candidate tile at the core's height, 63.936 x 101.25 um, with its M5 strap pairs and its pins on the east edge (`make tile-route`, run t10, scaled down; runs t12 and t13 give the same figures).*
 
-**Status: release 1.0.1 (`a348c8b`, run p20 with tile t14) is signed off at both levels, with timing views
-that agree with the layout.** `SIGNOFF PASS` at both levels with `--release`, every own check
-passes, and every view of both levels and both modes lies within the bars against flat timing of the routed
-design (`make check-views`). Release 1.0 (`acdd396`, run p18 with tile t13) stays buildable. The targets
-table gives p20 (the tile's figures are t13's and t14's, which agree); the views' record is
-`runs/timing_views.rst`.
+**Status: release 1.0.1 (`a348c8b`) is signed off at both levels, and now also from an empty build folder
+(run p21, which gave databases equal to p20's). Release 1.1, the write-one-to-clear `STATUS` bits made as
+an ECO on 1.0.1's routed top, is not signed off yet:** its ECO top (run e2) passes 27 checks of
+`signoff run signoff/fbc_top_eco.toml`, equivalence, `frozen`, timing, crossings, LVS and IR among them, and
+fails four, each listed in `signoff/pending`: the clock edge at three new registers (61.1 ps at TT against
+60 ps), one DRC marker at a VIA12 that the ECO's router took from the start's cut-sized via, the tile's run
+missing from that folder, and the record, which has no figures of the ECO yet. The tile's sign-off of release 1.0.1
+stands unchanged. Release 1.0 (`acdd396`) stays buildable. The targets table gives release 1.0.1 (runs p20
+and p21); the section "Release 1.1" gives the ECO's figures.
 
 ## Targets and results
 
@@ -51,10 +54,53 @@ Figures name the run that gave them; the run records are in `runs/`.
 |---|---|---|---|
 | 1.0 | `acdd396` | run p18 with tile t13 | `SIGNOFF PASS fbc_tile` (28 passed), `SIGNOFF PASS fbc_top` (30 passed), every own check; `--release` passes at both levels |
 | 1.0.1 | `a348c8b` | run p20 with tile t14 | `SIGNOFF PASS fbc_tile` (28 passed with `--release`), `SIGNOFF PASS fbc_top` (29 passed with `--record`, 30 with `--release`); every own check; every view check; `make signoff` on the build folder: every step passed |
+| 1.0.1 | `a348c8b` (checkout `e34245a`, records after it) | run p21: `make signoff` from an empty build folder | `SIGNOFF PASS fbc_tile` (28 passed), `SIGNOFF PASS fbc_top` (30 passed), every own check, all eight view checks: `every sign-off step passed`; the top's final database, netlist and DEF equal p20's byte for byte, and every figure of the top's `report.json` is equal |
+| 1.1 | not released | run e2 on p20's final top | `SIGNOFF FAIL fbc_top_eco: 27 passed; failed: drc, clocks, levels, record`, each listed in `signoff/pending`; the tile's release 1.0.1 sign-off stands |
 
 The tags of these commits do not reach the landed repository, so each release is named by its commit.
 `acdd396` still rebuilds p18: the flow it holds is unchanged by the later commits, which sit beside it in
 the history. The commits after `a348c8b` change records only.
+
+## Release 1.1
+
+Release 1.1 makes `STATUS` bits 2:0 (`FRAME_ERR`, `BRESP_ERR`, `RRESP_ERR`) write-one-to-clear, so software
+can clear them without a core reset, which abandons the bursts open on both AXI4 ports
+(`doc/interface.rst`, "Clearing the error bits"). A write to `STATUS` no longer ends with `pslverr`. It is
+a functional ECO on release 1.0.1's routed top: the RTL and bench change are patches in `eco/` that make
+applies to a copy, `rtl/` and `tb/` stay as released, and `make signoff` builds release 1.0.1's databases
+first, then the ECO (`make top-eco`), then signs off the ECO top (`signoff/fbc_top_eco.toml`, with the
+locked limits of its name). Release 1.0.1's own sign-off is `make signoff-release`. The ECO's record is
+`runs/eco_release_1_1.rst`.
+
+![ECO cells in the center](doc/images/fbc_top_eco_center.png)
+
+*The center after the ECO (run e2, x = 290 to 540 um): the start's cells in grey, cells that the ECO added in red, its new registers in blue with their scan hops. The cells of the APB side stand further east, beside the APB pins' buffers.*
+
+What the ECO changed, from `build/fbc_top_eco/2_edit.rpt` and the final report of run e2:
+
+| figure | release 1.0.1 (p20) | release 1.1 (e2) |
+|---|---|---|
+| registers | 7,480 | 7,489 (9 new: 3 pending clears and 3 held bits on `pclk`, 3 clear pulses on `clk`) |
+| cells | 47,429 | 47,536: 113 added (69 copied from the patched synthesis, 28 shift-mode hold buffers, 16 repair buffers), 6 removed, none of the start's moved or resized |
+| nets routed again | | 169 |
+| scan chains | 8 of 2,151 and 8 of 2,152 flops | 15 of 2,152 and 1 of 2,153 |
+| setup at SS (flow / sign-off) | +18.8 / +17.7 ps | +18.8 / see the table below |
+| functional hold at FF (flow / sign-off) | +11.8 / +11.8 ps | +11.9 / see the table below |
+
+Verdicts so far (run e2 is p20's final top with the ECO applied, in a folder that holds copies of p20's
+databases; a build of the release commit from an empty folder is not run yet):
+
+| step | verdict |
+|---|---|
+| `signoff run signoff/fbc_top_eco.toml -j 8` | `SIGNOFF FAIL fbc_top_eco (not signed off): 27 passed; failed: drc, clocks, levels, record`. Passed: equiv (against the patched synthesis with the release's names), rtl, frozen (7 of 7, with the new registers and the removed gates under `except`), goals (cells added 113 of at most 150, none of the start's moved, 169 nets of at most 400), slack (setup +19.5 ps, hold +11.9 ps, shift mode included), electrical, crossings, bench, gatesim, coverage, mutants, lvs, routing, ir, power and the rest |
+| `make eco-checks-final` (scan shift through all 16 chains, four-state reset, floorplan, stand-alone SDC) | `SCAN PASS` (34,433 flops on 16 chains, 2,152 to 2,153 a chain; the tile's 2 chains of 1,684), `RESETX PASS` on the patched RTL and on the ECO netlist (3,379 samples, 0 unknown), every floorplan item passes for both levels, the stand-alone SDC written into `build/handoff_eco/` |
+| `make eco-checks-signoff` (flat timing in both modes at SS and FF, skew, targets, boundary) | ECO_SIGNOFF |
+| `make eco-check-views` (the ECO top's views against flat timing) | ECO_VIEWS |
+| `signoff run ... --only lock,design,bench,mutants,coverage` on `fbc_top_eco` (in CI) | bench 16 of 16, lines 812 of 812 and branches 399 of 399, mutants 28 of 30 and 19 of 20 (the release's survivors 12, 15, 92) |
+
+For the chip team nothing changes at the pins: the ports, pins, pin order, outline and placement are those
+of release 1.0.1 (sign-off's `frozen` check), and the register map changes only at `STATUS`
+(`doc/integration.rst`, "Release").
 
 ## Release 1.0.1
 
@@ -119,11 +165,13 @@ earlier attempts):
 generated clock (47 misses), deleting it (these two left), and tracing them with an ideal edge in both
 sessions, which put the miss in the pin's lumped load.
 
-Nothing is on `signoff/pending`. Still open, with figure and cause:
+`signoff/pending` holds one row, release 1.1's clock edge. Still open, with figure and cause:
 
 | item | figure | cause |
 |---|---|---|
-| A build of `a348c8b` from an empty folder | not run | p20 reran only the steps whose inputs changed after p19's clean build, and `make signoff` then passed on that folder; a build from empty takes about seven hours, more than the session had left after the fixes. |
+| Release 1.1's clock edge at three new registers | 61.1 ps at TT against 60 ps at `fbc_config_pull_97_reg_137/CLK` and two more (run e2), in `signoff/pending` | The three pending clears share one `pclk` leaf, and the ECO's repair sized two of them up to SDFHx4, whose clock pin loads the leaf more. Not yet run: keeping new registers at their synthesized size and giving each its own leaf. |
+| A build of release 1.1 from an empty folder | not run | Run e2 is the ECO on a copy of p20's final top, which run p21 reproduced byte for byte; the build of the release commit from empty (p21's folder continued with the ECO) waits for the clock edge fix. |
+| Release 1.1's hand-off | not written | `make handoff-eco` waits for the sign-off. |
 | The APB ports in release 1.0.1's delivered stand-alone SDC | read with the views, the APB inputs' hold is 125.25 ps too low at FF and 189.97 ps at SS (`apb_penable` -30.5 ps at FF, +94.8 ps by the functional SDC) | The delays counted from the test clock mux, where the SDC defines `pclk` again, and the views have no pin there. From `62e0e39` they count from the `pclk` pin; written again on p20's data, the two functional view checks pass and `apb_penable` reads +79.9 ps flat at FF. The release's hand-off folder still holds the old files (`make handoff` was not run again). |
 | `clk` ports against the functional SDC | the stand-alone SDC reads them 6.48 ps apart on hold at FF and 11.22 ps on setup, the outputs' hold on the optimistic side (worst output +23.8 ps against +17.3 ps) | Not traced (`runs/timing_views.rst`). |
 | Static IR drop of the top | p20: 1.94% on VDD and 2.02% on VSS against 2.25% (p18: 2.12% and 1.78%; p13: 1.71% on VDD, same grid) | Worst at the SRAM clock leaves `clk_sram_0` and `_1`. At `clk_sram_0` the hold buffers carry 10.7% of the VDD drop in the timer's own analysis (`make ir-share`, p19), about 0.21 points. |
@@ -196,7 +244,7 @@ is copied into the repository.
 bash .ci/run
 ```
 
-It runs the model's unit tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the tile's flow
+It runs the model's unit tests and the ECO stage's name-map tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels and on the ECO top's patched design, the tile's flow
 through global placement, `signoff run --early` on both levels and the floorplan check (`make ci`).
 
 ## Building
@@ -207,7 +255,10 @@ through global placement, `signoff run --early` on both levels and the floorplan
 | `make cases` | test vectors from the reference model (`tests/gen_cases.py`) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level |
 | `make tile-final`, `make top-final` | scan, clock tree, routing, fill and GDS of a level |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on the tile and the top and the project's own checks, in five phases: the tile and its views; the tile's sign-off beside the top's stages; the top's sign-off beside the checks on the final databases and the stand-alone SDC; the top's views beside the checks that read the top's sign-off output; both levels' views against flat timing |
+| `make signoff` | release 1.0.1's databases from a clean checkout, the tile's sign-off, then release 1.1's ECO on the top (`make top-eco`), `signoff run` on the ECO top and every own check and view check on it (`flow/eco.mk`) |
+| `make signoff-release` | release 1.0.1's full sign-off: every level from a clean checkout to GDS, then `signoff run` on the tile and the top and the project's own checks, in five phases: the tile and its views; the tile's sign-off beside the top's stages; the top's sign-off beside the checks on the final databases and the stand-alone SDC; the top's views beside the checks that read the top's sign-off output; both levels' views against flat timing |
+| `make eco-src`, `make top-eco`, `make top-eco-views` | the patched copy of `rtl/` and `tb/` in `build/eco/src`; the ECO stage on the released top into `build/fbc_top_eco/` (patched synthesis, name map, edit, via, names, final, GDS and the picture of the center); the ECO top's views |
+| `make sim-eco`, `make bench-check-eco` | the ECO's bench runs in Verilator; its CI sign-off subset |
 | `make check-scan`, `check-reset-x`, `check-flat-timing`, `check-skew`, `check-targets`, `check-floorplan-final` | the project's own checks on the final databases (`scripts/checks.mk`); `make signoff` runs them all |
 | `make tile-views`, `make top-views` | a level's LEF and its timing views, late and early, of both modes at SS, TT and FF (`flow/common/characterize.tcl`, `flow/common/liberty_view.py`) into `build/<level>/views/` |
 | `make check-views` | every view of both levels and both modes at SS and FF against flat timing of the routed design with the stand-alone SDC, on every port and clock pin (`scripts/view_check.tcl`) |
