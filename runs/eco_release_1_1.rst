@@ -206,6 +206,25 @@ control outputs, 0 unknown), every floorplan item passes at both levels, and the
 into ``build/handoff_eco/``. The ECO top's LEF equals release 1.0.1's, and its Liberty views have the same
 775 pins and the same arcs by related pin (``make top-eco-views``).
 
+``make eco-checks-signoff`` (on sign-off's export of run e2)::
+
+  func SS: setup WNS 10.5 ps TNS 0.0 ps;hold WNS 21.1 ps TNS 0.0 ps;max_slew 0 pins over the limit;...;FLAT PASS
+  func FF: setup WNS 198.3 ps TNS 0.0 ps;hold WNS 10.4 ps TNS 0.0 ps;...;FLAT PASS
+  shift SS: setup WNS 4341.9 ps TNS 0.0 ps;hold WNS 18.8 ps TNS 0.0 ps;...;FLAT PASS
+  shift FF: setup WNS 4557.0 ps TNS 0.0 ps;hold WNS 10.4 ps TNS 0.0 ps;...;FLAT PASS
+  SS: all 33996 518.9 580.0 61.1;SKEW PASS
+  FF: all 33996 296.2 354.2 58.0;SKEW PASS
+  PASS  IR drop, tile and top: 0.39% + 1.99% = 2.38% against 3%
+  TARGETS PASS
+  SS: setup: 32 paths, Liberty minus flat from -0.3 to 2.0 ps;hold: 32 paths, ... from -0.8 to 1.2 ps;BOUNDARY PASS
+
+The boundary check at FF was still running when this record was written. Release 1.0.1's flat functional
+setup at SS was +12.8 ps; the ECO's +10.5 ps is not traced to a path here.
+
+``make eco-check-views``: all eight view checks pass. The ECO top's functional views lie within -9.1 to
++4.1 ps of flat timing on setup and -8.5 to +3.6 ps on hold at SS and FF (release 1.0.1: -9.0 to +3.6 ps on
+hold), its shift views as release 1.0.1's, and its clock tree paths within 3.3 ps.
+
 Not run
 -------
 
