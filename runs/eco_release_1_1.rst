@@ -217,8 +217,9 @@ into ``build/handoff_eco/``. The ECO top's LEF equals release 1.0.1's, and its L
   PASS  IR drop, tile and top: 0.39% + 1.99% = 2.38% against 3%
   TARGETS PASS
   SS: setup: 32 paths, Liberty minus flat from -0.3 to 2.0 ps;hold: 32 paths, ... from -0.8 to 1.2 ps;BOUNDARY PASS
+  FF: setup: 32 paths, Liberty minus flat from -0.1 to 1.4 ps;...;BOUNDARY PASS
 
-The boundary check at FF was still running when this record was written. Release 1.0.1's flat functional
+Release 1.0.1's flat functional
 setup at SS was +12.8 ps; the ECO's +10.5 ps is not traced to a path here.
 
 ``make eco-check-views``: all eight view checks pass. The ECO top's functional views lie within -9.1 to

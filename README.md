@@ -94,7 +94,7 @@ databases; a build of the release commit from an empty folder is not run yet):
 |---|---|
 | `signoff run signoff/fbc_top_eco.toml -j 8` | `SIGNOFF FAIL fbc_top_eco (not signed off): 27 passed; failed: drc, clocks, levels, record`. Passed: equiv (against the patched synthesis with the release's names), rtl, frozen (7 of 7, with the new registers and the removed gates under `except`), goals (cells added 113 of at most 150, none of the start's moved, 169 nets of at most 400), slack (setup +19.5 ps, hold +11.9 ps, shift mode included), electrical, crossings, bench, gatesim, coverage, mutants, lvs, routing, ir, power and the rest |
 | `make eco-checks-final` (scan shift through all 16 chains, four-state reset, floorplan, stand-alone SDC) | `SCAN PASS` (34,433 flops on 16 chains, 2,152 to 2,153 a chain; the tile's 2 chains of 1,684), `RESETX PASS` on the patched RTL and on the ECO netlist (3,379 samples, 0 unknown), every floorplan item passes for both levels, the stand-alone SDC written into `build/handoff_eco/` |
-| `make eco-checks-signoff` (flat timing in both modes at SS and FF, skew, targets, boundary) | flat timing passes in both modes at SS and FF (functional setup +10.5 ps at SS, hold +10.4 ps at FF; shift hold +18.8 ps at SS, +10.4 ps at FF; no pin over the slew or capacitance limit); skew 61.1 ps at SS and 58.0 ps at FF over 33,996 clock pins; targets pass (SLVT 0.3% of the top, IR 0.39% + 1.99% = 2.38%); the tile's views inside the ECO top pass at SS (-0.8 to +2.0 ps), FF still running when this was written |
+| `make eco-checks-signoff` (flat timing in both modes at SS and FF, skew, targets, boundary) | flat timing passes in both modes at SS and FF (functional setup +10.5 ps at SS, hold +10.4 ps at FF; shift hold +18.8 ps at SS, +10.4 ps at FF; no pin over the slew or capacitance limit); skew 61.1 ps at SS and 58.0 ps at FF over 33,996 clock pins; targets pass (SLVT 0.3% of the top, IR 0.39% + 1.99% = 2.38%); the tile's views inside the ECO top pass at SS and FF (-0.8 to +2.0 ps) |
 | `make eco-check-views` (the ECO top's views against flat timing) | 8 of 8 pass; the ECO top's functional views lie within -9.1 to +4.1 ps on setup and -8.5 to +3.6 ps on hold at SS and FF, its tree paths within 3.3 ps; its LEF equals release 1.0.1's, and its views have the same 775 pins and arcs |
 | `signoff run ... --only lock,design,bench,mutants,coverage` on `fbc_top_eco` (in CI) | bench 16 of 16, lines 812 of 812 and branches 399 of 399, mutants 28 of 30 and 19 of 20 (the release's survivors 12, 15, 92) |
 
