@@ -133,14 +133,15 @@ Pixel port
 ----------
 
 A beat is taken on a rising edge of ``clk`` when ``pix_valid`` and ``pix_ready`` are both high. The source may
-pause at any beat. A tile is exactly 256 beats, and ``pix_last`` must be high on the 256th and on no other.
+pause at any beat. ``pix_valid`` and the data may change at any edge at which no beat is taken. A tile is exactly 256 beats, and ``pix_last`` must be high on the 256th and on no other.
 
 Tiles are sent in encoder frames. Software writes ``ENC_BASE`` and ``ENC_COUNT`` and then writes 1 to
 ``START`` bit 0. The frame opens when the start is applied and closes when the port has accepted the beat
 that carries its ``ENC_COUNT``-th ``pix_last``. After that the port accepts nothing until the next start. An
 ``ENC_COUNT`` of 0 gives a frame that is closed at once. ``pix_ready`` is high only while ``CTRL.ENC_EN`` is
 set, an encoder frame is open, no start is waiting to be applied and the pin register has room. Clearing
-``ENC_EN`` lowers ``pix_ready`` and keeps the frame as it is, and setting it again resumes the frame.
+``ENC_EN`` lowers ``pix_ready`` and keeps the frame as it is, and setting it again resumes the frame. Tiles
+already accepted are still encoded and written.
 
 With every ready of the macro's outputs held high, the port takes a tile's 256 beats within every
 ``64 x 16 / LANES`` cycles of steady state (512 with the two lanes that the macro is built with), at one beat
@@ -158,10 +159,13 @@ tile's codes, so changing ``CAND_EN`` in the middle of a tile affects only the f
 A ``pix_last`` that disagrees with the beat count is a framing error. It sets ``STATUS.FRAME_ERR`` and counts
 once in ``FRAME_ERRORS``, and the tile in progress is dropped (it yields no codes). When ``pix_last`` came
 early, on beat ``k < 256`` of the tile, that beat ends the dropped tile and the next beat starts a new one.
-When the 256th beat came without ``pix_last``, beats are dropped up to and including the next beat with
-``pix_last`` high. A dropped tile still ends with a ``pix_last``, so it uses up its tile index and counts
+The 256th beat without ``pix_last`` is the framing error, and beats are dropped from there up to and including
+the next beat with ``pix_last`` high. A dropped tile still ends with a ``pix_last``, so it uses up its tile index and counts
 toward ``ENC_COUNT`` like a stored one. A frame whose source left out a ``pix_last`` therefore stays open,
 and software that sees ``FRAME_ERR`` with ``ENC_OPEN`` still set starts the next frame.
+
+``ENC_TILES``, ``FRAME_ERRORS`` and ``FRAME_ERR`` count a tile or a framing error when its beat leaves the pin
+register for the input buffer, which waits while the encoder is stalled.
 
 Code writes
 -----------
@@ -197,7 +201,7 @@ Code reads and the sampler port
 
 Codes are read in decoder frames. Software writes ``DEC_BASE`` and ``DEC_COUNT`` and then writes 1 to
 ``START`` bit 1. While ``CTRL.DEC_EN`` is set and a decoder frame is open, the decoder reads the frame's tiles
-in order, each as four bursts of four beats, with ``ARADDR = DEC_BASE + 1024 m + 64 t`` for ``t = 0..15``.
+in order, each as sixteen bursts of four beats, with ``ARADDR = DEC_BASE + 1024 m + 64 t`` for ``t = 0..15``.
 The tile number ``m`` counts from 0 at the start. After exactly ``DEC_COUNT`` tiles the frame is closed and
 nothing more is requested until the next start.
 
@@ -315,9 +319,12 @@ clears error bits, as described below.
      - none
      - bit 0 starts an encoder frame, bit 1 a decoder frame, when written with 1
 
+Bits that no field names read as 0, and writes to them are ignored.
+
 The counters are 32 bits and wrap. They live in the core domain and are cleared by a core reset. The core
 copies the configuration registers over and over, and pushes the status and counters into a snapshot on the
-APB side, so a write reaches the core and a counter reaches ``prdata`` within 40 ``pclk`` cycles. A copy is
+APB side, so a write reaches the core, ``ENC_EN`` and ``DEC_EN`` act at the ports, and a counter reaches
+``prdata`` within 40 ``pclk`` cycles. A copy is
 taken in two steps. The APB side loads its registers into a held copy, and the core then captures the held
 copy. A register write and a core event in the same cycle never conflict, because the two sides own separate
 registers. The one exception is a clear of a ``STATUS`` error bit, which the core applies to its own register
@@ -332,7 +339,7 @@ first count as one.
 
 ``ENC_OPEN`` is set from the cycle in which an encoder start reaches the core until its frame closes, and
 ``DEC_OPEN`` from the cycle in which a decoder start reaches the core until the last burst of tile
-``DEC_COUNT - 1`` has been requested. While a start waits to be applied its bit is set, also when its count is
+``DEC_COUNT - 1`` has been presented on AR (it may still be waiting for ``arready``). While a start waits to be applied its bit is set, also when its count is
 0.
 
 Clearing the error bits
