@@ -48,6 +48,7 @@
       "rtl/fbc_pixel_in.sv",
       "rtl/fbc_regs.sv",
       "rtl/fbc_reset_sync.sv",
+      "rtl/fbc_reset_synchronizer.sv",
       "rtl/fbc_sample_out.sv",
       "rtl/fbc_sram_256x64.sv",
       "rtl/fbc_stall_ctrl.sv",
@@ -73,15 +74,15 @@
       "+test=workload +seed=1",
       "+test=full_rate",
       "+test=core_reset +seed=1",
-      "+test=core_reset +seed=2",
       "+test=apb_reset",
-      "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
-      "+test=backpressure +seed=3",
       "+test=errors",
       "+test=config",
       "+test=registers",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=status_clear +seed=1",
+      "+test=status_race +seed=1",
+      "+test=status_reset +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -273,3 +273,42 @@ the plan carries every fix.
      - minor
      - The read bound counts from the end of the last core reset or from the write, whichever is later.
      - ``test=status_reset`` (reads of ``STATUS`` and the counters during and after a long core reset)
+
+Release 1.2 carries release 1.1's change in the RTL and mends two faults of the reset and crossing logic that
+were shown after release 1.0.1, each with a failing case. Both were in releases 1.0.1 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - ``rst_n`` went through a two-flop synchronizer on assertion as well as on release, so no flop of the
+       top took a core reset before the third ``clk`` edge after ``rst_n`` fell. With a two-cycle reset and
+       every partner reset by ``rst_n`` itself, the macro still drove ``enc_axi_wvalid`` and ``smp_valid``
+       (in other cases ``pix_ready``) from before the reset at the first edge after ``rst_n`` rose, so a
+       write slave just out of reset took a stale W beat into its first burst.
+     - serious
+     - Both reset synchronizers (``fbc_reset_synchronizer``, for ``rst_n`` and ``presetn``) clear their two
+       flops asynchronously and release through them, and the rest of each domain keeps its synchronous
+       reset. The four flops stay off the scan chains, since the kit has no scan flop with a clear. The
+       fall's way through the clear arc is held to one period by ``make check-flat-timing``.
+     - ``test=core_reset`` (partners on ``rst_n`` itself, the port rule at every edge, sixteen resets of two
+       to five cycles with both AXI4 ports, the sampler and the pixel port busy); the run fails on the
+       released reset synchronizer
+   * - After a core reset cleared ``request`` of the status push before the APB side had answered, the
+       APB side could still copy the held words, while the core, out of reset and seeing no acknowledge,
+       loaded them again. With ``clk`` at 943 ps, ``pclk`` at 5 ns and core resets of 4 to 10 cycles, the
+       copy's edge fell within one ``clk`` period of the reload in 55 of 800 cases.
+     - minor
+     - A core reset no longer touches ``request``. The push finishes, and only the next load waits for the
+       end of the reset. An APB reset restarts the push, which the core side sees through an ``fbc_sync``.
+       Keeping ``request`` through every reset was not taken, because with no reset at all it would stay
+       unknown in a four-state simulation from power-on. The configuration pull was checked again and
+       has no such fault, since its copy changes only as ``acknowledge`` rises and the core captures only
+       on ``acknowledge_seen``.
+     - An assertion in ``fbc_status_push`` (the APB side copies only while ``request`` is high);
+       ``test=status_reset`` (250 core resets of 4 to 10 cycles at random offsets after a load, with reads
+       across each); the run fails on the released push

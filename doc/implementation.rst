@@ -79,15 +79,20 @@ Clocks and resets
      - replaced by ``clk`` in ``fbc_clock_mux`` (``test_mode`` = 1)
 
 Clock uncertainty is 28 ps for setup and 8 ps for hold in both modes, and every path carries 5% derate early
-and late (10% on the SRAMs, whose Liberty is typical only). ``rst_n`` and ``presetn`` are synchronized in their
-own domains by ``fbc_sync`` and are then synchronous, because the ASAP7 scan flops have no asynchronous reset.
-The tiles take a registered copy of the core reset, like the stall.
+and late (10% on the SRAMs, whose Liberty is typical only). ``rst_n`` and ``presetn`` each clear a two-flop
+reset synchronizer (``fbc_reset_synchronizer``) as they fall and are released through it, and the rest of each
+domain takes its reset synchronously, because the ASAP7 scan flops have no asynchronous reset. The four
+synchronizer flops are the only flops off the scan chains. A fall reaches every register of its domain through
+the flops' clear arc within one period (the pin's ``set_max_delay``, which ``make check-flat-timing`` holds), so the domain enters reset on the
+first edge after the fall. The tiles take a registered copy of the core reset, like the stall.
 
 The configuration crosses from ``pclk`` to ``clk`` by a four-phase pull: the core raises a request, the APB
 side loads a held copy of its registers and acknowledges, and the core captures the copy once the synchronized
 acknowledge arrives. Status and counters cross the other way by a push into a held snapshot. Only the request
 and acknowledge bits cross, each through a two-flop ``fbc_sync``. A reset of either side returns its half of
-both handshakes to idle.
+the pull to idle. The push is restarted only by an APB reset, which its core side sees through one more
+``fbc_sync``. A core reset lets a push in progress finish, because the APB side may already have seen its
+request, and only holds off the next one.
 
 Tile port budgets
 -----------------

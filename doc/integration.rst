@@ -99,7 +99,8 @@ Clocks
 ------
 
 ``clk`` (943 ps) enters at the south center and ``pclk`` (5 ns) on the east edge. The two are asynchronous.
-Inside the macro only request and acknowledge bits cross between them, through two-flop synchronizers, and data
+Inside the macro only request and acknowledge bits and the APB reset cross between them, through two-flop
+synchronizers, and data
 crosses only while a handshake holds it still, so no relation between the clocks is needed. In scan shift
 ``pclk`` is replaced by ``clk`` inside the macro and is not used.
 
@@ -222,7 +223,7 @@ BUFx2 as its driver and every output with a 5 fF load. Hold is checked with a mi
      - 5 ns
    * - ``rst_n``, ``presetn``
      - own clock
-     - 0 ps, then at most one period to the synchronizer
+     - 0 ps, then at most one period through the synchronizer's clear to every register of the domain
      - 0 ps, then at most 10 ns
    * - ``scan_en``, ``test_mode``
      - none

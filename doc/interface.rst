@@ -363,8 +363,8 @@ and does not rely on the bit alone.
 A cleared bit reads 0 at ``prdata`` within 80 ``pclk`` cycles, unless an error of its kind sets it again. The
 clear reaches the core within 40 ``pclk`` cycles like any write, and the cleared bit then reaches ``prdata``
 within another 40 like a counter. The 80 cycles count from the end of the write's access phase or from the
-end of the last core reset (three ``clk`` cycles after ``rst_n`` rises), whichever is later, because the
-snapshot is not refreshed while the core is in reset. Before the bound a read can return either value. An
+end of the last core reset (the second ``clk`` edge after ``rst_n`` rises), whichever is later, because the
+core loads no new copy for the snapshot while it is in reset. Before the bound a read can return either value. An
 error of the same kind in the first 40 cycles after the write can be cleared or can set the bit again, and it
 is counted either way. An APB reset in those 40 cycles can drop the clear (see Resets).
 
@@ -378,11 +378,33 @@ In release 1.0.1 ``STATUS`` was read-only. A write to it ended with ``pslverr`` 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous at the pins and synchronized in their own domains. Each must stay
-low for at least two cycles of its own clock. A core reset of a single cycle reaches the tiles one cycle after
-the top, so a result loaded in that cycle could leave as a stale code. The core
-reset takes effect within three ``clk`` cycles of ``rst_n`` falling and lasts until three ``clk`` cycles after
-it rises. Both clocks must run while their reset is low.
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each clears the two flops of its domain's reset
+synchronizer as it falls, and is released through them on the second edge of its own clock after it rises.
+Each must stay low for at least two cycles of its own clock, and both clocks must run while their reset is
+low. The fall reaches every register of the domain within one period of its clock, so the domain takes the
+reset at the first edge after the fall, or at the second when the fall comes less than that propagation time
+before the first (the layout times it to one period). For a core reset the table below counts ``clk`` edges
+from the first at which ``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - first edge in reset
+     - last edge in reset
+   * - the top's registers, and every output that the top drives
+     - the first
+     - the second after ``rst_n`` rises
+   * - the tiles (through registered copies of the reset)
+     - the second
+     - the third after ``rst_n`` rises
+
+Since the outputs are registered, ``pix_ready`` and the valids are low from the first edge in reset, and a
+partner reset by ``rst_n`` sees them low at every later edge while ``rst_n`` is low and at the first three
+edges after it rises. When the fall is taken only at the second edge, the partner sees them low from the edge
+after it, which for a reset of two cycles is the first edge after ``rst_n`` rises, so a partner never sees
+them high once its own reset has ended. A core reset of a single cycle reaches the tiles one cycle after the top, so a result
+loaded in that cycle could leave as a stale code.
 
 A core reset alone clears the input and decoded-tile buffers, the candidate pipeline, the AXI4 state, every
 counter and status bit, and closes both frames. In reset, ``pix_ready``, ``smp_valid``, ``enc_axi_awvalid``,
@@ -392,18 +414,20 @@ abandoned on both sides, as AXI4 defines for ARESETn. The APB registers keep the
 them again after its reset. Since both frames are closed, no beat is taken and no code is read until software
 starts a frame. A start can be lost if the core is reset after its copy was taken and before the core captured
 it, so after a core reset software checks ``STATUS.ENC_OPEN`` and ``DEC_OPEN`` and starts again. A copy that
-the APB side loads in the first three ``pclk`` cycles of a core reset is never captured either, so a start
-that was still pending when the reset took effect can be lost in the same way.
+the APB side loads in the first three ``pclk`` cycles after a core reset takes effect is never captured
+either, also when the reset ends within those cycles, so a start that was still pending when the reset took
+effect can be lost in the same way.
 
 A clear of a ``STATUS`` error bit is lost in the same cases as a start. Its copy is not loaded again, because
 the pending bit was cleared at the load, but the reset has already cleared the bit, so there is nothing left
-to clear. A clear that is still pending after those first cycles, or that is written while the core is in
-reset, is taken with the first copy after the reset. No error can be set before that copy is captured,
+to clear. A clear that is still pending after those first cycles, or that is written after them while the
+core is in reset, is taken with the first copy after the reset. No error can be set before that copy is captured,
 because both frames are closed, so whether such a clear is lost or taken cannot be seen at the registers.
 
-While the core is in reset the snapshot is not refreshed. ``STATUS`` and the counters keep reading the values
-from before the reset for as long as it lasts, and read their reset values within 40 ``pclk`` cycles after it
-ends.
+A core reset does not cut short a transfer of the snapshot. A copy of the status and counters that the core
+held before the reset is still taken by the APB side, and the core loads no new copy while it is in reset.
+``STATUS`` and the counters therefore keep reading values from before the reset for as long as it lasts, and
+read their reset values within 40 ``pclk`` cycles after it ends.
 
 An APB reset alone returns every register to its reset value and clears the snapshot, any pending start and
 any pending clear. A clear or start already loaded into the held copy is still captured by the core, so a

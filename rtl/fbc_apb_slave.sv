@@ -22,6 +22,7 @@ module fbc_apb_slave (
   output logic [21:0] enc_count,
   output logic [21:0] dec_count,
   output logic [1:0]  start_write,
+  output logic [2:0]  status_clear_write,
 
   input  logic [4:0]  snapshot_status,
   input  logic [31:0] snapshot_enc_tiles,
@@ -47,7 +48,7 @@ module fbc_apb_slave (
   assign in_window = (apb_paddr[11:6] == 6'd0) && (apb_paddr[1:0] == 2'd0);
   assign index = apb_paddr[5:2];
   assign mapped = in_window && (index <= 4'd14);
-  assign writable = in_window && (index <= 4'd3 || (index >= 4'd12 && index <= 4'd14));
+  assign writable = in_window && (index <= 4'd4 || (index >= 4'd12 && index <= 4'd14));
   assign access_error = apb_pwrite ? !writable : !mapped;
 
   always_comb begin
@@ -119,5 +120,8 @@ module fbc_apb_slave (
 
   // START is not stored here. Its bits become pending starts in the configuration pull.
   assign start_write = (write_enable && index == 4'd14) ? apb_pwdata[1:0] : 2'b00;
+
+  // STATUS is not stored here either. A 1 in bits 2:0 becomes a pending clear in the configuration pull.
+  assign status_clear_write = (write_enable && index == 4'd4) ? apb_pwdata[2:0] : 3'b000;
 
 endmodule

@@ -2,7 +2,8 @@
 // The core raises request, the APB side loads a held copy of its registers and raises acknowledge,
 // and the core captures the copy once it sees acknowledge, then drops request and starts over.
 // The held copy changes only when acknowledge rises, so it is stable whenever the core samples it.
-// A START write rides on the next copy as a pending start and gives a one-cycle pulse in the core.
+// A START write rides on the next copy as a pending start and gives a one-cycle pulse in the core,
+// and a STATUS write rides the same way as a pending clear of the error bits.
 module fbc_config_pull (
   input  logic        pclk,
   input  logic        prst,
@@ -13,6 +14,7 @@ module fbc_config_pull (
   input  logic [21:0] enc_count,
   input  logic [21:0] dec_count,
   input  logic [1:0]  start_write,
+  input  logic [2:0]  status_clear_write,
 
   input  logic        clk,
   input  logic        rst,
@@ -24,7 +26,8 @@ module fbc_config_pull (
   output logic [21:0] cfg_enc_count,
   output logic [21:0] cfg_dec_count,
   output logic        cfg_enc_start,
-  output logic        cfg_dec_start
+  output logic        cfg_dec_start,
+  output logic [2:0]  cfg_status_clear
 );
 
   logic        request;
@@ -34,6 +37,7 @@ module fbc_config_pull (
   logic        copy_load;
   logic        capture;
   logic [1:0]  start_pending;
+  logic [2:0]  clear_pending;
   logic [1:0]  held_ctrl;
   logic [7:0]  held_cand_en;
   logic [21:0] held_enc_base;
@@ -41,6 +45,7 @@ module fbc_config_pull (
   logic [21:0] held_enc_count;
   logic [21:0] held_dec_count;
   logic [1:0]  held_start;
+  logic [2:0]  held_clear;
 
   // APB side
   // The synchronizers are never reset, so that either side sees the true state of the other
@@ -73,6 +78,7 @@ module fbc_config_pull (
       held_enc_count <= enc_count;
       held_dec_count <= dec_count;
       held_start <= start_pending;
+      held_clear <= clear_pending;
     end
   end
 
@@ -84,6 +90,15 @@ module fbc_config_pull (
       start_pending <= 2'b00;
     end else begin
       start_pending <= (copy_load ? 2'b00 : start_pending) | start_write;
+    end
+  end
+
+  // Pending clears of STATUS bits 2:0, taken like the starts
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      clear_pending <= 3'b000;
+    end else begin
+      clear_pending <= (copy_load ? 3'b000 : clear_pending) | status_clear_write;
     end
   end
 
@@ -129,6 +144,14 @@ module fbc_config_pull (
     end else begin
       cfg_enc_start <= capture && held_start[0];
       cfg_dec_start <= capture && held_start[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_status_clear <= 3'b000;
+    end else begin
+      cfg_status_clear <= capture ? held_clear : 3'b000;
     end
   end
 

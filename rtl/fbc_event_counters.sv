@@ -10,6 +10,7 @@ module fbc_event_counters (
   input  logic        ev_frame_error,
   input  logic        ev_bresp_error,
   input  logic        ev_rresp_error,
+  input  logic [2:0]  status_clear,
   output logic [4:0]  status,
   output logic [31:0] enc_tiles,
   output logic [31:0] enc_codes,
@@ -65,13 +66,14 @@ module fbc_event_counters (
   end
 
   // Sticky errors and frame state
+  // A clear and an error of one kind in the same cycle leave the bit set.
   always_ff @(posedge clk) begin
     if (rst) begin
       status <= 5'd0;
     end else begin
-      status[0] <= status[0] || frame_error_seen;
-      status[1] <= status[1] || bresp_error_seen;
-      status[2] <= status[2] || rresp_error_seen;
+      status[0] <= (status[0] && !status_clear[0]) || frame_error_seen;
+      status[1] <= (status[1] && !status_clear[1]) || bresp_error_seen;
+      status[2] <= (status[2] && !status_clear[2]) || rresp_error_seen;
       status[3] <= enc_open;
       status[4] <= dec_open;
     end

@@ -43,6 +43,8 @@ module fbc_regs (
   logic [21:0] enc_count;
   logic [21:0] dec_count;
   logic [1:0]  start_write;
+  logic [2:0]  status_clear_write;
+  logic [2:0]  status_clear;
 
   logic [4:0]  status;
   logic [31:0] enc_tiles;
@@ -78,6 +80,7 @@ module fbc_regs (
     .enc_count(enc_count),
     .dec_count(dec_count),
     .start_write(start_write),
+    .status_clear_write(status_clear_write),
     .snapshot_status(snapshot_status),
     .snapshot_enc_tiles(snapshot_enc_tiles),
     .snapshot_enc_codes(snapshot_enc_codes),
@@ -97,6 +100,7 @@ module fbc_regs (
     .enc_count(enc_count),
     .dec_count(dec_count),
     .start_write(start_write),
+    .status_clear_write(status_clear_write),
     .clk(clk),
     .rst(rst),
     .cfg_enc_en(cfg_enc_en),
@@ -107,7 +111,8 @@ module fbc_regs (
     .cfg_enc_count(cfg_enc_count),
     .cfg_dec_count(cfg_dec_count),
     .cfg_enc_start(cfg_enc_start),
-    .cfg_dec_start(cfg_dec_start)
+    .cfg_dec_start(cfg_dec_start),
+    .cfg_status_clear(status_clear)
   );
 
   fbc_event_counters u_event_counters (
@@ -121,6 +126,7 @@ module fbc_regs (
     .ev_frame_error(ev_frame_error),
     .ev_bresp_error(ev_bresp_error),
     .ev_rresp_error(ev_rresp_error),
+    .status_clear(status_clear),
     .status(status),
     .enc_tiles(enc_tiles),
     .enc_codes(enc_codes),

@@ -10,11 +10,10 @@ module fbc_reset_sync #(
 
   logic released;
 
-  fbc_sync u_sync (
+  fbc_reset_synchronizer u_sync (
     .clk      (clk),
-    .rst      (1'b0),
-    .async_in (reset_n),
-    .sync_out (released)
+    .reset_n  (reset_n),
+    .released (released)
   );
 
   assign reset = !released;

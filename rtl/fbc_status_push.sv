@@ -2,6 +2,9 @@
 // The core loads a held copy of its counters as it raises request, the APB side copies it into the
 // snapshot and raises acknowledge, and the core drops request once it sees acknowledge. The held copy
 // is loaded only while both handshake signals are low, so it is stable whenever the APB side samples it.
+// A core reset never cuts a handshake short: the APB side may already have seen request, so the core
+// waits for acknowledge as usual and only holds off the next load. The handshake restarts from idle
+// on an APB reset, which the core side sees through a synchronizer.
 module fbc_status_push (
   input  logic        clk,
   input  logic        rst,
@@ -28,6 +31,7 @@ module fbc_status_push (
   logic        request_seen;
   logic        acknowledge;
   logic        acknowledge_seen;
+  logic        apb_reset_seen;
   logic        load;
   logic [4:0]  held_status;
   logic [31:0] held_enc_tiles;
@@ -39,7 +43,7 @@ module fbc_status_push (
 
   // Core side
   // The synchronizers are never reset, so that either side sees the true state of the other
-  // after its own reset and the handshake restarts from idle.
+  // after a reset.
   fbc_sync u_acknowledge_sync (
     .clk(clk),
     .rst(1'b0),
@@ -47,10 +51,19 @@ module fbc_status_push (
     .sync_out(acknowledge_seen)
   );
 
-  assign load = !rst && !request && !acknowledge_seen;
+  fbc_sync u_apb_reset_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .async_in(prst),
+    .sync_out(apb_reset_seen)
+  );
 
+  assign load = !rst && !apb_reset_seen && !request && !acknowledge_seen;
+
+  // An APB reset lasts at least three pclk cycles, and this side drops request within three clk cycles
+  // of its start, so the APB side's request synchronizer is empty again before it leaves reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (apb_reset_seen) begin
       request <= 1'b0;
     end else if (load) begin
       request <= 1'b1;
@@ -108,5 +121,14 @@ module fbc_status_push (
       snapshot_rresp_errors <= held_rresp_errors;
     end
   end
+
+  // The held copy changes only while request is low, so the APB side must never copy it then.
+`ifndef SYNTHESIS
+  always @(posedge pclk) begin
+    if (!prst && request_seen && !acknowledge) begin
+      assert (request);
+    end
+  end
+`endif
 
 endmodule

@@ -149,11 +149,10 @@ module fbc_top (
     .reset_copy (tile_reset)
   );
 
-  fbc_sync u_apb_reset_sync (
+  fbc_reset_synchronizer u_apb_reset_sync (
     .clk      (apb_clock),
-    .rst      (1'b0),
-    .async_in (presetn),
-    .sync_out (apb_released)
+    .reset_n  (presetn),
+    .released (apb_released)
   );
 
   assign apb_reset = !apb_released;

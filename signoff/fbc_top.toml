@@ -89,25 +89,25 @@ reason = "the ports use one AXI ID and count their beats, so RID, BID and RLAST 
 # Clock-domain crossings of the functional mode
 [[crossing]]
 scheme = "synchroniser"
-from = ["fbc_config_pull_100_reg_12", "fbc_config_pull_57_reg_1012", "fbc_status_push_52_reg_984", "fbc_status_push_82_reg_905"]
-reason = "the request and acknowledge toggles of the configuration and status handshakes, each into a two-flop fbc_sync; the names are the final netlist's"
+from = ["fbc_config_pull_115_reg_423", "fbc_config_pull_62_reg_4", "fbc_status_push_65_reg_983", "fbc_status_push_95_reg_3", "apb_released_reg"]
+reason = "the request and acknowledge toggles of the configuration and status handshakes, and the APB reset into the status push's core side, each into a two-flop fbc_sync; the names are the final netlist's"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.u_sync.first_stage_reg"]
-reason = "the core reset pin, asynchronous, into its reset synchronizer"
+to = ["u_core_reset.u_sync.first_stage_reg", "u_core_reset.released_reg"]
+reason = "the core reset pin, asynchronous, clears both flops of its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb_reset_sync.first_stage_reg"]
-reason = "the APB reset pin, asynchronous, into its reset synchronizer"
+to = ["u_apb_reset_sync.first_stage_reg", "apb_released_reg"]
+reason = "the APB reset pin, asynchronous, clears both flops of its reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_status_push.held_bresp_errors[*]_reg", "u_regs.u_status_push.held_dec_tiles[*]_reg", "u_regs.u_status_push.held_enc_codes[*]_reg", "u_regs.u_status_push.held_enc_tiles[*]_reg", "u_regs.u_status_push.held_frame_errors[*]_reg", "u_regs.u_status_push.held_rresp_errors[*]_reg", "u_regs.u_status_push.held_status[*]_reg"]
-reason = "status words held still in the core domain for the whole handshake; the APB side loads them on its synchronized request"
+reason = "status words held still in the core domain for the whole handshake, across a core reset too (an assertion in fbc_status_push checks that the APB side copies only while request is high); the APB side loads them on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -118,11 +118,6 @@ reason = "configuration words held still in the APB domain for the whole handsha
 scheme = "static"
 from = ["u_tile_*.res_code[115]", "u_tile_*.res_code[116]", "u_tile_*.res_code[117]", "u_tile_*.res_code[118]", "u_tile_*.res_code[119]", "u_tile_*.res_code[120]", "u_tile_*.res_code[121]", "u_tile_*.res_code[122]", "u_tile_*.res_code[123]", "u_tile_*.res_code[124]", "u_tile_*.res_code[125]", "u_tile_*.res_code[126]", "u_tile_*.res_code[127]"]
 reason = "tied low inside fbc_tile: the code bits above the widest payload are zero (doc/spec.rst, Code layout), and the tile's netlist drives them from TIELO cells"
-
-[[coverage.exclude]]
-module = "fbc_apb_slave"
-text = ["default: ;"]
-reason = "a write reaches the case only at one of the four writable offsets, each with its own item, so the default item is never taken"
 
 # Supply bumps 50 um apart in two rows for each rail, fed on the M9 strap under each bump (written by
 # scripts/top_power_sources.py from the grid stage)

@@ -43,6 +43,9 @@ module fbc_axi_read_slave
   int          r_gap_percent = 0;
   int          r_error_beat [4] = '{-1, -1, -1, -1};
   logic [1:0]  r_error_resp [4] = '{2'b10, 2'b10, 2'b10, 2'b10};
+  int          r_error_percent = 0;
+  int          r_error_next = 0;
+  logic        r_hold = 1'b0;
   logic [31:0] random_state = 32'h1;
 
   // Starts written by the test. Until start_deadline, tiles of the old frame may still begin.
@@ -190,7 +193,7 @@ module fbc_axi_read_slave
       if (rvalid && rready)
         next_r = r_count + 1;
       if (!rvalid || rready) begin
-        if (r_due.size() > 0 && r_due[0] <= int'(cycle) && !chance(random_state, r_gap_percent)) begin
+        if (r_due.size() > 0 && r_due[0] <= int'(cycle) && !r_hold && !chance(random_state, r_gap_percent)) begin
           rvalid <= 1'b1;
           rdata <= beat_code(next_r);
           rlast <= next_r % 4 == 3;
@@ -200,6 +203,14 @@ module fbc_axi_read_slave
               rresp <= r_error_resp[e];
               r_errors_sent <= r_errors_sent + 1;
             end
+
+          // Errors asked for by the test, the next ones or a share of all
+          if (r_error_next > 0 || (r_error_percent > 0 && chance(random_state, r_error_percent))) begin
+            rresp <= 2'b10;
+            r_errors_sent <= r_errors_sent + 1;
+            if (r_error_next > 0)
+              r_error_next <= r_error_next - 1;
+          end
           if (next_r % 4 == 3)
             void'(r_due.pop_front());
         end else begin

@@ -67,6 +67,9 @@ module fbc_axi_write_slave
   int          b_hold_max = 0;
   int          b_error_burst [4] = '{-1, -1, -1, -1};
   logic [1:0]  b_error_resp [4] = '{2'b10, 2'b10, 2'b10, 2'b10};
+  int          b_error_percent = 0;
+  int          b_error_next = 0;
+  logic        b_hold = 1'b0;
   logic [31:0] random_state = 32'h1;
 
   // Progress
@@ -199,7 +202,7 @@ module fbc_axi_write_slave
       if (bvalid && bready)
         next_b = b_count + 1;
       if (!bvalid || bready) begin
-        if (b_due.size() > 0 && b_due[0] <= int'(cycle)) begin
+        if (b_due.size() > 0 && b_due[0] <= int'(cycle) && !b_hold) begin
           void'(b_due.pop_front());
           bvalid <= 1'b1;
           bresp <= 2'b00;
@@ -208,6 +211,14 @@ module fbc_axi_write_slave
               bresp <= b_error_resp[e];
               b_errors_sent <= b_errors_sent + 1;
             end
+
+          // Errors asked for by the test, the next ones or a share of all
+          if (b_error_next > 0 || (b_error_percent > 0 && chance(random_state, b_error_percent))) begin
+            bresp <= 2'b10;
+            b_errors_sent <= b_errors_sent + 1;
+            if (b_error_next > 0)
+              b_error_next <= b_error_next - 1;
+          end
         end else begin
           bvalid <= 1'b0;
         end

@@ -56,7 +56,18 @@ module fbc_pixel_source
       FRAME_EARLY_LAST:   return tile_cut[index] + 1;
       FRAME_MISSING_LAST: return 256 + tile_cut[index];
       FRAME_ABANDONED:    return tile_cut[index];
+      FRAME_LAST_RUN:     return tile_cut[index];
       default:            return 256;
+    endcase
+  endfunction
+
+  // Beats that the port must count as framing errors
+  function automatic logic framing_error(int index, int position);
+    case (tile_framing[index])
+      FRAME_EARLY_LAST:   return position == tile_cut[index];
+      FRAME_MISSING_LAST: return position == 255;
+      FRAME_LAST_RUN:     return 1'b1;
+      default:            return 1'b0;
     endcase
   endfunction
 
@@ -72,6 +83,8 @@ module fbc_pixel_source
   endfunction
 
   function automatic logic beat_last(int index, int position);
+    if (tile_framing[index] == FRAME_LAST_RUN)
+      return 1'b1;
     return tile_framing[index] != FRAME_ABANDONED && position == tile_length(index) - 1;
   endfunction
 

@@ -150,24 +150,15 @@ module fbc_tb;
     .scan_out        (scan_out)
   );
 
-  // Link partners, all reset by rst_n like the core. They take it through two flops, as the core
-  // does, so that both sides enter and leave reset at the same edges also when rst_n is low for
-  // only two cycles.
-  logic [1:0]   link_reset_sync = 2'b00;
-  logic         link_rst_n;
-
-  always_ff @(posedge clk)
-    link_reset_sync <= {link_reset_sync[0], rst_n};
-
-  assign link_rst_n = link_reset_sync[1];
-
+  // Link partners, all reset by rst_n itself. They take the reset at the same edge as the top and
+  // leave it two edges before the top does.
   logic         source_valid;
   logic [127:0] source_data;
   logic         source_last;
 
   fbc_pixel_source source (
     .clk       (clk),
-    .rst_n     (link_rst_n),
+    .rst_n     (rst_n),
     .cycle     (cycle),
     .pix_valid (source_valid),
     .pix_ready (pix_ready),
@@ -194,7 +185,7 @@ module fbc_tb;
 
   fbc_sampler_sink sink (
     .clk             (clk),
-    .rst_n           (link_rst_n),
+    .rst_n           (rst_n),
     .cycle           (cycle),
     .smp_valid       (smp_valid),
     .smp_ready       (smp_ready),
@@ -206,7 +197,7 @@ module fbc_tb;
 
   fbc_axi_write_slave writer (
     .clk     (clk),
-    .rst_n   (link_rst_n),
+    .rst_n   (rst_n),
     .cycle   (cycle),
     .awid    (awid),
     .awaddr  (awaddr),
@@ -228,7 +219,7 @@ module fbc_tb;
 
   fbc_axi_read_slave reader (
     .clk     (clk),
-    .rst_n   (link_rst_n),
+    .rst_n   (rst_n),
     .cycle   (cycle),
     .arid    (arid),
     .araddr  (araddr),
@@ -307,19 +298,20 @@ module fbc_tb;
       finish_run();
     end
 
-  // Core outputs in and out of reset. The core reset acts within three cycles of rst_n falling and
-  // ends three cycles after it rises, so outputs are judged from the fifth edge on.
-  int core_fall_edges = 0;
-  int core_rise_edges = 0;
+  // Core outputs in and out of reset. The top takes the reset at the first edge at which rst_n is
+  // low and keeps it to the second edge after rst_n rises, so every handshake output that an edge
+  // shows is low when rst_n was low at any of the three edges before. The tiles leave reset one
+  // edge after the top, so outputs are judged as running from the fifth edge after the rise.
+  logic [2:0] reset_edges = 3'b000;
+  int         core_rise_edges = 0;
 
   always_ff @(posedge clk) begin
-    core_fall_edges <= rst_n ? 0 : core_fall_edges + 1;
+    reset_edges <= {reset_edges[1:0], !rst_n};
     core_rise_edges <= rst_n ? core_rise_edges + 1 : 0;
 
-    if (!rst_n && core_fall_edges >= 4
-        && {pix_ready, smp_valid, awvalid, wvalid, bready, arvalid, rready} !== 7'b0)
-      fail($sformatf("in reset: pix_ready %b smp_valid %b awvalid %b wvalid %b bready %b arvalid %b rready %b",
-                     pix_ready, smp_valid, awvalid, wvalid, bready, arvalid, rready));
+    if (reset_edges != 3'b000 && {pix_ready, smp_valid, awvalid, wvalid, bready, arvalid, rready} !== 7'b0)
+      fail($sformatf("rst_n low at the last three edges %b: pix_ready %b smp_valid %b awvalid %b wvalid %b bready %b arvalid %b rready %b",
+                     reset_edges, pix_ready, smp_valid, awvalid, wvalid, bready, arvalid, rready));
 
     if (rst_n && core_rise_edges >= 4) begin
       if ($isunknown({pix_ready, smp_valid, awvalid, wvalid, bready, arvalid, rready}))
@@ -359,7 +351,7 @@ module fbc_tb;
   int enc_frame_end = 0;
 
   always @(posedge clk) begin
-    if (!link_rst_n) begin
+    if (!rst_n) begin
       enc_lasts = 0;
       enc_frame_end = 0;
     end else if (pix_valid && pix_ready) begin
@@ -370,6 +362,13 @@ module fbc_tb;
         enc_lasts++;
     end
   end
+
+  // Last cycle in which a pixel beat was taken
+  int pix_beat_cycle = 0;
+
+  always @(posedge clk)
+    if (pix_valid && pix_ready)
+      pix_beat_cycle = int'(cycle);
 
   // Pixel port waits with the source valid. A wait ends in a slot handover, and a wait longer than
   // a slot's reading time ends in one that a stall held back.
@@ -431,6 +430,7 @@ module fbc_tb;
       REG_DEC_BASE:  dec_base_written = data & 32'hFFFF_FC00;
       REG_ENC_COUNT: enc_count_written = int'(data & COUNT_MASK);
       REG_DEC_COUNT: dec_count_written = int'(data & COUNT_MASK);
+      REG_STATUS:    note_clear(data, apb.snapshot_edge + 1);
       default: ;
     endcase
   endtask
@@ -497,11 +497,215 @@ module fbc_tb;
     apb_check(REG_RRESP_ERRORS, rresp_errors, "RRESP_ERRORS");
   endtask
 
+  // Error events at the ports and STATUS clears, in pclk edges (apb.edges). A write ends at the
+  // edge after its snapshot_edge, and a read returns the snapshot as it was at its snapshot_edge.
+  // A core reset drops the events before it.
+  typedef struct {
+    int kind;
+    int pclk_edge;
+    int clk_cycle;
+  } error_event_t;
+
+  error_event_t error_log [$];
+  int   edge_cycle [int];
+  int   clear_edge [3] = '{-1000, -1000, -1000};
+  int   sure_clear_edge [3] = '{-1000, -1000, -1000};
+  logic core_held = 1'b1;
+  int   core_ready_edge = 0;
+  int   apb_ready_edge = 0;
+  int   rule_reads [3][2] = '{'{0, 0}, '{0, 0}, '{0, 0}};
+
+  always @(posedge clk) begin
+    logic [2:0] seen;
+    seen[0] = pix_valid && pix_ready && source.framing_error(source.tile, source.beat);
+    seen[1] = bvalid && bready && bresp !== 2'b00;
+    seen[2] = rvalid && rready && rresp !== 2'b00;
+    for (int n = 0; n < 3; n++)
+      if (rst_n && seen[n])
+        error_log.push_back('{n, apb.edges, int'(cycle)});
+  end
+
+  always @(posedge apb_clock)
+    edge_cycle[apb.edges + 1] = int'(cycle);
+
+  // The core reset ends at the second clk edge after rst_n rises, so within two pclk edges
+  int core_fall_edge = -1000;
+
+  always @(negedge rst_n) begin
+    core_held = 1'b1;
+    core_fall_edge = apb.edges;
+    error_log.delete();
+  end
+
+  always @(posedge rst_n) begin
+    core_held = 1'b0;
+    core_ready_edge = apb.edges + 2;
+  end
+
+  // An APB reset may drop a clear written in the 40 cycles before it, and empties the snapshot
+  always @(negedge presetn)
+    foreach (sure_clear_edge[n])
+      if (sure_clear_edge[n] >= apb.edges - WRITE_CYCLES - 2)
+        sure_clear_edge[n] = -1000;
+
+  always @(posedge presetn)
+    apb_ready_edge = apb.edges + 4;
+
+  function automatic int error_count(int n);
+    int count = 0;
+    foreach (error_log[i])
+      if (error_log[i].kind == n)
+        count++;
+    return count;
+  endfunction
+
+  // Edge of error i of kind n, the last one for -1, or -1000 where there is none
+  function automatic int error_edge(int n, int index = -1);
+    int count = 0;
+    int found = -1000;
+    foreach (error_log[i])
+      if (error_log[i].kind == n) begin
+        if (count == index)
+          return error_log[i].pclk_edge;
+        found = error_log[i].pclk_edge;
+        count++;
+      end
+    return index < 0 ? found : -1000;
+  endfunction
+
+  function automatic void note_clear(logic [31:0] data, int write_edge);
+    for (int n = 0; n < 3; n++)
+      if (data[n]) begin
+        clear_edge[n] = write_edge;
+        sure_clear_edge[n] = write_edge;
+      end
+  endfunction
+
+  // Error bit n in a read of the snapshot at edge s: 1, 0, or -1 where the rules allow either.
+  // An error sets the bit for sure when it came more than 40 cycles after the last clear and 40
+  // cycles before the read. The bit is 0 for sure 80 cycles after a clear with no error since, or
+  // 40 cycles after a core reset with no error since. A clear written before a core reset ended
+  // can't touch the errors after it, since those need a start that is captured with it or later.
+  function automatic int error_bit_rule(int n, int s);
+    int last_clear;
+    if (core_held || s < core_ready_edge + SNAPSHOT_CYCLES || s < apb_ready_edge + SNAPSHOT_CYCLES)
+      return -1;
+    last_clear = clear_edge[n] < core_ready_edge - 1 ? -1000 : clear_edge[n];
+    foreach (error_log[i])
+      if (error_log[i].kind == n && error_log[i].pclk_edge > last_clear + WRITE_CYCLES + 1
+          && error_log[i].pclk_edge + SNAPSHOT_CYCLES + 1 <= s)
+        return 1;
+    if (error_count(n) == 0)
+      return 0;
+    if (error_edge(n) < sure_clear_edge[n] - 1
+        && s >= sure_clear_edge[n] + CLEAR_CYCLES && s >= core_ready_edge + CLEAR_CYCLES)
+      return 0;
+    return -1;
+  endfunction
+
+  // An error counter read at edge s counts every event 40 cycles old and none yet to come
+  function automatic logic counter_in_bounds(int n, int s, logic [31:0] value, output int low, output int high);
+    low = 0;
+    high = 0;
+    foreach (error_log[i])
+      if (error_log[i].kind == n) begin
+        if (error_log[i].pclk_edge + SNAPSHOT_CYCLES + 1 <= s)
+          low++;
+        high++;
+      end
+    if (core_held || s < core_ready_edge + SNAPSHOT_CYCLES || s < apb_ready_edge + SNAPSHOT_CYCLES)
+      return 1'b1;
+    return int'(value) >= low && int'(value) <= high;
+  endfunction
+
+  // STATUS read held to the rules; bits 31:5 are 0
+  task automatic read_status(output logic [31:0] data);
+    logic error;
+    int   rule;
+    apb.transfer(1'b0, REG_STATUS, 32'h0, data, error);
+    if (error !== 1'b0)
+      fail("read of STATUS ended with pslverr");
+    if (data[31:5] !== '0)
+      fail($sformatf("STATUS read %h, bits 31:5 set", data));
+    for (int n = 0; n < 3; n++) begin
+      rule = error_bit_rule(n, apb.snapshot_edge);
+      if (rule >= 0) begin
+        rule_reads[n][rule]++;
+        if (data[n] !== rule[0])
+          fail($sformatf("STATUS bit %0d read %b at pclk edge %0d, expected %0d (last clear at %0d, %0d errors since the core reset, the last at %0d)",
+                         n, data[n], apb.snapshot_edge, rule, clear_edge[n], error_count(n),
+                         error_edge(n)));
+      end
+    end
+  endtask
+
+  localparam logic [11:0] ERROR_COUNTERS [3] = '{REG_FRAME_ERRORS, REG_BRESP_ERRORS, REG_RRESP_ERRORS};
+
+  task automatic read_error_counter(int n, output logic [31:0] data);
+    logic error;
+    int   low;
+    int   high;
+    apb.transfer(1'b0, ERROR_COUNTERS[n], 32'h0, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("read of error counter %0d ended with pslverr", n));
+    if (!counter_in_bounds(n, apb.snapshot_edge, data, low, high))
+      fail($sformatf("error counter %0d read %0d at pclk edge %0d, expected %0d to %0d", n, data, apb.snapshot_edge,
+                     low, high));
+  endtask
+
+  task automatic check_error_counters();
+    logic [31:0] data;
+    for (int n = 0; n < 3; n++)
+      read_error_counter(n, data);
+  endtask
+
+  // Read STATUS until error bit n reads the value, at most the given cycles after from_edge, and
+  // give the edge of the read that showed it
+  task automatic poll_error_bit(int n, logic value, int from_edge, int bound, string what, output int seen_edge);
+    logic [31:0] data;
+    forever begin
+      read_status(data);
+      if (data[n] === value) begin
+        seen_edge = apb.snapshot_edge;
+        break;
+      end
+      if (apb.snapshot_edge >= from_edge + bound) begin
+        fail($sformatf("%s: STATUS bit %0d still %b %0d pclk cycles on", what, n, data[n], apb.snapshot_edge - from_edge));
+        seen_edge = apb.snapshot_edge;
+        break;
+      end
+    end
+  endtask
+
+  // Clear the bits and read STATUS until each reads 0; the reads before the write show them set
+  int clear_latency_longest = 0;
+
+  task automatic clear_and_poll(logic [2:0] bits, string what);
+    logic [31:0] data;
+    int          write_edge;
+    int          seen_edge;
+    read_status(data);
+    if ((data[2:0] & bits) !== bits)
+      fail($sformatf("%s: STATUS read %h before the clear, expected bits %b set", what, data, bits));
+    apb_write(REG_STATUS, 32'(bits));
+    write_edge = apb.snapshot_edge + 1;
+    for (int n = 0; n < 3; n++)
+      if (bits[n]) begin
+        poll_error_bit(n, 1'b0, write_edge, CLEAR_CYCLES, what, seen_edge);
+        if (seen_edge - write_edge > clear_latency_longest)
+          clear_latency_longest = seen_edge - write_edge;
+      end
+  endtask
+
   // Start frames with the registers as written. An encoder start is written only while the pixel
   // source is quiet or the open frame has ended, and a source that waits for a start written in
   // mid-frame goes on only 40 pclk cycles later, so that no beat falls between the two frames.
+  // A copy loaded in the first three pclk cycles of a core reset is never captured, so the START
+  // write ends after them also when the reset was shorter.
   task automatic start_frames(logic [1:0] which);
-    wait (link_rst_n === 1'b1);
+    wait (rst_n === 1'b1);
+    while (apb.edges < core_fall_edge + 3)
+      @(posedge pclk);
     if (which[0])
       enc_frame_end = enc_lasts + enc_count_written;
     apb_write(REG_START, 32'(which));
@@ -539,7 +743,9 @@ module fbc_tb;
       writer.tile_address[writer.tile_count] = plan_base + 32'(1024 * plan_index);
       writer.tile_count++;
     end
-    if (framing != FRAME_ABANDONED)
+    if (framing == FRAME_LAST_RUN)
+      plan_index += cut;
+    else if (framing != FRAME_ABANDONED)
       plan_index++;
   endtask
 
@@ -666,22 +872,26 @@ module fbc_tb;
     check_counters(8, 512, 6, 0, 0, 0, 5'b0);
   endtask
 
-  // rst_n low at exactly the given number of rising edges of clk, back once the partners are out
+  // rst_n low at exactly the given number of rising edges of clk, back once the core is out. The
+  // plans are cleared in reset, because the partners leave it at the first edge after the rise.
   task automatic pulse_core_reset(int edges);
     @(negedge clk);
     rst_n = 1'b0;
     repeat (edges) @(negedge clk);
+    clear_plans();
     rst_n = 1'b1;
-    @(posedge link_rst_n);
+    repeat (3) @(posedge clk);
   endtask
 
   // Core reset alone in mid-traffic, then an access in the first cycle after it. A core reset
   // closes both frames, so each is started again once the reset is over.
   task automatic test_core_reset();
+    localparam int BUSY_RESETS = 16;
     int images [4] = '{5, 7, 8, 9};
     int trigger;
+    int length;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     plan_frame(32'h0100_0000);
     for (int t = 0; t < 6; t++)
       plan_tile(t, 'hFF);
@@ -818,6 +1028,51 @@ module fbc_tb;
       $display("core reset %0d cycles after a W beat at cycle %0d: code %0d", delay, cycle, writer.w_count);
       pulse_core_reset(2);
     end
+
+    // Resets of two to five cycles with both AXI4 ports busy: a write burst open with its next W
+    // beat waiting for wready, read data due, and sampler and pixel beats taken in the last eight
+    // cycles. rst_n falls and rises at a random point of the clk period. The first tile of each
+    // frame is written and decoded whole before the next reset.
+    writer.awready_percent = 80;
+    writer.wready_high = 1;
+    writer.wready_of = 2;
+    writer.b_latency_min = 1;
+    writer.b_latency_max = 40;
+    reader.arready_percent = 80;
+    reader.r_latency_min = 1;
+    reader.r_latency_max = 20;
+    reader.r_gap_percent = 10;
+    sink.ready_percent = 90;
+    apb_write(REG_ENC_COUNT, 3);
+    apb_write(REG_DEC_COUNT, 8);
+    for (int i = 0; i < BUSY_RESETS; i++) begin
+      length = 2 + i % 4;
+      plan_frame(32'hFFFF_0000);
+      for (int t = 0; t < 3; t++)
+        plan_tile((i + 5 * t) % 12, 'hFF);
+      source.tiles_released = 3;
+      sink.tile_goal = 8;
+      start_frames(START_ENC | START_DEC);
+      forever begin
+        @(negedge clk);
+        if (writer.w_count >= 64 && sink.tiles_done >= 1 && wvalid && !wready && reader.r_due.size() > 0
+            && int'(cycle) - pix_beat_cycle <= 8 && int'(cycle) - sink.last_accept_cycle <= 8)
+          break;
+      end
+      #(period_ns * draw(test_random, 5, 45) / 100.0);
+      rst_n = 1'b0;
+      $display("core reset of %0d cycles with both AXI4 ports busy at cycle %0d: code %0d waiting, %0d read bursts due, pixel tile %0d beat %0d, sampler tile %0d beat %0d",
+               length, cycle, writer.w_count, reader.r_due.size(), source.tile, source.beat, sink.tiles_done,
+               sink.beat);
+      repeat (length) @(posedge clk);
+      clear_plans();
+      #(period_ns * draw(test_random, 5, 95) / 100.0);
+      rst_n = 1'b1;
+      repeat (3) @(posedge clk);
+    end
+    sink.tile_goal = 1;
+    apb_write(REG_ENC_COUNT, 2);
+    apb_write(REG_DEC_COUNT, 1);
 
     // Tile indices from 0 again after the last
     clear_plans();
@@ -969,7 +1224,7 @@ module fbc_tb;
       fail($sformatf("%0d read error beats sent, expected 3", reader.r_errors_sent));
     check_counters(5, 320, 2, 4, 2, 3, STATUS_FRAME_ERR | STATUS_BRESP_ERR | STATUS_RRESP_ERR);
 
-    // Status and counters clear only with a core reset
+    // Status and counters clear with a core reset
     @(negedge clk);
     rst_n = 1'b0;
     clear_plans();
@@ -1382,7 +1637,7 @@ module fbc_tb;
   task automatic test_registers();
     logic [11:0] unmapped [10] = '{12'h03A, 12'h03C, 12'h040, 12'h100, 12'h204, 12'h408, 12'h80C, 12'hFFC,
                                    12'h001, 12'h006};
-    logic [11:0] read_only [8] = '{REG_STATUS, REG_ENC_TILES, REG_ENC_CODES, REG_DEC_TILES, REG_FRAME_ERRORS,
+    logic [11:0] read_only [7] = '{REG_ENC_TILES, REG_ENC_CODES, REG_DEC_TILES, REG_FRAME_ERRORS,
                                    REG_BRESP_ERRORS, REG_RRESP_ERRORS, REG_ID};
     int          reads;
 
@@ -1450,6 +1705,11 @@ module fbc_tb;
     apb_check(REG_DEC_COUNT, 32'h001A_5A5A, "DEC_COUNT");
     apb_write(REG_START, 32'h0);
     apb_check(REG_START, 32'h0, "START");
+
+    // STATUS takes a write without an error, and its bits stay 0
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    wait_pclk(CLEAR_CYCLES);
+    apb_check(REG_STATUS, 32'h0, "STATUS after a write");
 
     // Read-only and unmapped addresses
     foreach (read_only[i])
@@ -1568,6 +1828,566 @@ module fbc_tb;
     apb_check(REG_CAND_EN, 32'hC3, "CAND_EN after test mode");
   endtask
 
+  // Frames for the STATUS runs: an encoder and a decoder frame far longer than the run, so that
+  // both stay open, and errors of each kind made at the ports on demand
+  int status_image = 0;
+
+  task automatic status_start(logic [31:0] enc_base, logic [31:0] dec_base);
+    plan_frame(enc_base);
+    plan_tile(0, 'hFF);
+    source.tiles_released = 1;
+    sink.tile_goal = 1;
+    start_up(8'hFF, enc_base, dec_base, 2'b11, COUNT_MASK, DECODE_TILES_MAX);
+    wait_encoder_done();
+    wait_decoder_done();
+  endtask
+
+  // One error of each kind asked for: a tile that ends on its first beat, a write response to the
+  // codes of a new tile, and a read beat of the next decoded tile
+  task automatic make_errors(logic [2:0] kinds);
+    int earlier [3];
+    for (int n = 0; n < 3; n++)
+      earlier[n] = error_count(n);
+    if (kinds[0])
+      plan_tile(0, 'hFF, FRAME_EARLY_LAST, 0);
+    if (kinds[1]) begin
+      writer.b_error_next = 1;
+      status_image = (status_image + 1) % 12;
+      plan_tile(status_image, 'hFF);
+    end
+    source.tiles_released = source.tile_count;
+    if (kinds[2]) begin
+      reader.r_error_next = 1;
+      sink.tile_goal++;
+    end
+    for (int n = 0; n < 3; n++)
+      while (kinds[n] && error_count(n) <= earlier[n])
+        @(posedge clk);
+  endtask
+
+  // Core reset of the given clk cycles in mid-traffic, then an APB access and a pixel beat in
+  // the first cycle after it. The source offers beat 0 of a new tile at once, which waits for the
+  // start. Both frames are started again with the registers as they are.
+  task automatic status_core_reset(int clk_cycles);
+    logic [31:0] data;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (clk_cycles) @(negedge clk);
+    clear_plans();
+    plan_frame(enc_base_written);
+    status_image = (status_image + 1) % 12;
+    plan_tile(status_image, 'hFF);
+    source.tiles_released = 1;
+    sink.tile_goal = 0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    read_status(data);
+    @(posedge clk);
+    if (pix_valid !== 1'b1)
+      fail("no pixel beat offered in the first cycle after the core reset");
+
+    // No error since the reset, so the bits read 0 within 40 cycles of its end
+    wait_pclk(SNAPSHOT_CYCLES + 2);
+    read_status(data);
+    if (data[2:0] !== 3'b000)
+      fail($sformatf("STATUS read %h 40 pclk cycles after a core reset", data));
+    if (source.beats_accepted != 0)
+      fail("pixel beat taken after a core reset with no encoder frame started");
+    start_frames(START_ENC | START_DEC);
+  endtask
+
+  // STATUS error bits cleared by writing 1: each bit alone, bits that a write leaves alone, reads
+  // with no write, two clears before one copy, clears at every phase of the copy handshake, and a
+  // new error after a clear
+  task automatic test_status_clear();
+    logic [31:0] data;
+    logic [31:0] first;
+    int          seen_edge;
+    int          write_edge;
+
+    watchdog_cycles = 60000;
+    status_start(32'h5000_0000, 32'h5100_0000);
+
+    // All three set, and reads change nothing
+    make_errors(3'b111);
+    wait_pclk(SNAPSHOT_CYCLES + 2);
+    read_status(first);
+    if (first !== 32'(STATUS_ERRORS | STATUS_ENC_OPEN | STATUS_DEC_OPEN))
+      fail($sformatf("STATUS read %h with every error bit set and both frames open", first));
+    for (int i = 0; i < 8; i++) begin
+      read_status(data);
+      if (data !== first)
+        fail($sformatf("STATUS read %h after %h with no write", data, first));
+    end
+
+    // Bits 4:3, bits 31:5 and 0 bits clear nothing, and the frames stay open
+    apb_write(REG_STATUS, 32'h0000_0018);
+    apb_write(REG_STATUS, 32'hFFFF_FFF8);
+    apb_write(REG_STATUS, 32'h0);
+    wait_pclk(CLEAR_CYCLES + 1);
+    read_status(data);
+    if (data !== first)
+      fail($sformatf("STATUS read %h after writes of 0 to bits 2:0, expected %h", data, first));
+
+    // Each bit alone, the others untouched
+    for (int n = 0; n < 3; n++) begin
+      clear_and_poll(3'(1 << n), $sformatf("clear of bit %0d alone", n));
+      wait_pclk(CLEAR_CYCLES + 1);
+      read_status(data);
+      if (data[4:0] !== ((STATUS_ERRORS << (n + 1)) & STATUS_ERRORS | STATUS_ENC_OPEN | STATUS_DEC_OPEN))
+        fail($sformatf("STATUS read %h after the clear of bit %0d", data, n));
+    end
+
+    // A new error sets a cleared bit again, and it stays set
+    make_errors(3'b111);
+    for (int n = 0; n < 3; n++)
+      poll_error_bit(n, 1'b1, error_edge(n), SNAPSHOT_CYCLES + 1, "error after a clear", seen_edge);
+    for (int i = 0; i < 3; i++) begin
+      wait_pclk(SNAPSHOT_CYCLES);
+      read_status(data);
+    end
+    check_error_counters();
+
+    // Two clears of one bit before a copy act once, so an error after them sets it
+    apb_write(REG_STATUS, 32'h7);
+    apb_write(REG_STATUS, 32'h7);
+    write_edge = apb.snapshot_edge + 1;
+    for (int n = 0; n < 3; n++)
+      poll_error_bit(n, 1'b0, write_edge, CLEAR_CYCLES, "two clears", seen_edge);
+    wait_pclk(CLEAR_CYCLES + 1);
+    read_status(data);
+    if (data[2:0] !== 3'b000)
+      fail($sformatf("STATUS read %h 80 pclk cycles after two clears", data));
+    make_errors(3'b111);
+    for (int i = 0; i < 3; i++) begin
+      wait_pclk(SNAPSHOT_CYCLES + 2);
+      read_status(data);
+      if (data[2:0] !== 3'b111)
+        fail($sformatf("STATUS read %h after errors that followed two clears", data));
+    end
+
+    // Clears at every phase of the copy handshake: each follows the read that saw the error by 0 to
+    // 15 pclk cycles, some right behind a CAND_EN write whose copy is on its way
+    for (int d = 0; d < 16; d++) begin
+      wait_pclk(WRITE_CYCLES + 2);
+      make_errors(3'(1 << d % 3));
+      poll_error_bit(d % 3, 1'b1, error_edge(d % 3), SNAPSHOT_CYCLES + 1, "error before a clear", seen_edge);
+      wait_pclk(d);
+      if (d % 4 == 3)
+        apb_write(REG_CAND_EN, 32'hFF);
+      clear_and_poll(3'(1 << d % 3), $sformatf("clear %0d pclk cycles after a read", d));
+    end
+
+    wait_encoder_done();
+    wait_pclk(SNAPSHOT_CYCLES + 2);
+    check_error_counters();
+    read_status(data);
+    $display("status clear: longest clear to a 0 read %0d pclk cycles, reads fixed by the rules %0d/%0d %0d/%0d %0d/%0d",
+             clear_latency_longest, rule_reads[0][0], rule_reads[0][1], rule_reads[1][0], rule_reads[1][1],
+             rule_reads[2][0], rule_reads[2][1]);
+  endtask
+
+  // Clears that race errors: errors in every cycle of the window in which the capture can fall, an
+  // error taken between the write and the capture, and clears in mid-traffic
+  task automatic test_status_race();
+    logic [31:0] data;
+    int          write_edge;
+    int          from_cycle;
+    int          to_cycle;
+    int          missed;
+    int          kind;
+    int          count;
+
+    watchdog_cycles = 60000;
+    status_start(32'h5800_0000, 32'h5900_0000);
+
+    // A run of 400 lasts is a framing error in each cycle. The core captures the clear within 40
+    // pclk cycles of the write, in a cycle that the ports don't show, so the run covers the
+    // write's end and the 42 cycles after it. In the capture cycle the set wins, so the bit never
+    // reads 0.
+    for (int trial = 0; trial < 3; trial++) begin
+      wait_pclk(WRITE_CYCLES + 2);
+      count = error_count(0);
+      plan_tile(0, 'hFF, FRAME_LAST_RUN, 400);
+      source.tiles_released = source.tile_count;
+      while (error_count(0) < count + 20 + 8 * trial)
+        @(posedge clk);
+      read_status(data);
+      apb_write(REG_STATUS, 32'h1);
+      write_edge = apb.snapshot_edge + 1;
+      while (source.tile < source.tile_count || apb.edges < error_edge(0) + SNAPSHOT_CYCLES + 2) begin
+        read_status(data);
+        if (data[0] !== 1'b1)
+          fail($sformatf("FRAME_ERR read 0 with framing errors in every cycle, %0d pclk cycles after its clear",
+                         apb.snapshot_edge - write_edge));
+      end
+
+      // Every cycle of the window carried an error
+      from_cycle = edge_cycle[write_edge];
+      to_cycle = edge_cycle[write_edge + WRITE_CYCLES + 2];
+      missed = to_cycle - from_cycle + 1;
+      foreach (error_log[i])
+        if (error_log[i].kind == 0 && error_log[i].clk_cycle >= from_cycle && error_log[i].clk_cycle <= to_cycle)
+          missed--;
+      if (missed > 0)
+        fail($sformatf("no framing error in %0d of the %0d cycles after a clear", missed, to_cycle - from_cycle + 1));
+      check_error_counters();
+      clear_and_poll(3'b001, "clear after a run of lasts");
+    end
+
+    // A write response or read beat with an error, taken in the first clk cycle after the write's
+    // end. The copy that carries the clear is loaded at a later pclk edge, so the error reaches the
+    // core before the capture: it is cleared, and counted.
+    for (int trial = 0; trial < 4; trial++) begin
+      kind = trial % 2 == 0 ? 1 : 2;
+      wait_pclk(WRITE_CYCLES + 2);
+      if (trial >= 2) begin
+        make_errors(3'(1 << kind));
+        wait_pclk(SNAPSHOT_CYCLES + 2);
+      end
+      count = error_count(kind);
+      if (kind == 1) begin
+        writer.b_hold = 1'b1;
+        status_image = (status_image + 1) % 12;
+        plan_tile(status_image, 'hFF);
+        source.tiles_released = source.tile_count;
+        while (!(writer.b_due.size() > 0 && writer.b_due[0] < int'(cycle)))
+          @(posedge clk);
+      end else begin
+        reader.r_hold = 1'b1;
+        sink.tile_goal++;
+        while (!(reader.r_due.size() > 0 && reader.r_due[0] < int'(cycle)))
+          @(posedge clk);
+      end
+      read_status(data);
+      if (data[kind] !== (trial >= 2))
+        fail($sformatf("STATUS read %h before a clear raced by an error", data));
+      fork
+        apb_write(REG_STATUS, 32'(1 << kind));
+        begin
+          @(posedge pclk iff (psel && penable && pwrite && paddr == REG_STATUS));
+          if (kind == 1) begin
+            writer.b_error_next = 1;
+            writer.b_hold = 1'b0;
+          end else begin
+            reader.r_error_next = 1;
+            reader.r_hold = 1'b0;
+          end
+        end
+      join
+      write_edge = apb.snapshot_edge + 1;
+      while (error_count(kind) <= count)
+        @(posedge clk);
+      if (error_edge(kind, count) != write_edge)
+        fail($sformatf("error taken %0d pclk edges after the write's end, expected in the same pclk cycle",
+                       error_edge(kind, count) - write_edge));
+      wait_pclk(CLEAR_CYCLES + 1);
+      read_status(data);
+      if (data[kind] !== 1'b0)
+        fail($sformatf("STATUS bit %0d read 1 80 pclk cycles after a clear, with its error taken just after the write",
+                       kind));
+      check_error_counters();
+    end
+
+    // Clears in mid-traffic with errors of every kind arriving at random, every read held to the
+    // rules. Each kind of error is on or off for a span, so that some reads find a bit surely set
+    // and others surely cleared.
+    source.idle_percent = 5;
+    writer.awready_percent = 80;
+    writer.wready_high = 3;
+    writer.wready_of = 4;
+    writer.b_latency_min = 1;
+    writer.b_latency_max = 40;
+    reader.arready_percent = 80;
+    reader.r_latency_min = 1;
+    reader.r_latency_max = 20;
+    sink.ready_percent = 90;
+    rule_reads = '{'{0, 0}, '{0, 0}, '{0, 0}};
+    for (int span = 0; span < 12; span++) begin
+      status_image = (status_image + 1) % 12;
+      case (draw(test_random, 0, 3))
+        0:       plan_tile(status_image, 'hFF, FRAME_EARLY_LAST, draw(test_random, 0, 254));
+        1:       plan_tile(status_image, 'hFF, FRAME_MISSING_LAST, draw(test_random, 1, 20));
+        default: ;
+      endcase
+      plan_tile(status_image, 'hFF);
+      source.tiles_released = source.tile_count;
+      sink.tile_goal++;
+      writer.b_error_percent = chance(test_random, 50) ? 20 : 0;
+      reader.r_error_percent = chance(test_random, 50) ? 3 : 0;
+      apb_write(REG_STATUS, next_random(test_random) & 32'hFFFF_FFE7 | 32'h18);
+      for (int i = 0; i < 8; i++) begin
+        wait_pclk(draw(test_random, 0, 30));
+        if (chance(test_random, 70))
+          read_status(data);
+        else
+          read_error_counter(draw(test_random, 0, 2), data);
+      end
+    end
+    wait_encoder_done();
+    wait_decoder_done();
+    writer.b_error_percent = 0;
+    reader.r_error_percent = 0;
+
+    // Each bit was fixed to 0 and to 1 by the rules in some read, or the traffic tested nothing
+    $display("status race: %0d framing, %0d write response and %0d read errors in mid-traffic, reads fixed to 0/1 by the rules %0d/%0d %0d/%0d %0d/%0d",
+             error_count(0), error_count(1), error_count(2), rule_reads[0][0], rule_reads[0][1], rule_reads[1][0],
+             rule_reads[1][1], rule_reads[2][0], rule_reads[2][1]);
+    for (int n = 0; n < 3; n++)
+      if (rule_reads[n][0] == 0 || rule_reads[n][1] == 0)
+        fail($sformatf("no read in mid-traffic in which the rules fixed STATUS bit %0d to %s", n,
+                       rule_reads[n][0] == 0 ? "0" : "1"));
+    wait_pclk(SNAPSHOT_CYCLES + 2);
+    check_error_counters();
+    apb_write(REG_STATUS, 32'h7);
+    wait_pclk(CLEAR_CYCLES + 1);
+    read_status(data);
+    if (data[2:0] !== 3'b000)
+      fail($sformatf("STATUS read %h 80 pclk cycles after the last clear", data));
+  endtask
+
+  // Snapshot registers, in the order of check_counters' arguments after STATUS
+  localparam int PUSH_RESETS = 250;
+  localparam logic [11:0] SNAPSHOT_REGISTERS [7] = '{REG_STATUS, REG_ENC_TILES, REG_ENC_CODES, REG_DEC_TILES,
+                                                     REG_FRAME_ERRORS, REG_BRESP_ERRORS, REG_RRESP_ERRORS};
+  int push_reads [2] = '{0, 0};
+
+  // One core reset of 4 to 10 cycles, 0 to 63 cycles on, with STATUS and the counters read in turn
+  // from before it to 40 pclk cycles after its end. A snapshot taken before rst_n rises holds the
+  // values from before the reset, one taken from 40 cycles after the core's reset ended holds the
+  // reset values, and one between holds either.
+  task automatic push_reset_reads(logic [31:0] values_before [7]);
+    int fall_edge;
+    int rise_edge;
+    int settled;
+    int index;
+
+    fall_edge = -1;
+    rise_edge = -1;
+    fork
+      begin
+        wait_clk(draw(test_random, 0, 63));
+        @(negedge clk);
+        #(period_ns * draw(test_random, 5, 45) / 100.0);
+        rst_n = 1'b0;
+        fall_edge = apb.edges;
+        repeat (draw(test_random, 4, 10)) @(posedge clk);
+        clear_plans();
+        plan_frame(enc_base_written);
+        sink.tile_goal = 0;
+        #(period_ns * draw(test_random, 5, 95) / 100.0);
+        rst_n = 1'b1;
+        rise_edge = apb.edges;
+      end
+      begin
+        logic [31:0] data;
+        logic        error;
+        int          s;
+        settled = 0;
+        index = 0;
+        while (settled < 7) begin
+          apb.transfer(1'b0, SNAPSHOT_REGISTERS[index], 32'h0, data, error);
+          s = apb.snapshot_edge;
+          if (error !== 1'b0)
+            fail($sformatf("read at %03h ended with pslverr", SNAPSHOT_REGISTERS[index]));
+          if (rise_edge < 0 || s < rise_edge) begin
+            if (fall_edge >= 0 && s >= fall_edge)
+              push_reads[0]++;
+            if (data !== values_before[index])
+              fail($sformatf("read at %03h gave %h before rst_n rose, expected %h from before the core reset",
+                             SNAPSHOT_REGISTERS[index], data, values_before[index]));
+          end else if (s < rise_edge + 2 + SNAPSHOT_CYCLES) begin
+            push_reads[1]++;
+            if (data !== values_before[index] && data !== 32'h0)
+              fail($sformatf("read at %03h gave %h %0d pclk cycles after rst_n rose, expected %h or 0",
+                             SNAPSHOT_REGISTERS[index], data, s - rise_edge, values_before[index]));
+          end else begin
+            settled++;
+            if (data !== 32'h0)
+              fail($sformatf("read at %03h gave %h %0d pclk cycles after rst_n rose, expected the reset value 0",
+                             SNAPSHOT_REGISTERS[index], data, s - rise_edge));
+          end
+          index = (index + 1) % 7;
+        end
+      end
+    join
+  endtask
+
+  // Each reset alone with a clear on its way: core resets in mid-traffic 0 to 5 pclk cycles after
+  // the clear, a long core reset, and an APB reset. Then short core resets across the push of the
+  // status and counters.
+  task automatic test_status_reset();
+    logic [31:0] data;
+    logic [31:0] before_status;
+    logic [31:0] before_counts [3];
+    logic [31:0] first;
+    logic [31:0] values_before [7];
+    int          ready;
+    int          write_edge;
+
+    watchdog_cycles = 80000;
+    status_start(32'h6000_0000, 32'h6100_0000);
+
+    // Core reset with the clear pending or loaded. The reset clears the bits, and the clear is
+    // lost or taken before any error can come, so the errors after the restart set the bits.
+    for (int d = 0; d < 6; d++) begin
+      make_errors(3'b111);
+      wait_pclk(SNAPSHOT_CYCLES + 2);
+      read_status(data);
+      status_image = (status_image + 1) % 12;
+      plan_tile(status_image, 'hFF);
+      source.tiles_released = source.tile_count;
+      sink.tile_goal++;
+      while (source.beat < 60 + 20 * d)
+        @(posedge clk);
+      apb_write(REG_STATUS, 32'h7);
+      wait_pclk(d);
+      $display("core reset %0d pclk cycles after a clear: code %0d, pixel tile %0d beat %0d, sampler beat %0d", d,
+               writer.w_count, source.tile, source.beat, sink.beat);
+      status_core_reset(2 + d % 3);
+      wait_encoder_done();
+      make_errors(3'b111);
+      for (int i = 0; i < 2; i++) begin
+        wait_pclk(SNAPSHOT_CYCLES + 2);
+        read_status(data);
+        if (data[2:0] !== 3'b111)
+          fail($sformatf("STATUS read %h after errors that followed a core reset with a clear on its way", data));
+      end
+      check_error_counters();
+    end
+
+    // A long core reset: the snapshot keeps the values from before it, also after a clear written
+    // in it, and the reset values are read within 40 cycles of its end. The bound of a cleared bit
+    // counts from the end of the reset.
+    wait_pclk(SNAPSHOT_CYCLES + 2);
+    read_status(before_status);
+    for (int n = 0; n < 3; n++)
+      read_error_counter(n, before_counts[n]);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_pclk(4);
+    for (int i = 0; i < 30; i++) begin
+      if (i == 10)
+        apb_write(REG_STATUS, 32'h7);
+      wait_pclk(draw(test_random, 0, 6));
+      read_status(data);
+      if (data !== before_status)
+        fail($sformatf("STATUS read %h during a core reset, expected %h from before it", data, before_status));
+      read_error_counter(i % 3, data);
+      if (data !== before_counts[i % 3])
+        fail($sformatf("error counter %0d read %0d during a core reset, expected %0d from before it", i % 3, data,
+                       before_counts[i % 3]));
+    end
+    clear_plans();
+    plan_frame(enc_base_written);
+    status_image = (status_image + 1) % 12;
+    plan_tile(status_image, 'hFF);
+    source.tiles_released = 1;
+    sink.tile_goal = 0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    ready = apb.edges + 2;
+    forever begin
+      read_status(data);
+      if (apb.snapshot_edge < ready + SNAPSHOT_CYCLES) begin
+        if ((data & ~before_status) !== 32'h0)
+          fail($sformatf("STATUS read %h %0d pclk cycles after a long core reset", data, apb.snapshot_edge - ready));
+      end else begin
+        if (data !== 32'h0)
+          fail($sformatf("STATUS read %h %0d pclk cycles after a long core reset", data, apb.snapshot_edge - ready));
+        break;
+      end
+    end
+    check_error_counters();
+    if (pix_valid !== 1'b1 || source.beats_accepted != 0)
+      fail("pixel beat not waiting for the start after a long core reset");
+    start_frames(START_ENC | START_DEC);
+    wait_encoder_done();
+    make_errors(3'b111);
+    wait_pclk(SNAPSHOT_CYCLES + 2);
+    read_status(data);
+    if (data[2:0] !== 3'b111)
+      fail($sformatf("STATUS read %h after errors that followed a long core reset", data));
+
+    // APB reset in mid-traffic 1 pclk cycle after a clear, which it may or may not drop. The first
+    // access is in the first cycle after it, and a pixel beat is waiting then.
+    status_image = (status_image + 1) % 12;
+    plan_tile(status_image, 'hFF);
+    source.tiles_released = source.tile_count;
+    sink.tile_goal++;
+    while (source.beat < 100)
+      @(posedge clk);
+    apb_write(REG_STATUS, 32'h7);
+    write_edge = apb.snapshot_edge + 1;
+    wait_pclk(1);
+    #0.37;
+    presetn = 1'b0;
+    $display("APB reset after a clear: code %0d, pixel tile %0d beat %0d, sampler beat %0d", writer.w_count,
+             source.tile, source.beat, sink.beat);
+    wait_pclk(8);
+    @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    if (pix_valid !== 1'b1)
+      fail("no pixel beat offered in the first cycle after the APB reset");
+    read_status(data);
+    apb_write(REG_ENC_BASE, 32'h6200_0000);
+    apb_write(REG_DEC_BASE, 32'h6300_0000);
+    apb_write(REG_CTRL, 32'h3);
+    while (apb.edges < write_edge + CLEAR_CYCLES + 1 || apb.edges < apb_ready_edge + SNAPSHOT_CYCLES + 1)
+      @(posedge pclk);
+    read_status(first);
+    wait_pclk(SNAPSHOT_CYCLES + 2);
+    read_status(data);
+    if (data !== first)
+      fail($sformatf("STATUS read %h and then %h after an APB reset, with no error or clear between", first, data));
+    apb_write(REG_STATUS, 32'h7);
+    wait_pclk(CLEAR_CYCLES + 1);
+    read_status(data);
+    if (data[2:0] !== 3'b000)
+      fail($sformatf("STATUS read %h 80 pclk cycles after a clear that followed an APB reset", data));
+    wait_encoder_done();
+    make_errors(3'b111);
+    wait_pclk(SNAPSHOT_CYCLES + 2);
+    read_status(data);
+    if (data[2:0] !== 3'b111)
+      fail($sformatf("STATUS read %h after errors that followed an APB reset", data));
+    check_error_counters();
+
+    // Core resets of 4 to 10 cycles at random clk offsets and pclk phases, while STATUS and the
+    // counters hold known values: a framing error and a read error with its decoded tile, and every
+    // fourth time a stored tile whose first burst gets an error response. The core's loads of its
+    // held copy don't show at the ports, but they repeat about every 32 clk cycles, so over the run
+    // the resets start at every cycle after a load, several times each. Reads go on back to back
+    // across each reset.
+    apb_write(REG_ENC_COUNT, COUNT_MASK);
+    apb_write(REG_DEC_COUNT, DECODE_TILES_MAX);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clk(8);
+    clear_plans();
+    plan_frame(enc_base_written);
+    sink.tile_goal = 0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    watchdog_cycles = int'(cycle) + 4000 * PUSH_RESETS;
+    for (int i = 0; i < PUSH_RESETS; i++) begin
+      if (i % 4 == 0)
+        values_before = '{32'h1F, 32'd1, 32'd64, 32'd1, 32'd1, 32'd1, 32'd1};
+      else
+        values_before = '{32'h1D, 32'd0, 32'd0, 32'd1, 32'd1, 32'd0, 32'd1};
+      start_frames(START_ENC | START_DEC);
+      make_errors(i % 4 == 0 ? 3'b111 : 3'b101);
+      wait_encoder_done();
+      wait_decoder_done();
+      check_counters(values_before[1], values_before[2], values_before[3], values_before[4], values_before[5],
+                     values_before[6], values_before[0][4:0]);
+      push_reset_reads(values_before);
+    end
+    $display("status push: %0d core resets, %0d reads during them, %0d reads between their end and the bound",
+             PUSH_RESETS, push_reads[0], push_reads[1]);
+  endtask
+
   // Test selection
   initial begin
     string       test_name;
@@ -1600,6 +2420,9 @@ module fbc_tb;
       "config":       test_config();
       "registers":    test_registers();
       "stalls":       test_stalls();
+      "status_clear": test_status_clear();
+      "status_race":  test_status_race();
+      "status_reset": test_status_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -45,13 +45,22 @@ package fbc_tb_pkg;
   localparam logic [4:0] STATUS_RRESP_ERR = 5'b00100;
   localparam logic [4:0] STATUS_ENC_OPEN = 5'b01000;
   localparam logic [4:0] STATUS_DEC_OPEN = 5'b10000;
+  localparam logic [4:0] STATUS_ERRORS = 5'b00111;
 
-  // Pixel tile framing. An abandoned tile stops part way, and a start follows it.
-  typedef enum logic [1:0] {
+  // Latencies in pclk cycles: a write reaches the core, a core value reaches prdata, a cleared
+  // error bit reads 0
+  localparam int WRITE_CYCLES = 40;
+  localparam int SNAPSHOT_CYCLES = 40;
+  localparam int CLEAR_CYCLES = 80;
+
+  // Pixel tile framing. An abandoned tile stops part way, and a start follows it. A run of lasts
+  // is tile_cut beats that each carry pix_last, so every beat ends a tile early.
+  typedef enum logic [2:0] {
     FRAME_GOOD,
     FRAME_EARLY_LAST,
     FRAME_MISSING_LAST,
-    FRAME_ABANDONED
+    FRAME_ABANDONED,
+    FRAME_LAST_RUN
   } framing_t;
 
   // xorshift32, so every simulator draws the same sequence for a seed

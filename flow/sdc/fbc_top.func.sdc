@@ -75,8 +75,11 @@ set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks p
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # resets
-# rst_n and presetn are asynchronous at the pins and go only into their reset synchronizers, so
-# each is bounded by one period of its own clock and has no hold check.
+# rst_n and presetn are asynchronous at the pins and clear their reset synchronizers' flops. Each is
+# held to one period of its own clock, which covers the synchronizers' recovery check. The timer follows
+# the clear arc on to the rest of the domain only with sta_preset_clear_arcs_enabled, which
+# scripts/flat_timing.tcl sets to hold that way to the same bound. The release is retimed by the
+# synchronizer, so there is no removal or hold check.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -43,8 +43,8 @@ set_false_path -from $functional_inputs
 set_false_path -to $functional_outputs
 
 # resets
-# rst_n and presetn are asynchronous at the pins and go only into their reset synchronizers, so
-# each is bounded by one shift period and has no hold check.
+# rst_n and presetn are asynchronous at the pins and clear their reset synchronizers' flops, which stay
+# off the chains. Each is bounded by one shift period and has no hold check.
 set_input_delay {*}$core 0 [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
