@@ -130,9 +130,16 @@ taps = [inst for inst in block.getInsts() if "TAPCELL" in inst.getMaster().getNa
 judge("well taps", len(taps) > 0, f"{len(taps)} taps")
 
 # scan flops and chain ports
-flops = [inst for inst in block.getInsts() if re.match(r"(SDF|DFF)", inst.getMaster().getName())]
-plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
-judge("scan flops", flops and not plain, f"{len(flops)} flops, {len(plain)} without scan {plain[:3]}")
+# The reset synchronizers clear asynchronously, and the kit has no scan flop with a clear.
+off_chain = {"fbc_tile": [],
+             "fbc_top": ["u_core_reset.u_sync.first_stage_reg", "u_core_reset.released_reg",
+                         "u_apb_reset_sync.first_stage_reg", "apb_released_reg"]}[args.level]
+registers = [inst for inst in block.getInsts() if re.match(r"(SDF|DFF)", inst.getMaster().getName())]
+plain = sorted(inst.getName() for inst in registers if not inst.getMaster().getName().startswith("SDF"))
+unexpected = [name for name in plain if name not in off_chain]
+judge("scan flops", registers and not unexpected and plain == sorted(off_chain),
+      f"{len(registers)} flops, {len(plain)} without scan ({len(unexpected)} not listed) {(unexpected or plain)[:4]}")
+flops = [inst for inst in registers if inst.getMaster().getName().startswith("SDF")]
 def buffers_from_port(net, port):
     """Buffers between a net and the port that drives it through repair buffers alone, or None.
     The walk ends at a net seen before, so a loop of buffers is no path (run p17's scan_en reaches

@@ -5,7 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_OUT ?= build/signoff
 CHECK_STA = timeout 2h sta -no_init -no_splash -threads 4 -exit
 CHECK_CORNERS = SS FF
-# The top that the checks read: release 1.0.1's, or the ECO's (flow/eco.mk)
+# The top that the checks read, by default the one that make builds
 CHECK_TOP_BUILD ?= build/fbc_top
 CHECK_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/fbc_top
 CHECK_DESIGN ?= designs/fbc_top.json
@@ -34,10 +34,12 @@ $(CHECKS_BUILD)/asap7_cells.v:
 CHECK_MODELS = $(CHECKS_BUILD)/asap7_cells.v tests/models/asap7_icg.v tests/models/fakeram_256x64.v
 
 # scan shift through every chain
+# The reset synchronizers clear asynchronously, and the kit has no scan flop with a clear.
+OFF_CHAIN = u_core_reset.u_sync.first_stage_reg u_core_reset.released_reg u_apb_reset_sync.first_stage_reg apb_released_reg
 check-scan: $(CHECKS_BUILD)/fbc_tile_final.v $(CHECKS_BUILD)/fbc_top_final.v $(CHECKS_BUILD)/asap7_cells.v
 	timeout 2h python3 scripts/scan_shift.py --top fbc_tile --chains 2 --models $(CHECK_MODELS) \
 	  --build $(CHECKS_BUILD)/scan_fbc_tile $(CHECKS_BUILD)/fbc_tile_final.v
-	timeout 2h python3 scripts/scan_shift.py --top fbc_top --chains 16 --models $(CHECK_MODELS) \
+	timeout 2h python3 scripts/scan_shift.py --top fbc_top --chains 16 --models $(CHECK_MODELS) --off-chain $(OFF_CHAIN) \
 	  --build $(CHECKS_BUILD)/scan_fbc_top $(CHECKS_BUILD)/fbc_top_final.v $(CHECKS_BUILD)/fbc_tile_final.v
 
 # control outputs known after reset, on the RTL and on the netlists

@@ -111,6 +111,26 @@ foreach tile $tiles {
   }
 }
 
+# Reset entry: each reset pin's fall through its synchronizer's clear arc to every register of its
+# domain, against the pin's maximum delay in the SDC. The timer leaves these arcs out by default.
+if {$mode eq "func"} {
+  set sta_preset_clear_arcs_enabled 1
+  foreach port {rst_n presetn} {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+      fail "no path from $port"
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    puts [format "reset entry %-8s slack %8.1f ps  at %s" $port $slack [get_full_name [get_property $path endpoint]]]
+    if {$slack < 0} {
+      incr failed
+    }
+  }
+  report_checks -from [get_ports {rst_n presetn}] -path_delay max -format full_clock -fields {fanout cap slew} -digits 1
+  set sta_preset_clear_arcs_enabled 0
+}
+
 # worst paths in full
 report_checks -path_delay max -format full_clock -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -format full_clock -fields {fanout cap slew} -digits 1

@@ -10,6 +10,8 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
 parser.add_argument("--build", required=True)
+parser.add_argument("--off-chain", nargs="*", default=[],
+                    help="flops that must stay off the chains, such as reset synchronizers with an asynchronous clear")
 parser.add_argument("netlists", nargs="+")
 args = parser.parse_args()
 
@@ -146,15 +148,15 @@ def reach(name, net):
     return found
 
 
-def count_flops(name):
+def all_flops(name, prefix=""):
     module = connect(name)
-    total = 0
-    for inst in module["insts"].values():
+    found = []
+    for inst_name, inst in module["insts"].items():
         if re.match(r"(SDF|DFF)", inst["cell"]):
-            total += 1
+            found.append(prefix + inst_name)
         elif not modules[inst["cell"]]["model"]:
-            total += count_flops(inst["cell"])
-    return total
+            found += all_flops(inst["cell"], f"{prefix}{inst_name}/")
+    return found
 
 
 # chains from the netlist
@@ -193,9 +195,18 @@ for chain in range(args.chains):
             fail(f"{where}: {kind} {inst_name} has its output unconnected")
     expected.append((flops, parity))
 
-total = count_flops(args.top)
-if len(seen) != total:
-    fail(f"{total - len(seen)} of {total} flops are on no chain")
+# every flop on a chain, but those named to stay off
+flops_all = [name.replace("\\", "") for name in all_flops(args.top)]
+seen_names = {name.replace("\\", "") for name in seen}
+off_chain = sorted(set(flops_all) - seen_names)
+unexpected = [name for name in off_chain if name not in args.off_chain]
+if unexpected:
+    fail(f"{len(unexpected)} of {len(flops_all)} flops are on no chain: {unexpected[:4]}")
+for name in args.off_chain:
+    if name not in off_chain:
+        fail(f"{name} should stay off the chains but is {'on one' if name in seen_names else 'not in the netlist'}")
+if off_chain:
+    print(f"off the chains as listed: {' '.join(off_chain)}")
 
 # testbench
 # The pattern runs 256 cycles beyond the longest chain, and only those cycles are compared.

@@ -19,7 +19,7 @@ proc registers_below {net} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[regexp {^(SDFH|DFFASR)} [[$inst getMaster] getName]]} {
           lappend found [$inst getName]/CLK
           continue
         }
@@ -55,7 +55,7 @@ proc group_arrival {pins corner} {
 proc register_middle {corner} {
   set arrivals {}
   foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {![regexp {^(SDFH|DFFASR)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
     if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
     lappend arrivals [arrival [get_full_name $pin] $corner]
   }

@@ -12,7 +12,7 @@ foreach corner {ss ff} {
   set registers {}
   foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
     if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
-    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {![regexp {^(SDFH|DFFASR)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
     lappend registers [corner_arrival $pin $corner]
   }
   set earliest [tcl::mathfunc::min {*}$registers]

@@ -52,7 +52,7 @@ foreach side {w e} {
     set pins {}
     foreach iterm [$clock_net getITerms] {
       set inst [$iterm getInst]
-      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      if {![regexp {^(SDFH|DFFASR)} [[$inst getMaster] getName]]} continue
       set x [lindex [$inst getLocation] 0]
       if {$x >= $low && $x <= $high} { lappend pins $iterm }
     }
@@ -160,7 +160,7 @@ while {[llength $front]} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
+      if {[regexp {^(SDFH|DFFASR)} $master]} {
         if {[lsearch -exact $leaves $net] < 0 && $net ne $clock_net} { lappend leaves $net }
       } elseif {[string match BUF* $master] || [string match INV* $master]} {
         set output [[$inst findITerm Y] getNet]
@@ -256,7 +256,7 @@ proc first_register {net} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[regexp {^(SDFH|DFFASR)} [[$inst getMaster] getName]]} {
           return [$inst getName]/CLK
         }
         set output [$inst findITerm Y]
@@ -411,7 +411,7 @@ foreach inst [$block getInsts] {
   if {![gated_tree_buffer $inst]} continue
   set by_region {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+    if {![$iterm isInputSignal] || ![regexp {^(SDFH|DFFASR)} [[[$iterm getInst] getMaster] getName]]} continue
     dict lappend by_region [region_of [lindex [pin_xy $iterm] 0]] $iterm
   }
   if {[dict size $by_region] < 2} continue
@@ -510,7 +510,7 @@ set apb_roots {}
 foreach iterm [[[$apb_root findITerm Y] getNet] getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
-  if {[string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[regexp {^(SDFH|DFFASR)} [[$inst getMaster] getName]]} continue
   dict set apb_roots [$inst getName] [first_register [[$inst findITerm Y] getNet]]
 }
 for {set round 0} {$round < 4} {incr round} {
@@ -539,7 +539,7 @@ set apb_registers {}
 foreach iterm [[[$apb_root findITerm Y] getNet] getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[regexp {^(SDFH|DFFASR)} [[$inst getMaster] getName]]} {
     lappend apb_registers [$inst getName]/CLK
   } else {
     lappend apb_registers {*}[registers_below [[$inst findITerm Y] getNet]]

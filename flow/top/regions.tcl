@@ -55,7 +55,7 @@ foreach {name gates box} $fences {
   }
   foreach cell $cone {
     set master [get_property $cell ref_name]
-    if {[string match SDFH* $master] || [string match ICG* $master] || [string match TIE* $master]} continue
+    if {[regexp {^(SDFH|DFFASR|ICG|TIE)} $master]} continue
     lappend members $cell
   }
 
