@@ -5,17 +5,16 @@ export TMPDIR := /tmp
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test ci model-test cases sim sim-eco bench-check early check-floorplan signoff clean
+.PHONY: all test ci model-test cases sim bench-check early check-floorplan signoff clean
 all: tile-place top-place
 
 include flow/flow.mk
 -include flow/top.mk
-include flow/eco.mk
 include scripts/checks.mk
 
 # reference model, and the view writer on a small made-up characterization
 model-test:
-	python3 -m pytest -q model tests/test_liberty_view.py tests/test_eco_netlist.py
+	python3 -m pytest -q model tests/test_liberty_view.py
 
 # test vectors, written by tests/gen_cases.py from the model
 cases:
@@ -23,7 +22,7 @@ cases:
 
 # local simulation of every bench run with Verilator, outside sign-off
 SIM_BUILD = build/sim
-SIM_RUNS ?= workload full_rate core_reset apb_reset backpressure errors config registers stalls
+SIM_RUNS ?= workload full_rate core_reset apb_reset backpressure errors config registers stalls status_clear status_race status_reset
 sim_files = $(shell python3 -c 'import json; d = json.load(open("designs/fbc_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 $(SIM_BUILD)/Vfbc_tb: $(sim_files) tests/models/fakeram_256x64.v tests/models/asap7_icg.v
@@ -38,34 +37,14 @@ sim: $(SIM_BUILD)/Vfbc_tb
 	  printf '%-14s %s\n' $$run "$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/$$run.log | tail -1)"; \
 	done
 
-# the same on the ECO's patched copy, with the runs that its design file lists
-SIM_ECO_BUILD = build/sim_eco
-sim_eco_files = $(shell python3 -c 'import json; d = json.load(open("designs/fbc_top_eco.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-
-$(SIM_ECO_BUILD)/Vfbc_tb: $(ECO_SRC)/applied.stamp designs/fbc_top_eco.json tests/models/fakeram_256x64.v tests/models/asap7_icg.v
-	mkdir -p $(SIM_ECO_BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module fbc_tb -Mdir $(SIM_ECO_BUILD) tests/models/fakeram_256x64.v tests/models/asap7_icg.v \
-	  $(sim_eco_files) > $(SIM_ECO_BUILD)/build.log 2>&1 || { tail -30 $(SIM_ECO_BUILD)/build.log; false; }
-
-sim-eco: $(SIM_ECO_BUILD)/Vfbc_tb
-	@python3 -c 'import json; print("\n".join(json.load(open("designs/fbc_top_eco.json"))["bench"]["plusargs"]))' | \
-	while read -r args; do \
-	  name=$$(echo $$args | sed 's/+test=//; s/ +seed=/_/'); \
-	  $(SIM_ECO_BUILD)/Vfbc_tb $$args +period_ns=0.943 > $(SIM_ECO_BUILD)/$$name.log 2>&1; \
-	  printf '%-16s %s\n' $$name "$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_ECO_BUILD)/$$name.log | tail -1)"; \
-	done
-
 # sign-off subsets that CI runs; each level has its own report folder
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
-.PHONY: bench-check-top bench-check-tile bench-check-eco
+.PHONY: bench-check-top bench-check-tile
 bench-check-top:
 	signoff run signoff/fbc_top.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_fbc_top
 bench-check-tile:
 	signoff run signoff/fbc_tile.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_fbc_tile
-bench-check-eco: eco-src
-	signoff run signoff/fbc_top_eco.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_fbc_top_eco
-bench-check: bench-check-top bench-check-tile bench-check-eco
+bench-check: bench-check-top bench-check-tile
 
 # constraints and taps before routing: the tile on its placed database, the top on its netlist
 .PHONY: early-tile early-top
@@ -93,17 +72,15 @@ check-floorplan: build/fbc_tile/4_gplace.odb
 	openroad -python -no_splash -exit -threads 4 scripts/check_floorplan.py \
 	  --level fbc_tile --odb build/fbc_tile/4_gplace.odb
 
-# CI: the sign-off subsets of both levels and of the ECO top, and the tile's flow side by side, then
+# CI: the sign-off subsets of both levels and the tile's flow side by side, then
 # the checks on what the flow placed
 test: ci
 ci: model-test
-	$(MAKE) -j 4 --output-sync=target bench-check-top bench-check-tile bench-check-eco ci-flow
+	$(MAKE) -j 4 --output-sync=target bench-check-top bench-check-tile ci-flow
 	$(MAKE) -j 2 --output-sync=target early-tile check-floorplan
 	$(MAKE) early-top
 
-# Release 1.0.1's full sign-off from a clean checkout (make signoff-release): both levels to GDS, the command
-# on each, then the own checks. make signoff builds the same databases and then release 1.1's ECO, and
-# signs off the ECO top (flow/eco.mk).
+# Full sign-off from a clean checkout: both levels to GDS, the command on each, then the own checks.
 # Steps that read different folders run side by side, in five phases; every phase runs even after an
 # earlier one failed (make -k), and the target fails if any did. Only one make at a time reads the
 # top's stage stamps, since two would race on them.
@@ -134,8 +111,7 @@ check-floorplan-final:
 SIGNOFF_PHASES = "tile-ready" "signoff-tile top-ready" \
   "signoff-top-run check-scan check-reset-x check-floorplan-final handoff-sdc" \
   "top-views check-flat-timing check-skew check-targets check-boundary" "check-views"
-signoff: signoff-eco
-signoff-release:
+signoff:
 	@failed=""; for phase in $(SIGNOFF_PHASES); do \
 	  echo "sign-off phase: $$phase ($$(date -u +%H:%M))"; \
 	  $(MAKE) -k -j 4 --output-sync=target $$phase || failed="$$failed ($$phase)"; \
