@@ -312,3 +312,16 @@ were shown after release 1.0.1, each with a failing case. Both were in releases 
      - An assertion in ``fbc_status_push`` (the APB side copies only while ``request`` is high);
        ``test=status_reset`` (250 core resets of 4 to 10 cycles at random offsets after a load, with reads
        across each); the run fails on the released push
+   * - The push's restart after an APB reset rests on the clock ratio: the core side clears ``request`` when it
+       sees the APB reset and does not wait for the APB side to see it low. With ``clk`` at 3.5 ns against a
+       5 ns ``pclk`` and APB resets of two cycles, the APB side copied once with ``request`` low, 490 ps after
+       the held words changed; in test mode (``pclk`` replaced by ``clk``) the handshake fell out of step
+       after one APB reset; with ``clk`` started only after ``presetn`` rose, ``request`` stayed unknown in a
+       four-state simulation. At the specified 943 ps and 5 ns no case failed.
+     - minor
+     - Open. The specification states the ratio (at least three times) and that ``clk`` must run while
+       ``presetn`` is low. The mend, not laid out in release 1.2: an APB-side flag set by the APB reset and
+       cleared once the request synchronizer reads 0, which the core side sees in place of the reset, with
+       the APB side copying only while the flag is clear.
+     - Short four-state simulations of ``fbc_status_push`` alone at 3.0, 3.5 and 5 ns ``clk``, in test mode and
+       with a late ``clk``; not in the project's bench

@@ -100,8 +100,10 @@ Clocks
 
 ``clk`` (943 ps) enters at the south center and ``pclk`` (5 ns) on the east edge. The two are asynchronous.
 Inside the macro only request and acknowledge bits and the APB reset cross between them, through two-flop
-synchronizers, and data
-crosses only while a handshake holds it still, so no relation between the clocks is needed. In scan shift
+synchronizers, and data crosses only while a handshake holds it still, so the clocks need no fixed phase. One
+relation is needed: after an APB reset the status push starts again cleanly only while ``clk`` runs at least
+three times as fast as ``pclk`` (5.3 times at the specified periods), because the core side clears its
+request on the APB reset without waiting for an answer. In scan shift
 ``pclk`` is replaced by ``clk`` inside the macro and is not used.
 
 Both clocks have their trees inside the macro. The table gives the insertion delay from each clock pin to the

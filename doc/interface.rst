@@ -380,11 +380,12 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous at the pins. Each clears the two flops of its domain's reset
 synchronizer as it falls, and is released through them on the second edge of its own clock after it rises.
-Each must stay low for at least two cycles of its own clock, and both clocks must run while their reset is
-low. The fall reaches every register of the domain within one period of its clock, so the domain takes the
+Each must stay low for at least two cycles of its own clock. ``clk`` must run while either reset is low,
+and ``pclk`` while ``presetn`` is low. The fall reaches every register of the domain within one period of its clock, so the domain takes the
 reset at the first edge after the fall, or at the second when the fall comes less than that propagation time
 before the first (the layout times it to one period). For a core reset the table below counts ``clk`` edges
-from the first at which ``rst_n`` is low.
+from the first at which ``rst_n`` is low, for a fall taken at that edge. A fall taken at the second edge moves
+the first column one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -414,9 +415,8 @@ abandoned on both sides, as AXI4 defines for ARESETn. The APB registers keep the
 them again after its reset. Since both frames are closed, no beat is taken and no code is read until software
 starts a frame. A start can be lost if the core is reset after its copy was taken and before the core captured
 it, so after a core reset software checks ``STATUS.ENC_OPEN`` and ``DEC_OPEN`` and starts again. A copy that
-the APB side loads in the first three ``pclk`` cycles after a core reset takes effect is never captured
-either, also when the reset ends within those cycles, so a start that was still pending when the reset took
-effect can be lost in the same way.
+the APB side loads in the first three ``pclk`` cycles after a core reset takes effect may or may not be
+captured, so a start that was still pending when the reset took effect can be lost in the same way.
 
 A clear of a ``STATUS`` error bit is lost in the same cases as a start. Its copy is not loaded again, because
 the pending bit was cleared at the load, but the reset has already cleared the bit, so there is nothing left
@@ -431,7 +431,9 @@ read their reset values within 40 ``pclk`` cycles after it ends.
 
 An APB reset alone returns every register to its reset value and clears the snapshot, any pending start and
 any pending clear. A clear or start already loaded into the held copy is still captured by the core, so a
-``STATUS`` write in the 40 ``pclk`` cycles before an APB reset may or may not clear its bits.
+``STATUS`` write in the 40 ``pclk`` cycles before an APB reset may or may not clear its bits. The status push
+starts again after an APB reset only while ``clk`` runs at least three times as fast as ``pclk``, as it does at
+943 ps and 5 ns.
 The core keeps running with its frames as they are and takes the new configuration when it next fetches it
 (``ENC_EN`` and ``DEC_EN`` act then, ``CAND_EN`` at the next tile start, and the bases and counts only with
 the next start).
@@ -444,4 +446,6 @@ Test mode
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` = 1, ``pclk`` is replaced by ``clk``
 inside the macro, so the whole block shifts on one clock. With ``scan_en`` = 1, every flop shifts from
-``scan_in[i]`` to ``scan_out[i]`` along chain ``i``.
+``scan_in[i]`` to ``scan_out[i]`` along chain ``i``, except the two flops of each reset synchronizer, which
+clear asynchronously and are on no chain. ``rst_n`` and ``presetn`` are held high during shift and capture,
+so both synchronizers stay released.

@@ -79,7 +79,7 @@ module reset_x_tb;
     end
   endtask
 
-  // The interface lets a reset take three cycles of its clock to act, so sampling starts after four.
+  // A reset acts by the second edge of its clock at the latest, so sampling from the fourth leaves margin.
   always @(posedge clk) core_cycles++;
   always @(posedge pclk) apb_cycles++;
 
