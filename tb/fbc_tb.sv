@@ -302,6 +302,8 @@ module fbc_tb;
   // low and keeps it to the second edge after rst_n rises, so every handshake output that an edge
   // shows is low when rst_n was low at any of the three edges before. The tiles leave reset one
   // edge after the top, so outputs are judged as running from the fifth edge after the rise.
+  // At power-on rst_n is low from time 0 with no falling edge, so a simulation from random flop
+  // states clears the synchronizer only at the first edge and the rest of the top at the second.
   logic [2:0] reset_edges = 3'b000;
   int         core_rise_edges = 0;
 
@@ -309,7 +311,7 @@ module fbc_tb;
     reset_edges <= {reset_edges[1:0], !rst_n};
     core_rise_edges <= rst_n ? core_rise_edges + 1 : 0;
 
-    if (reset_edges != 3'b000 && {pix_ready, smp_valid, awvalid, wvalid, bready, arvalid, rready} !== 7'b0)
+    if (reset_edges != 3'b000 && cycle >= 2 && {pix_ready, smp_valid, awvalid, wvalid, bready, arvalid, rready} !== 7'b0)
       fail($sformatf("rst_n low at the last three edges %b: pix_ready %b smp_valid %b awvalid %b wvalid %b bready %b arvalid %b rready %b",
                      reset_edges, pix_ready, smp_valid, awvalid, wvalid, bready, arvalid, rready));
 
