@@ -122,10 +122,17 @@ module fbc_status_push (
     end
   end
 
-  // The held copy changes only while request is low, so the APB side must never copy it then.
+  // The held copy changes only while request is low, so the APB side must never copy it then. The
+  // check starts with the first APB reset, since a simulation from random flop states copies at random
+  // before it.
 `ifndef SYNTHESIS
+  logic apb_reset_taken = 1'b0;
+
   always @(posedge pclk) begin
-    if (!prst && request_seen && !acknowledge) begin
+    if (prst) begin
+      apb_reset_taken <= 1'b1;
+    end
+    if (apb_reset_taken && !prst && request_seen && !acknowledge) begin
       assert (request);
     end
   end
