@@ -503,11 +503,12 @@ Release 1.0.1 (``a348c8b``) carries the timing views described above. Its build,
 passes sign-off at both levels with ``--release``, every own check and every view check, and ``make
 handoff`` wrote its views into ``build/handoff/`` (README, "Release 1.0.1").
 
-Release 1.1 makes ``STATUS`` bits 2:0 write-one-to-clear (``doc/interface.rst``, "Clearing the error bits"),
-as an ECO on release 1.0.1's routed top (``runs/eco_release_1_1.rst``). For the chip, the register map
-changes at ``STATUS`` only: a write there no longer ends with ``pslverr``, and a cleared bit reads 0 within
-80 ``pclk`` cycles. The ports, pins, pin order, outline and placement of every start cell are release
-1.0.1's (sign-off's ``frozen`` check on run e2), and the tile is release 1.0.1's. The ECO top's LEF and
-timing views are written by the same rules as the release's (``make top-eco-views``), with the same pins
-and arcs; its netlist, SPEF and GDS differ by the ECO's cells. Release 1.1 is not signed off yet: one
-check of its sign-off stands open (README, "Release 1.1"), and no hand-off folder of it has been written.
+Release 1.2 carries release 1.1's write-one-to-clear ``STATUS`` bits (a write there no longer ends with
+``pslverr``, and a cleared bit reads 0 within 80 ``pclk`` cycles), a core reset that takes effect at the first
+``clk`` edge after ``rst_n`` falls, and a status push that a core reset no longer cuts short
+(``doc/interface.rst``, "Resets"). The tile is unchanged. For the chip, ``rst_n`` and ``presetn`` now clear
+their synchronizers asynchronously, are held high in test, and ``clk`` must run while either is low. The
+top is laid out again from synthesis by release 1.0.1's flow, so its views, netlist, SPEF and GDS change,
+while its ports are release 1.0.1's. Release 1.2 is not signed off and has no hand-off folder yet
+(README, "Release 1.2"); the tables above are release 1.0.1's. Release 1.1, an ECO on release 1.0.1's routed
+top, was never signed off and is superseded.

@@ -1,6 +1,10 @@
 Release 1.1: the STATUS clears as an ECO
 =========================================
 
+This record describes the tree at ``cbde134``, where these scripts run. Release 1.2 carries the same change in
+``rtl/`` and ``tb/`` and is laid out from synthesis (:doc:`release_1_2`), so the ECO is outside the build and
+CI from then on.
+
 Release 1.1 makes ``STATUS`` bits 2:0 write-one-to-clear (``doc/interface.rst``, "Clearing the error bits").
 The RTL and bench change is ``eco/status_clear_rtl.patch`` and ``eco/status_clear_tb.patch``, which make
 applies to a copy in ``build/eco/src``. ``rtl/`` and ``tb/`` stay as released, so ``make signoff`` still

@@ -437,3 +437,25 @@ fakeram's typical-only view are estimates.
      - 47,536
      - 6,649 (standard cells)
      - :doc:`eco_release_1_1`
+   * - t15, the tile of release 1.2 (``make tile-ready`` into an empty build folder; the tile's inputs are release 1.0.1's)
+     - tile
+     - 7_final (extracted); ``SIGNOFF PASS fbc_tile`` (28 passed, ``-j 4``) with release 1.2's bench
+     - +26.2
+     - 0
+     - +10.4
+     - 0
+     - 0 router; sign-off DRC pass
+     - 28,503
+     - 3,989
+     - ``7_final.rpt`` figures equal to t14's; :doc:`release_1_2`
+   * - p22, the top of release 1.2 (``make top-final`` into the same folder as t15)
+     - top
+     - 7_2_route (0 markers); the ECO stage stopped with 266 router markers after its incremental route (DRT-1231 on an untouched ``scan_en`` pin in its first attempt); not signed off
+     - +6.7 after detailed route
+     - 0
+     - +5.9 after detailed route
+     - 0 at global route
+     - 0 after the route stage; 266 after the ECO stage
+     - 46,248 before the route (7_1_shift)
+     - not measured
+     - :doc:`release_1_2`

@@ -238,7 +238,35 @@ if {[dict size $touched]} {
   if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count $::env(ROUTE_THREADS)
   }
-  detailed_route -output_drc $::env(BUILD_DIR)/$::env(STAGE)_drc.rpt -verbose 1
+  # The router can stop on an untouched net whose pin lost its access point beside a new cell
+  # (DRT-1231). Those nets' wires are destroyed too and the route is run again; the pins are read
+  # back from the stage's log, where the router printed them.
+  set log_file $::env(BUILD_DIR)/$::env(STAGE).log
+  for {set attempt 1} {[catch {detailed_route -output_drc $::env(BUILD_DIR)/$::env(STAGE)_drc.rpt -verbose 1} message]} {incr attempt} {
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set stream [open $log_file]
+    set text [read $stream]
+    close $stream
+    set cleared 0
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if {!$cleared} {
+      error "eco: DRT-1231 with no routed net left to clear"
+    }
+    puts "eco: route attempt $attempt stopped on DRT-1231, $cleared nets cleared"
+  }
   set drc_count [drt::detailed_route_num_drvs]
 } else {
   file copy -force $route_drc $::env(BUILD_DIR)/$::env(STAGE)_drc.rpt

@@ -15,15 +15,12 @@ the top logic and eight 256x64 SRAMs.
 
 *The signed-off candidate tile at the core's height, 63.936 x 101.25 um, with its M5 strap pairs and its pins on the east edge (`make tile-route`, run t10, scaled down; runs t12 and t13 give the same figures).*
 
-**Status: release 1.0.1 (`a348c8b`) is signed off at both levels, and now also from an empty build folder
-(run p21, which gave databases equal to p20's). Release 1.1, the write-one-to-clear `STATUS` bits made as
-an ECO on 1.0.1's routed top, is not signed off yet:** its ECO top (run e2) passes 27 checks of
-`signoff run signoff/fbc_top_eco.toml`, equivalence, `frozen`, timing, crossings, LVS and IR among them, and
-fails four, each listed in `signoff/pending`: the clock edge at three new registers (61.1 ps at TT against
-60 ps), one DRC marker at a VIA12 that the ECO's router took from the start's cut-sized via, the tile's run
-missing from that folder, and the record, which has no figures of the ECO yet. The tile's sign-off of release 1.0.1
-stands unchanged. Release 1.0 (`acdd396`) stays buildable. The targets table gives release 1.0.1 (runs p20
-and p21); the section "Release 1.1" gives the ECO's figures.
+**Status: release 1.2 is not signed off.** Its RTL, bench and specification are in place, and its tile
+(run t15) passes sign-off, but its top (run p22) stopped at the ECO stage with 266 router markers, so it has
+no final database yet (`signoff/pending`, `runs/release_1_2.rst`). Release 1.0.1 (`a348c8b`) is the last
+release signed off at both levels, also from an empty build folder (run p21). Releases 1.0, 1.0.1 and 1.1
+carry the two faults that release 1.2 mends (section "Release 1.2"). The targets table gives release 1.0.1
+(runs p20 and p21) except where a row names release 1.2.
 
 ## Targets and results
 
@@ -55,52 +52,50 @@ Figures name the run that gave them; the run records are in `runs/`.
 | 1.0 | `acdd396` | run p18 with tile t13 | `SIGNOFF PASS fbc_tile` (28 passed), `SIGNOFF PASS fbc_top` (30 passed), every own check; `--release` passes at both levels |
 | 1.0.1 | `a348c8b` | run p20 with tile t14 | `SIGNOFF PASS fbc_tile` (28 passed with `--release`), `SIGNOFF PASS fbc_top` (29 passed with `--record`, 30 with `--release`); every own check; every view check; `make signoff` on the build folder: every step passed |
 | 1.0.1 | `a348c8b` (checkout `e34245a`, records after it) | run p21: `make signoff` from an empty build folder | `SIGNOFF PASS fbc_tile` (28 passed), `SIGNOFF PASS fbc_top` (30 passed), every own check, all eight view checks: `every sign-off step passed`; the top's final database, netlist and DEF equal p20's byte for byte, and every figure of the top's `report.json` is equal |
-| 1.1 | not released | run e2 on p20's final top | `SIGNOFF FAIL fbc_top_eco: 27 passed; failed: drc, clocks, levels, record`, each listed in `signoff/pending`; the tile's release 1.0.1 sign-off stands |
+| 1.1 | not released (ECO at `cbde134`) | run e2 on p20's final top | `SIGNOFF FAIL fbc_top_eco: 27 passed; failed: drc, clocks, levels, record`; superseded by release 1.2 |
+| 1.2 | not released | run p22 with tile t15, from an empty build folder | `SIGNOFF PASS fbc_tile` (28 passed); the top stopped at the ECO stage with 266 router markers and was not signed off |
 
 The tags of these commits do not reach the landed repository, so each release is named by its commit.
 `acdd396` still rebuilds p18: the flow it holds is unchanged by the later commits, which sit beside it in
 the history. The commits after `a348c8b` change records only.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 makes `STATUS` bits 2:0 (`FRAME_ERR`, `BRESP_ERR`, `RRESP_ERR`) write-one-to-clear, so software
-can clear them without a core reset, which abandons the bursts open on both AXI4 ports
-(`doc/interface.rst`, "Clearing the error bits"). A write to `STATUS` no longer ends with `pslverr`. It is
-a functional ECO on release 1.0.1's routed top: the RTL and bench change are patches in `eco/` that make
-applies to a copy, `rtl/` and `tb/` stay as released, and `make signoff` builds release 1.0.1's databases
-first, then the ECO (`make top-eco`), then signs off the ECO top (`signoff/fbc_top_eco.toml`, with the
-locked limits of its name). Release 1.0.1's own sign-off is `make signoff-release`. The ECO's record is
-`runs/eco_release_1_1.rst`.
+Release 1.2 is release 1.1's change and two mends of the reset and crossing logic, laid out again from
+synthesis (run p22 with tile t15, `runs/release_1_2.rst`):
 
-![ECO cells in the center](doc/images/fbc_top_eco_center.png)
+- `STATUS` bits 2:0 (`FRAME_ERR`, `BRESP_ERR`, `RRESP_ERR`) are write-one-to-clear, and a write to `STATUS`
+  no longer ends with `pslverr` (`doc/interface.rst`, "Clearing the error bits").
+- A core reset takes effect at the first `clk` edge after `rst_n` falls. Before, it took the third, so a
+  two-cycle reset left `enc_axi_wvalid`, `smp_valid` or `pix_ready` high from before the reset at the first
+  edge after `rst_n` rose, where partners reset by `rst_n` take them. Both reset synchronizers now clear
+  asynchronously (`rtl/fbc_reset_synchronizer.sv`), and their four flops are the only ones off the scan
+  chains.
+- A core reset no longer cuts the status push short, so the held words stay still while the APB side copies
+  them. Before, a core reset in mid-push could let the snapshot take a word that was changing.
 
-*The center after the ECO (run e2, x = 290 to 540 um): the start's cells in grey, cells that the ECO added in red, its new registers in blue with their scan hops. The cells of the APB side stand further east, beside the APB pins' buffers.*
+Releases 1.0, 1.0.1 and 1.1 carry both faults. The interface specification and the integration notes
+describe release 1.2.
 
-What the ECO changed, from `build/fbc_top_eco/2_edit.rpt` and the final report of run e2:
+Release 1.1 was made as an ECO on release 1.0.1's routed top and was never signed off. Its scripts, patches
+and configuration (`flow/eco.mk`, `flow/top/eco_*.py`, `eco/`, `designs/fbc_top_eco.json`,
+`signoff/fbc_top_eco.toml`, `tests/test_eco_netlist.py`) stay in the tree outside the build and CI, and run at
+`cbde134` (`runs/eco_release_1_1.rst`).
 
-| figure | release 1.0.1 (p20) | release 1.1 (e2) |
-|---|---|---|
-| registers | 7,480 | 7,489 (9 new: 3 pending clears and 3 held bits on `pclk`, 3 clear pulses on `clk`) |
-| cells | 47,429 | 47,536: 113 added (69 copied from the patched synthesis, 28 shift-mode hold buffers, 16 repair buffers), 6 removed, none of the start's moved or resized |
-| nets routed again | | 169 |
-| scan chains | 8 of 2,151 and 8 of 2,152 flops | 15 of 2,152 and 1 of 2,153 |
-| setup at SS (flow / sign-off) | +18.8 / +17.7 ps | +18.8 / see the table below |
-| functional hold at FF (flow / sign-off) | +11.8 / +11.8 ps | +11.9 / see the table below |
-
-Verdicts so far (run e2 is p20's final top with the ECO applied, in a folder that holds copies of p20's
-databases; a build of the release commit from an empty folder is not run yet):
+What release 1.2's build gave so far (run p22 with tile t15, from an empty build folder on a new machine):
 
 | step | verdict |
 |---|---|
-| `signoff run signoff/fbc_top_eco.toml -j 8` | `SIGNOFF FAIL fbc_top_eco (not signed off): 27 passed; failed: drc, clocks, levels, record`. Passed: equiv (against the patched synthesis with the release's names), rtl, frozen (7 of 7, with the new registers and the removed gates under `except`), goals (cells added 113 of at most 150, none of the start's moved, 169 nets of at most 400), slack (setup +19.5 ps, hold +11.9 ps, shift mode included), electrical, crossings, bench, gatesim, coverage, mutants, lvs, routing, ir, power and the rest |
-| `make eco-checks-final` (scan shift through all 16 chains, four-state reset, floorplan, stand-alone SDC) | `SCAN PASS` (34,433 flops on 16 chains, 2,152 to 2,153 a chain; the tile's 2 chains of 1,684), `RESETX PASS` on the patched RTL and on the ECO netlist (3,379 samples, 0 unknown), every floorplan item passes for both levels, the stand-alone SDC written into `build/handoff_eco/` |
-| `make eco-checks-signoff` (flat timing in both modes at SS and FF, skew, targets, boundary) | flat timing passes in both modes at SS and FF (functional setup +10.5 ps at SS, hold +10.4 ps at FF; shift hold +18.8 ps at SS, +10.4 ps at FF; no pin over the slew or capacitance limit); skew 61.1 ps at SS and 58.0 ps at FF over 33,996 clock pins; targets pass (SLVT 0.3% of the top, IR 0.39% + 1.99% = 2.38%); the tile's views inside the ECO top pass at SS and FF (-0.8 to +2.0 ps) |
-| `make eco-check-views` (the ECO top's views against flat timing) | 8 of 8 pass; the ECO top's functional views lie within -9.1 to +4.1 ps on setup and -8.5 to +3.6 ps on hold at SS and FF, its tree paths within 3.3 ps; its LEF equals release 1.0.1's, and its views have the same 775 pins and arcs |
-| `signoff run ... --only lock,design,bench,mutants,coverage` on `fbc_top_eco` (in CI) | bench 16 of 16, lines 812 of 812 and branches 399 of 399, mutants 28 of 30 and 19 of 20 (the release's survivors 12, 15, 92) |
+| `make tile-ready` (t15) | 7_final equal in every figure to t14's: setup +26.2 ps, hold +10.4 ps, 28,503 cells |
+| `signoff run signoff/fbc_tile.toml -j 4` | `SIGNOFF PASS fbc_tile: 28 passed`, with release 1.2's bench (12 runs) |
+| `make top-final` (p22) | synthesis to detailed route: setup +6.7 ps, hold +5.9 ps, 0 router markers; the ECO stage's incremental route ended with 266 markers, and the stage stopped (`signoff/pending`) |
+| `signoff run signoff/fbc_top.toml`, own checks, views | not run, since the top has no final database |
+| `signoff run --only lock,design,bench,mutants,coverage` (CI) | both levels pass: top bench 16 of 16, mutants 28 of 30 and 20 of 20; tile bench 15 of 15, mutants 29 of 30 and 17 of 20 |
 
-For the chip team nothing changes at the pins: the ports, pins, pin order, outline and placement are those
-of release 1.0.1 (sign-off's `frozen` check), and the register map changes only at `STATUS`
-(`doc/integration.rst`, "Release").
+The bench's new checks fail on the released RTL and pass on release 1.2's (`runs/release_1_2.rst`). One
+fault shown by a review of the change stays open: the status push starts again cleanly after an APB reset
+only while `clk` runs at least three times as fast as `pclk` (5.3 times at the specified periods); the mend is
+written in `doc/design_review.rst` and is not in the RTL yet.
 
 ## Release 1.0.1
 
@@ -165,13 +160,12 @@ earlier attempts):
 generated clock (47 misses), deleting it (these two left), and tracing them with an ideal edge in both
 sessions, which put the miss in the pin's lumped load.
 
-`signoff/pending` holds one row, release 1.1's clock edge. Still open, with figure and cause:
+`signoff/pending` holds one row, release 1.2's router markers. Still open, with figure and cause:
 
 | item | figure | cause |
 |---|---|---|
-| Release 1.1's clock edge at three new registers | 61.1 ps at TT against 60 ps at `fbc_config_pull_97_reg_137/CLK` and two more (run e2), in `signoff/pending` | The three pending clears share one `pclk` leaf, and the ECO's repair sized two of them up to SDFHx4, whose clock pin loads the leaf more. Not yet run: keeping new registers at their synthesized size and giving each its own leaf. |
-| A build of release 1.1 from an empty folder | not run | Run e2 is the ECO on a copy of p20's final top, which run p21 reproduced byte for byte; the build of the release commit from empty (p21's folder continued with the ECO) waits for the clock edge fix. |
-| Release 1.1's hand-off | not written | `make handoff-eco` waits for the sign-off. |
+| Release 1.2's top | 266 router markers after the ECO stage of run p22; no final database, no sign-off | The ECO stage's incremental route around 420 added cells left spacing markers, most between gated clock roots and the rails (`runs/release_1_2.rst`). Not yet run: a whole detailed route of the top from the stage's guides. |
+| The status push after an APB reset | starts again cleanly only while `clk` runs at least three times as fast as `pclk` | The core side clears its request on the APB reset without waiting for the APB side to see it low. The mend (a flag on the APB side that the core side sees in place of the reset) is written in `doc/design_review.rst`, not in the RTL. |
 | The APB ports in release 1.0.1's delivered stand-alone SDC | read with the views, the APB inputs' hold is 125.25 ps too low at FF and 189.97 ps at SS (`apb_penable` -30.5 ps at FF, +94.8 ps by the functional SDC) | The delays counted from the test clock mux, where the SDC defines `pclk` again, and the views have no pin there. From `62e0e39` they count from the `pclk` pin; written again on p20's data, the two functional view checks pass and `apb_penable` reads +79.9 ps flat at FF. The release's hand-off folder still holds the old files (`make handoff` was not run again). |
 | `clk` ports against the functional SDC | the stand-alone SDC reads them 6.48 ps apart on hold at FF and 11.22 ps on setup, the outputs' hold on the optimistic side (worst output +23.8 ps against +17.3 ps) | Not traced (`runs/timing_views.rst`). |
 | Static IR drop of the top | p20: 1.94% on VDD and 2.02% on VSS against 2.25% (p18: 2.12% and 1.78%; p13: 1.71% on VDD, same grid) | Worst at the SRAM clock leaves `clk_sram_0` and `_1`. At `clk_sram_0` the hold buffers carry 10.7% of the VDD drop in the timer's own analysis (`make ir-share`, p19), about 0.21 points. |
@@ -216,9 +210,11 @@ What 1.0 left open, its views above all, was taken up by release 1.0.1.
 The RTL is frozen at commit `ca58752`, after the last changes that the runs called for (the slice writes that
 Yosys elaborated wrongly, the decoder's AR path, the stall copies' reset, the configuration capture and the
 tile's pipeline numbering). From here an RTL change needs a reason from a report, a review or a failing test,
-written in its commit. Three such changes have been made: `25e6490` (the four-state check would not compile),
-`d8a28e2` (frames and the tile index, from a second review of the plan) and `6d55e4a` (the top's `scan_in`
-ports drive the tiles' `scan_in` pins, so the equivalence check can name them).
+written in its commit. Four such changes have been made: `25e6490` (the four-state check would not compile),
+`d8a28e2` (frames and the tile index, from a second review of the plan), `6d55e4a` (the top's `scan_in`
+ports drive the tiles' `scan_in` pins, so the equivalence check can name them) and `e856453` (release 1.2:
+release 1.1's `STATUS` clears, the reset entry and the status push across a core reset, each from a failing
+case in `doc/design_review.rst`).
 
 ## Documents
 
@@ -244,8 +240,8 @@ is copied into the repository.
 bash .ci/run
 ```
 
-It runs the model's unit tests and the ECO stage's name-map tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels and on the ECO top's patched design, the tile's flow
-through global placement, `signoff run --early` on both levels and the floorplan check (`make ci`).
+It runs the model's unit tests, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
+tile's flow through global placement, `signoff run --early` on both levels and the floorplan check (`make ci`).
 
 ## Building
 
@@ -255,10 +251,7 @@ through global placement, `signoff run --early` on both levels and the floorplan
 | `make cases` | test vectors from the reference model (`tests/gen_cases.py`) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level |
 | `make tile-final`, `make top-final` | scan, clock tree, routing, fill and GDS of a level |
-| `make signoff` | release 1.0.1's databases from a clean checkout, the tile's sign-off, then release 1.1's ECO on the top (`make top-eco`), `signoff run` on the ECO top and every own check and view check on it (`flow/eco.mk`) |
-| `make signoff-release` | release 1.0.1's full sign-off: every level from a clean checkout to GDS, then `signoff run` on the tile and the top and the project's own checks, in five phases: the tile and its views; the tile's sign-off beside the top's stages; the top's sign-off beside the checks on the final databases and the stand-alone SDC; the top's views beside the checks that read the top's sign-off output; both levels' views against flat timing |
-| `make eco-src`, `make top-eco`, `make top-eco-views` | the patched copy of `rtl/` and `tb/` in `build/eco/src`; the ECO stage on the released top into `build/fbc_top_eco/` (patched synthesis, name map, edit, via, names, final, GDS and the picture of the center); the ECO top's views |
-| `make sim-eco`, `make bench-check-eco` | the ECO's bench runs in Verilator; its CI sign-off subset |
+| `make signoff` | the full sign-off: every level from a clean checkout to GDS, then `signoff run` on the tile and the top and the project's own checks, in five phases: the tile and its views; the tile's sign-off beside the top's stages; the top's sign-off beside the checks on the final databases and the stand-alone SDC; the top's views beside the checks that read the top's sign-off output; both levels' views against flat timing |
 | `make check-scan`, `check-reset-x`, `check-flat-timing`, `check-skew`, `check-targets`, `check-floorplan-final` | the project's own checks on the final databases (`scripts/checks.mk`); `make signoff` runs them all |
 | `make tile-views`, `make top-views` | a level's LEF and its timing views, late and early, of both modes at SS, TT and FF (`flow/common/characterize.tcl`, `flow/common/liberty_view.py`) into `build/<level>/views/` |
 | `make check-views` | every view of both levels and both modes at SS and FF against flat timing of the routed design with the stand-alone SDC, on every port and clock pin (`scripts/view_check.tcl`) |
@@ -278,6 +271,10 @@ the global routing set-up in `flow/common/global_route.tcl` and `flow/top/global
 clock net in `flow/top/clock_balance.tcl` and `flow/top/cts.tcl`, the chain order in
 `flow/common/scan_stitch.py` and `flow/top/scan.py`, the placement settings in `flow/common/global_place.tcl`
 and `flow/top/global_place.tcl`, two loops of `flow/top/cts.tcl`, and the repair sequence shared by the
-placement, clock and route stages. The timing scripts under `scripts/` share `scripts/sta_common.tcl`. The ECO adds three more that `duplicates` lists: the gate evaluation of
-`flow/top/eco_netlist.py`'s random simulation and of its exact comparison, the ECO's final and GDS rules
-beside the top's in `flow/eco.mk`, and the phase loop of `make signoff-eco` beside `make signoff-release`'s.
+placement, clock and route stages. The timing scripts under `scripts/` share `scripts/sta_common.tcl`. Release 1.1's ECO scripts, which run only at `cbde134`, add three more that
+`duplicates` lists: the gate evaluation of `flow/top/eco_netlist.py`'s random simulation and of its exact
+comparison, the ECO's final and GDS rules beside the top's in `flow/eco.mk`, and its phase loop beside
+`make signoff`'s. Release 1.2's change adds three: the bench sets its link partners' pacing in blocks of the same
+assignments (`test=core_reset` and `test=status_race`), the two AXI4 slaves draw their error responses alike,
+and the configuration pull's pending clears take the shape of its pending starts, as the specification has
+them.
