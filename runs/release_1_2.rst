@@ -140,5 +140,9 @@ tree (``clknet_0_*``, routed with double spacing), and 27 involve a new hold buf
 on its marker check, so release 1.2's top has no final database, and its sign-off, the own checks and the
 views were not run. In the release builds p18 to p21 the same stage ended with 0 markers.
 
+The new list of the scan shift check and the reset-entry check of ``make check-flat-timing`` have not run on
+a layout yet: both need the top's final netlist. The reset entry was measured only on the synthesized netlist
+(above).
+
 A diagnostic run on the stage's unchecked database destroyed every signal wire and routed the whole top again
 from the stage's guides (not a project stage; its outcome is in the next section if it finished).
