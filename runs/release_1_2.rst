@@ -144,5 +144,14 @@ The new list of the scan shift check and the reset-entry check of ``make check-f
 a layout yet: both need the top's final netlist. The reset entry was measured only on the synthesized netlist
 (above).
 
-A diagnostic run on the stage's unchecked database destroyed every signal wire and routed the whole top again
-from the stage's guides (not a project stage; its outcome is in the next section if it finished).
+A diagnostic run outside the flow took the stage's unchecked database (``7_2_eco_unchecked.odb``),
+destroyed the wires of all 48,255 signal nets, and ran ``detailed_route`` at 12 threads on the stage's guides.
+It ended with 0 markers in 41 minutes::
+
+   [INFO DRT-0199]   Number of violations = 9681.
+   [INFO DRT-0199]   Number of violations = 353.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its timing was not extracted. The ECO stage now does the same whenever markers remain after its incremental
+route. That branch has not run as a stage yet.

@@ -268,6 +268,20 @@ if {[dict size $touched]} {
     puts "eco: route attempt $attempt stopped on DRT-1231, $cleared nets cleared"
   }
   set drc_count [drt::detailed_route_num_drvs]
+
+  # An incremental route can settle on markers that it never clears (266 in run p22, mostly gated clock
+  # roots against the rails). The whole top is then routed again from its guides, which took p22's
+  # database to 0 markers in 41 minutes.
+  if {$drc_count > 0} {
+    puts "eco: $drc_count markers after the incremental route, routing every signal net again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $::env(BUILD_DIR)/$::env(STAGE)_drc.rpt -verbose 1
+    set drc_count [drt::detailed_route_num_drvs]
+  }
 } else {
   file copy -force $route_drc $::env(BUILD_DIR)/$::env(STAGE)_drc.rpt
   set drc_count $markers_before

@@ -164,7 +164,7 @@ sessions, which put the miss in the pin's lumped load.
 
 | item | figure | cause |
 |---|---|---|
-| Release 1.2's top | 266 router markers after the ECO stage of run p22; no final database, no sign-off | The ECO stage's incremental route around 420 added cells left spacing markers, most between gated clock roots and the rails (`runs/release_1_2.rst`). Not yet run: a whole detailed route of the top from the stage's guides. |
+| Release 1.2's top | 266 router markers after the ECO stage of run p22; no final database, no sign-off | The ECO stage's incremental route around 420 added cells left spacing markers, most between gated clock roots and the rails (`runs/release_1_2.rst`). A whole detailed route of the stage's database from its guides, run by hand, ended with 0 markers in 41 minutes (timing not extracted); the ECO stage now falls back to it, and has not been run again. |
 | The status push after an APB reset | starts again cleanly only while `clk` runs at least three times as fast as `pclk` | The core side clears its request on the APB reset without waiting for the APB side to see it low. The mend (a flag on the APB side that the core side sees in place of the reset) is written in `doc/design_review.rst`, not in the RTL. |
 | The APB ports in release 1.0.1's delivered stand-alone SDC | read with the views, the APB inputs' hold is 125.25 ps too low at FF and 189.97 ps at SS (`apb_penable` -30.5 ps at FF, +94.8 ps by the functional SDC) | The delays counted from the test clock mux, where the SDC defines `pclk` again, and the views have no pin there. From `62e0e39` they count from the `pclk` pin; written again on p20's data, the two functional view checks pass and `apb_penable` reads +79.9 ps flat at FF. The release's hand-off folder still holds the old files (`make handoff` was not run again). |
 | `clk` ports against the functional SDC | the stand-alone SDC reads them 6.48 ps apart on hold at FF and 11.22 ps on setup, the outputs' hold on the optimistic side (worst output +23.8 ps against +17.3 ps) | Not traced (`runs/timing_views.rst`). |
