@@ -86,3 +86,101 @@ of 30 and 19 of 20, with two survivors that cannot reach a port:
 
 The same runs showed that a core reset only one cycle long lets a stale code out, because the tiles leave
 reset one cycle after the top. The interface now requires each reset to stay low for at least two cycles.
+
+Release 1.2
+-----------
+
+Release 1.2's reset synchronizer and bench leave four survivors in the tile's draw (seed 1), two of them new.
+The draw still passes its bars of 26 and 14::
+
+   $ signoff run signoff/fbc_tile.toml --only mutants -j 3 --out FOLDER
+   PASS  mutants      2 of 2 items passed, 229 s
+           note: survivor 31 (all): rtl/fbc_tile_fit.sv:40: bit 0 of a constant inverted in 'int'(subset[l]) == s ? beat[l][c] : 8'hff', in the logic of u_fit.masked_low (Yosys's $mux, pin A, bit 0 of 8)
+           note: survivor 94 (control): rtl/fbc_tile.sv:308: '!rst' stuck at 1, in the logic of res_valid
+           note: survivor 95 (control): rtl/fbc_tile.sv:169: g_lane[0].u_lane.rst stuck at 0 in '!stall || rst', in the logic of g_delay_gate[1].u_gate.enable
+           note: survivor 107 (control): rtl/fbc_tile.sv:156: valid[16] stuck at 1
+
+31 and 95 are the two survivors described above. 94 and 107 were caught before release 1.2, when the top took
+a core reset only from the third edge after ``rst_n`` fell. The draw's own proof works on the tile alone, with
+free inputs, and finds that both change the tile's ports. At the top, neither can change a port under the
+interface rules (each reset low for at least two edges, partners reset by ``rst_n`` itself), so the bench is
+unchanged:
+
+- 94 lets ``res_valid`` load ``result_load`` at a tile reset edge. The first reset edge clears the control
+  pipeline, so the two differ only for one cycle after that edge, and only when a result was due at it. The
+  tiles take the reset one edge after the top, so the level-1 compare nodes sample the extra valid at the
+  top's third edge in reset. The top stays in reset to the second edge after ``rst_n`` rises, which is at
+  least its fourth, and the reset opens the nodes' valid clock gates, so the extra valid is cleared there.
+- 107 is labelled by its bit in the flattened net ``valid``, where stage 18 is bit 0. Bit 16 is the output of
+  stage 2 (the register that Yosys names ``$driver$valid[2]``), so the mutant holds ``valid[2]`` high and
+  ``valid[3]`` loads 1 at every edge out of reset. Idle beats carry an empty tag (position 0, every candidate
+  enable clear). They now pass as valid and shift into the index collection ahead of a block, whose own
+  eight beats then fill it, but they load no endpoint, code or result. A beat that a reset left
+  behind becomes valid only when it sits in stages 0 to 2 at the tiles' first edge out of reset. Those stages
+  then hold tags that the launch registers sent at least two edges after they were cleared, and those tags
+  are empty.
+
+To show this, scratch copies of the RTL were built outside the project, each with one mutant applied
+(94, 107 and also 95), and a second build with the draw's own mutated tile netlist, selected by
+``+signoff_mutant``. A probe bound into the bench wrote every output of ``fbc_top`` at every ``clk`` and
+``pclk`` edge. The twelve bench runs and the three that release 1.2 left out (``core_reset +seed=2``,
+``backpressure +seed=1`` and ``+seed=3``) ran, each from zeros and from all ones (``+verilator+rand+reset+1``, as
+the draw runs them). Every run passed, and for each mutant in both builds every output was equal to the
+unmutated design at every sample.
+
+.. list-table:: Cycle-by-cycle comparison of the top's outputs, for each start
+   :header-rows: 1
+
+   * - mutant
+     - runs
+     - ``clk`` edges
+     - ``pclk`` edges
+     - samples that differ
+   * - 94, 95, 107 (RTL copy and draw netlist)
+     - 15
+     - 581,136
+     - 109,604
+     - 0
+
+The same probe shows that the mutants act inside the tiles. With 94, the tiles' ``res_valid`` differs in one
+cycle of each ``core_reset`` seed, at the one reset of 28 that comes while a result is due (and at power-on
+from all ones). With 107, ``valid[3]`` differs in 306,510 of the 353,583 cycles of ``status_reset`` alone,
+while no tile's ``res_valid`` and no code or error of ``u_tile_w3`` or ``u_tile_e3`` differs. A second probe
+on the unmutated design looked at ``u_tile_w3`` at its reset edges. In each ``core_reset`` seed, 27 of its 28
+resets began with a block's last beat in stages 0 to 12, and in every run stages 0 to 2 held empty tags at
+every release. The one exception is the power-on release from all ones, which comes before the power-on reset
+has acted. The tiles' reset copy starts high there and falls for one edge, and the tiles are back in reset at
+the next edge, so ``valid[4]`` loads 0 and the beat is dropped.
+
+The top's draw on the same bench is unchanged::
+
+   $ signoff run signoff/fbc_top.toml --only bench,mutants,coverage -j 3 --out FOLDER
+   PASS  bench        16 of 16 items passed, 139 s
+   PASS  coverage     3 of 3 items passed, 145 s
+   PASS  mutants      2 of 2 items passed, 674 s
+           note: survivor 12 (all): rtl/fbc_tile_lane.sv:80: 'projection > $signed({1'b0, subset_threshold[0]})' stuck at 1, in the logic of u_tile_w2.g_lane[0].u_lane.index
+           note: survivor 15 (all): rtl/fbc_stall_ctrl.sv:34: u_stall_ctrl.stall_copy[16] stuck at 0
+
+Its coverage is 100% of lines and branches, and the twelve runs take 11.0 s in its RTL simulation.
+
+.. list-table:: Release 1.2 draws, seed 1
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control
+     - survivors
+   * - tile
+     - 29 of 30
+     - 17 of 20
+     - 31, 94, 95, 107
+   * - top
+     - 28 of 30
+     - 20 of 20
+     - 12, 15
+
+No new test was needed, so the figures are the same before and after this analysis. Not run: the earlier
+bench that caught 94 and 107, a seed other than 1, gate-level or four-state simulations of the mutants, and a
+reset whose fall some registers take one edge late, which a zero-delay simulation cannot show. For that case the
+record rests on reasoning only: the release is synchronous, and only the first edge in
+reset of the compare nodes, the launch registers or the tiles' reset copy can move, by one edge at most.
