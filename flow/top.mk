@@ -118,8 +118,30 @@ SHIFT_FREE_INPUTS = scan_en
 $(eval $(call top_stage,7_1_shift,$(B)/7_1_groute.odb,flow/top/shift_hold.tcl flow/top/route_capacity.tcl flow/sdc/fbc_top.shift.sdc,SDC_FILE=flow/sdc/fbc_top.shift.sdc FREE_INPUTS=$(SHIFT_FREE_INPUTS) HOLD_MARGIN=15))
 $(eval $(call top_stage,7_2_route,$(B)/7_1_shift.odb,flow/top/detail_route.tcl flow/common/detail_route.tcl,$(fbc_top_ROUTE) FILL_CELLS='$(FILL_CELLS)'))
 # Post-route repair on extracted parasitics, then an incremental route; with nothing to repair the
-# routed database goes on unchanged (flow/top/eco.tcl)
-$(eval $(call top_stage,7_2_eco,$(B)/7_2_route.odb,flow/top/eco.tcl flow/top/route_capacity.tcl flow/top/shift_check.tcl flow/top/clock_balance.tcl flow/sdc/fbc_top.shift.sdc,$(fbc_top_CTS) $(fbc_top_ROUTE) SHIFT_SDC=flow/sdc/fbc_top.shift.sdc SHIFT_FREE_INPUTS=$(SHIFT_FREE_INPUTS) FILL_CELLS='$(FILL_CELLS)' ROUTE_THREADS=$(TOP_ROUTE_THREADS)))
+# routed database goes on unchanged (flow/top/eco.tcl). With markers left, the first session writes
+# 7_2_eco_state.tcl, and the whole top is routed again and the stage finished in two more sessions.
+ECO_SCRIPTS = flow/top/eco.tcl flow/top/eco_figures.tcl flow/top/eco_finish.tcl flow/top/eco_reroute.tcl \
+  flow/top/eco_resume.tcl flow/top/route_capacity.tcl flow/top/shift_check.tcl flow/top/clock_balance.tcl \
+  flow/sdc/fbc_top.shift.sdc
+ECO_ENV = $(fbc_top_CTS) $(fbc_top_ROUTE) SHIFT_SDC=flow/sdc/fbc_top.shift.sdc SHIFT_FREE_INPUTS=$(SHIFT_FREE_INPUTS) \
+  FILL_CELLS='$(FILL_CELLS)' ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+ECO_ROUTE_OPENROAD = openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
+$(B)/7_2_eco.stamp: $(B)/7_2_route.odb FORCE
+	@mkdir -p $(B)
+	@$(call stamp,$@,$(B)/7_2_route.odb $(fbc_top_SETUP) $(ECO_SCRIPTS),$(fbc_top_ENV) $(ECO_ENV))
+
+$(B)/7_2_eco.odb: $(B)/7_2_eco.stamp
+	rm -f $(B)/7_2_eco_state.tcl $(B)/7_2_eco_incremental.odb $(B)/7_2_eco_rerouted.odb
+	$(call run_logged,env $(fbc_top_ENV) $(ECO_ENV) STAGE=7_2_eco INPUT=$(B)/7_2_route.odb OUTPUT=$@ \
+	  $(OPENROAD) flow/top/eco.tcl,$(B)/7_2_eco.log)
+	[ ! -f $(B)/7_2_eco_state.tcl ] || $(call run_logged,env $(fbc_top_ENV) $(ECO_ENV) STAGE=7_2_eco \
+	  INPUT=$(B)/7_2_eco_incremental.odb OUTPUT=$(B)/7_2_eco_rerouted.odb \
+	  $(ECO_ROUTE_OPENROAD) flow/top/eco_reroute.tcl,$(B)/7_2_eco_reroute.log)
+	[ ! -f $(B)/7_2_eco_state.tcl ] || $(call run_logged,env $(fbc_top_ENV) $(ECO_ENV) STAGE=7_2_eco \
+	  INPUT=$(B)/7_2_eco_rerouted.odb ECO_STATE=$(B)/7_2_eco_state.tcl OUTPUT=$@ \
+	  $(ECO_ROUTE_OPENROAD) flow/top/eco_resume.tcl,$(B)/7_2_eco_resume.log)
+	@echo "7_2_eco $$(date +%H:%M) $$(grep -h -E '^(setup WNS ss|hold WNS ff|global route overflow|router DRC)' $(B)/7_2_eco.rpt | tr '\n' ' ')" >> $(B)/PROGRESS.txt
+	@head -12 $(B)/7_2_eco.rpt
 $(B)/7_3_via12.odb: $(B)/7_2_eco.odb flow/common/via12_fix.py
 	$(call run_logged,env INPUT=$< OUTPUT=$@ $(OPENROAD_PYTHON) flow/common/via12_fix.py,$(B)/7_3_via12.log)
 	@tail -1 $(B)/7_3_via12.log

@@ -39,40 +39,7 @@ foreach corner $corners {
   read_spef -corner $corner $input_spef
 }
 
-# Shift-mode hold, a session a corner (flow/top/shift_check.tcl)
-# The functional constraints hold scan_en low, so the repair below does not see the scan hops. Run
-# p13's routed top missed them by 71.9 ps at SS and 47.8 ps at FF in sign-off, into
-# u_regs.u_config_pull, whose clock comes through the test clock mux, from registers behind the code
-# FIFO's clock gates. With scan_en held at 1 the timer passes no edge through a clock gate, so the
-# check leaves scan_en free (SHIFT_FREE_INPUTS): held, it found -6.8 ps on p13 and missed those paths.
-# Returns {pin {corner slack ...} ...} for every endpoint under the margin.
-proc shift_misses {db spef tag} {
-  set misses {}
-  foreach corner {ss ff} {
-    set file $::env(BUILD_DIR)/$::env(STAGE)_shift_${tag}_$corner.txt
-    exec env CORNERS=$corner SDC_FILE=$::env(SHIFT_SDC) FREE_INPUTS=$::env(SHIFT_FREE_INPUTS) INPUT=$db SPEF=$spef MISSES=$file \
-      openroad -no_init -no_splash -threads 4 -exit $::env(FLOW_DIR)/top/shift_check.tcl >@ stdout 2>@ stderr
-    set stream [open $file]
-    foreach line [split [string trim [read $stream]] "\n"] {
-      if {$line eq ""} continue
-      if {![regexp {^(\S+) (-?[\d.]+)$} $line -> pin slack]} {
-        error "shift check: unparsed line '$line' in $file"
-      }
-      dict set misses $pin $corner $slack
-    }
-    close $stream
-  }
-  return $misses
-}
-proc worst_of {misses corner} {
-  set worst ""
-  dict for {pin slacks} $misses {
-    if {![dict exists $slacks $corner]} continue
-    set slack [dict get $slacks $corner]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  return [expr {$worst eq "" ? "met" : $worst}]
-}
+source $::env(FLOW_DIR)/top/eco_figures.tcl
 set shift_before [shift_misses $input_copy $input_spef before]
 file delete $input_copy
 
@@ -87,16 +54,6 @@ file delete $input_copy
 set_max_transition 320 [current_design]
 report_check_types -max_slew -violators -corner ss
 
-# Figures compared before and after, slew and capacitance counted at SS as sign-off counts them
-proc misses {check} {
-  sta::redirect_string_begin
-  report_check_types $check -violators -corner ss
-  return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
-}
-proc figures {} {
-  return [list [misses -max_slew] [misses -max_capacitance] [format %.1f [worst_slack -max -corner ss]] \
-    [format %.1f [worst_slack -min -corner ff]]]
-}
 set before [figures]
 puts "eco: before, slew [lindex $before 0], capacitance [lindex $before 1], setup [lindex $before 2] ps,\
   hold [lindex $before 3] ps, markers $markers_before"
@@ -223,7 +180,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $added cells added, $resized resized or moved, [dict size $touched] nets to route again"
+set rerouted_nets [dict size $touched]
+puts "eco: $added cells added, $resized resized or moved, $rerouted_nets nets to route again"
 global_route -end_incremental
 set repaired [clock seconds]
 
@@ -269,61 +227,25 @@ if {[dict size $touched]} {
   }
   set drc_count [drt::detailed_route_num_drvs]
 
-  # An incremental route can settle on markers that it never clears (266 in run p22, mostly gated clock
-  # roots against the rails). The whole top is then routed again from its guides, which took p22's
-  # database to 0 markers in 41 minutes.
+  # An incremental route can settle on markers that no later pass clears (266 in run p22, most between
+  # gated clock roots and the rails), and a second detailed_route in the same session kept all 266 even
+  # with every signal wire destroyed. This session then writes its database and figures and ends, and
+  # the stage routes the whole top in a session of its own (flow/top/eco_reroute.tcl) and finishes in a
+  # third (flow/top/eco_resume.tcl). Two routers would not fit in memory together.
   if {$drc_count > 0} {
-    puts "eco: $drc_count markers after the incremental route, routing every signal net again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    puts "eco: $drc_count markers after the incremental route, the whole top is routed again"
+    write_db $::env(BUILD_DIR)/$::env(STAGE)_incremental.odb
+    set stream [open $::env(BUILD_DIR)/$::env(STAGE)_state.tcl w]
+    foreach name {started repaired before shift_before shift_buffers shift_padded shift_other added resized \
+      rerouted_nets markers_before} {
+      puts $stream [list set $name [set $name]]
     }
-    detailed_route -output_drc $::env(BUILD_DIR)/$::env(STAGE)_drc.rpt -verbose 1
-    set drc_count [drt::detailed_route_num_drvs]
+    close $stream
+    exit
   }
 } else {
   file copy -force $route_drc $::env(BUILD_DIR)/$::env(STAGE)_drc.rpt
   set drc_count $markers_before
   puts "eco: nothing to repair, the routed database goes on unchanged"
 }
-check_antennas -report_file $::env(BUILD_DIR)/$::env(STAGE)_antenna.rpt
-set routed [clock seconds]
-
-# The database is written before extraction drops the router's patches, and takes the stage's name
-# only once the marker check below has passed.
-source $::env(FLOW_DIR)/common/check_supply.tcl
-set unchecked [file rootname $::env(OUTPUT)]_unchecked.odb
-write_db $unchecked
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef [file rootname $::env(OUTPUT)].spef
-foreach corner $corners {
-  read_spef -corner $corner [file rootname $::env(OUTPUT)].spef
-}
-set after [figures]
-set shift_after [shift_misses $unchecked [file rootname $::env(OUTPUT)].spef after]
-
-source $::env(FLOW_DIR)/common/report.tcl
-source $::env(FLOW_DIR)/top/report.tcl
-set stream [open $report a]
-puts $stream "\nECO figures                  before    after"
-foreach label {"slew misses ss" "capacitance misses ss" "setup WNS ss (ps)" "hold WNS ff (ps)"} \
-  old $before new $after {
-  puts $stream [format "%-26s %8s %8s" $label $old $new]
-}
-foreach corner {ss ff} {
-  puts $stream [format "%-26s %8s %8s" "shift hold WNS $corner (ps)" [worst_of $shift_before $corner] \
-    [worst_of $shift_after $corner]]
-}
-puts $stream [format "%-26s %8s %8s" "router markers" $markers_before $drc_count]
-puts $stream "shift-mode hold buffers $shift_buffers on $shift_padded endpoints; left for want of functional setup slack: [llength $shift_other]"
-puts $stream "cells added $added, resized or moved $resized, nets routed again [dict size $touched]"
-puts $stream [format "minutes: repair %.1f, route %.1f, total %.1f" [expr {($repaired - $started) / 60.0}] \
-  [expr {($routed - $repaired) / 60.0}] [expr {([clock seconds] - $started) / 60.0}]]
-close $stream
-
-if {$drc_count > $markers_before} {
-  error "the ECO left $drc_count router markers against $markers_before before it"
-}
-file rename -force $unchecked $::env(OUTPUT)
+source $::env(FLOW_DIR)/top/eco_finish.tcl
