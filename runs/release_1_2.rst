@@ -136,22 +136,61 @@ same count as the first attempt after its second pass::
 
 They are 230 metal spacing, 25 shorts, 9 end-of-line keep-outs, one end-of-line spacing and one cut short.
 180 of them involve a clock net, 154 of those against a ``VDD`` or ``VSS`` rail and 110 a root net of a gated
-tree (``clknet_0_*``, routed with double spacing), and 27 involve a new hold buffer. All lie in the center, between x = 300 and 500 um. The stage stopped
-on its marker check, so release 1.2's top has no final database, and its sign-off, the own checks and the
-views were not run. In the release builds p18 to p21 the same stage ended with 0 markers.
+tree (``clknet_0_*``, routed with double spacing), and 27 involve a new hold buffer. All lie in the center,
+between x = 300 and 500 um.
 
-The new list of the scan shift check and the reset-entry check of ``make check-flat-timing`` have not run on
-a layout yet: both need the top's final netlist. The reset entry was measured only on the synthesized netlist
-(above).
+Destroying every signal wire and routing again in the same session (``e98fa75``) did not help. The router
+read the design only at its first call in the session (one ``DRT-0150`` line in the stage's log), and it came
+back to the same 266 after 18 passes::
 
-A diagnostic run outside the flow took the stage's unchecked database (``7_2_eco_unchecked.odb``),
-destroyed the wires of all 48,255 signal nets, and ran ``detailed_route`` at 12 threads on the stage's guides.
-It ended with 0 markers in 41 minutes::
+   [INFO DRT-0199]   Number of violations = 9947.
+   [INFO DRT-0199]   Number of violations = 992.
+   ...
+   [INFO DRT-0199]   Number of violations = 266.
+
+In a new session, read from the database that the stage had written, the same route of all 48,255 signal
+nets on the same guides ended clean in 41 minutes at 12 threads::
 
    [INFO DRT-0199]   Number of violations = 9681.
+   [INFO DRT-0199]   Number of violations = 726.
    [INFO DRT-0199]   Number of violations = 353.
-   ...
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 1.
    [INFO DRT-0199]   Number of violations = 0.
 
-Its timing was not extracted. The ECO stage now does the same whenever markers remain after its incremental
-route. That branch has not run as a stage yet.
+The stage now runs in up to three sessions (``flow/top.mk``). When markers remain after the incremental
+route, the first session writes its database and its figures and ends. ``flow/top/eco_reroute.tcl`` then
+routes the whole top in a session of its own, and ``flow/top/eco_resume.tcl`` extracts, measures and checks
+the result. Two routers would not fit in memory together (26 to 28 GB each).
+
+In run p22, the first session ran under ``e98fa75``'s script and stopped on its marker check, which left its
+database with the ECO's cells and guides. That database was routed and finished by hand with the two new
+scripts, exactly as the stage now runs them. The first session's figures went into the state file by hand,
+and the stage's start time was taken from its stamp, so the stage's minutes are not meaningful. The stamp was
+then written for the new scripts, and ``make top-final`` went on from ``7_3_via12``. A build from an empty
+folder runs all three sessions in the stage, and that has not been run.
+
+.. list-table:: ECO stage of run p22 (``7_2_eco.rpt``)
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup WNS at SS
+     - +6.7 ps
+     - +12.0 ps
+   * - hold WNS at FF
+     - +5.9 ps
+     - +13.2 ps
+   * - shift-mode hold WNS at SS / FF
+     - -5.6 / -0.0 ps
+     - +13.8 / +13.2 ps
+   * - slew and capacitance misses at SS
+     - 0
+     - 0
+   * - router markers
+     - 0
+     - 0
+   * - cells
+     - 46,248
+     - 46,668

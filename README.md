@@ -9,7 +9,7 @@ the top logic and eight 256x64 SRAMs.
 
 ![routed top](doc/images/fbc_top_route.png)
 
-*The routed top, 829.44 x 103.68 um: eight tiles in one row with the center between W0 and E0, under the M8 and M9 supply straps (`make top-final`, run p20, the build of release 1.0.1). A zoom of the center on M1 to M7 is `doc/images/fbc_top_center.png`, the core clock over the floorplan `doc/images/fbc_top_clock.png`, and the top's static drop on VDD `doc/images/fbc_top_ir_vdd.png`.*
+*The routed top, 829.44 x 103.68 um: eight tiles in one row with the center between W0 and E0, under the M8 and M9 supply straps (`make top-final`, run p22, the build of release 1.2). A zoom of the center on M1 to M7 is `doc/images/fbc_top_center.png` (p22), and the core clock over the floorplan `doc/images/fbc_top_clock.png` and the top's static drop on VDD `doc/images/fbc_top_ir_vdd.png` are from run p20.*
 
 ![routed tile](doc/images/fbc_tile_route.png)
 
