@@ -111,8 +111,8 @@ reason = "status words held still in the core domain for the whole handshake, ac
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_config_pull.held_ctrl[*]_reg", "u_regs.u_config_pull.held_cand_en[*]_reg", "u_regs.u_config_pull.held_dec_base[*]_reg", "u_regs.u_config_pull.held_dec_count[*]_reg", "u_regs.u_config_pull.held_enc_base[*]_reg", "u_regs.u_config_pull.held_enc_count[*]_reg", "u_regs.u_config_pull.held_start[*]_reg"]
-reason = "configuration words held still in the APB domain for the whole handshake; the core loads them on its synchronized request"
+from = ["u_regs.u_config_pull.held_ctrl[*]_reg", "u_regs.u_config_pull.held_cand_en[*]_reg", "u_regs.u_config_pull.held_dec_base[*]_reg", "u_regs.u_config_pull.held_dec_count[*]_reg", "u_regs.u_config_pull.held_enc_base[*]_reg", "u_regs.u_config_pull.held_enc_count[*]_reg", "u_regs.u_config_pull.held_start[*]_reg", "u_regs.u_config_pull.held_clear[*]_reg"]
+reason = "configuration words, pending starts and pending STATUS clears, loaded in the APB domain only as acknowledge rises and held still until the next request; the core captures them only once it sees the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"
