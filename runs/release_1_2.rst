@@ -194,3 +194,48 @@ folder runs all three sessions in the stage, and that has not been run.
    * - cells
      - 46,248
      - 46,668
+
+Sign-off of run p22
+-------------------
+
+``make signoff`` ran on the build folder from 02:40. The tile passed again (``SIGNOFF PASS fbc_tile:
+28 passed``). The top failed three checks, none of them on the layout:
+
+- ``crossings`` found three crossings with no entry, from ``u_regs.u_config_pull.held_clear[*]_reg`` on
+  ``pclk`` into the core. These are the pending ``STATUS`` clears of release 1.1's change, which go with the
+  configuration words and the pending starts. Release 1.1's own configuration listed them, and release 1.2's
+  did not. They are now in the same entry, whose reason now names them.
+- ``routing`` asked for the pending row of the ECO stage's markers to be removed.
+- ``record`` read 1,982 excepted endpoints against the 1,959 recorded for release 1.0.1.
+
+``signoff run signoff/fbc_top.toml --record`` then ran with the entry and without the row, from 03:33 to 04:15 at six cores: ``SIGNOFF PASS fbc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``, with setup +7.4 ps at SS, hold +13.2 ps at FF, shift-mode hold +13.8 / +15.0 / +13.2 ps, IR drop 2.05%, 158.9 mW and DRC on 183 of 913 windows. The top views were being characterized for ``check-targets`` and ``make check-views`` when this record was written, and those checks have no result. The ``--release`` runs and ``make handoff`` were not run.
+
+The reset-entry check of ``make check-flat-timing`` fails at SS::
+
+   reset entry rst_n    slack   -310.5 ps  at fbc_config_pull_158_reg_181/D
+   reset entry presetn  slack   3624.5 ps  at u_regs.u_config_pull.held_dec_base[21]_reg/D
+
+At FF it passes with 230.4 ps. The path from the pin through ``u_core_reset.released_reg``'s clear arc and a
+chain of four placement buffers (fanout 10, 44, 43 and 23) reaches the register's ``D`` 676.8 ps after the pin,
+which with the setup time is 248 ps inside the 943 ps bound. The SDC, however, gives ``rst_n`` its input
+delay at the clock tree's mean arrival (558.8 ps), and ``-ignore_clock_latency`` drops the latency only at the
+capture side, so the check holds the path to 384 ps in effect. On the synthesized netlist with ideal clocks
+the same check read +555.7 ps, because there was no latency at all. No stage of the flow times this way, so
+none of them buffered it for speed.
+
+What the path means for the interface: a fall of ``rst_n`` that comes closer before a ``clk`` edge
+than the path's 694.7 ps (with setup) less the register's clock latency reaches these registers after that
+edge, so the core takes the reset one edge later. The latency at this register was not read out.
+The interface allows that (section "Resets"), and its bound of one period from the pin holds on this, the
+worst, path: the launch offset is the same for every path, so the path with the least slack is also the
+slowest from the pin. The check's bound is tighter than the interface's, and it stays failed here. Either the
+check must measure from the pin, or the flow must time and buffer the clear's fan-out to the SDC's bound as
+the timer reads it. Neither was done in this run.
+
+The check was seen to fail on a bad input as well: a copy of the functional SDC with the ``rst_n`` bound at
+100 ps gave ``reset entry rst_n slack -1018.0 ps`` and ``FAIL: 2 checks failed``. The scan check's list
+of flops off the chains was seen to fail too: without ``--off-chain``, on p22's final netlists it gave::
+
+   FAIL: 4 of 34435 flops are on no chain: ['apb_released_reg', 'u_apb_reset_sync.first_stage_reg', 'u_core_reset.released_reg', 'u_core_reset.u_sync.first_stage_reg']
+
+and with the list, ``SCAN PASS`` over 16 chains of 2,151 and 2,152 flops.

@@ -448,14 +448,14 @@ fakeram's typical-only view are estimates.
      - 28,503
      - 3,989
      - ``7_final.rpt`` figures equal to t14's; :doc:`release_1_2`
-   * - p22, the top of release 1.2 (``make top-final`` into the same folder as t15)
+   * - p22, the top of release 1.2 (``make top-final`` into the same folder as t15; the ECO stage's whole route and last session by hand, as the stage now runs them)
      - top
-     - 7_2_route (0 markers); the ECO stage stopped with 266 router markers after its incremental route (DRT-1231 on an untouched ``scan_en`` pin in its first attempt); not signed off
-     - +6.7 after detailed route
+     - 7_final; ``make signoff``: top ``crossings``, ``routing`` and ``record`` failed (an entry, the pending row, the record), own checks pass except the reset entry of ``check-flat-timing`` at SS (-310.5 ps); ``signoff run --record`` after the entry: `SIGNOFF PASS fbc_top: 29 passed`
+     - +7.4 in sign-off (+12.0 in the flow)
      - 0
-     - +5.9 after detailed route
+     - +13.2 in sign-off at FF
      - 0 at global route
-     - 0 after the route stage; 266 after the ECO stage
-     - 46,248 before the route (7_1_shift)
-     - not measured
+     - 0 router markers (266 after the ECO stage's incremental route); sign-off DRC pass
+     - 46,668
+     - 6,587 (standard cells)
      - :doc:`release_1_2`

@@ -15,12 +15,15 @@ the top logic and eight 256x64 SRAMs.
 
 *The signed-off candidate tile at the core's height, 63.936 x 101.25 um, with its M5 strap pairs and its pins on the east edge (`make tile-route`, run t10, scaled down; runs t12 and t13 give the same figures).*
 
-**Status: release 1.2 is not signed off.** Its RTL, bench and specification are in place, and its tile
-(run t15) passes sign-off, but its top (run p22) stopped at the ECO stage with 266 router markers, so it has
-no final database yet (`signoff/pending`, `runs/release_1_2.rst`). Release 1.0.1 (`a348c8b`) is the last
-release signed off at both levels, also from an empty build folder (run p21). Releases 1.0, 1.0.1 and 1.1
-carry the two faults that release 1.2 mends (section "Release 1.2"). The targets table gives release 1.0.1
-(runs p20 and p21) except where a row names release 1.2.
+**Status: release 1.2 passes sign-off at both levels, and one own check fails.** Its top (run p22 with tile
+t15, from an empty build folder) passes `signoff run signoff/fbc_top.toml --record` (`SIGNOFF PASS fbc_top: 29 passed`), and its tile
+`SIGNOFF PASS fbc_tile: 28 passed`. `make check-flat-timing` fails at SS on the reset entry that release 1.2
+added to it (`rst_n`, -310.5 ps), because the SDC's input delay counts the tree's latency at the launch only;
+the pin-to-register delay is 694.7 ps against the interface's one period (section "Release 1.2"). The
+`--release` runs and `make handoff` have not been run on p22. Release 1.0.1 (`a348c8b`) is the last release
+with every step passed, also from an empty build folder (run p21). Releases 1.0, 1.0.1 and 1.1 carry the two
+faults that release 1.2 mends. The targets table gives release 1.0.1 (runs p20 and p21) except where a row
+names release 1.2, and the section "Release 1.2" gives p22's figures.
 
 ## Targets and results
 
@@ -53,7 +56,7 @@ Figures name the run that gave them; the run records are in `runs/`.
 | 1.0.1 | `a348c8b` | run p20 with tile t14 | `SIGNOFF PASS fbc_tile` (28 passed with `--release`), `SIGNOFF PASS fbc_top` (29 passed with `--record`, 30 with `--release`); every own check; every view check; `make signoff` on the build folder: every step passed |
 | 1.0.1 | `a348c8b` (checkout `e34245a`, records after it) | run p21: `make signoff` from an empty build folder | `SIGNOFF PASS fbc_tile` (28 passed), `SIGNOFF PASS fbc_top` (30 passed), every own check, all eight view checks: `every sign-off step passed`; the top's final database, netlist and DEF equal p20's byte for byte, and every figure of the top's `report.json` is equal |
 | 1.1 | not released (ECO at `cbde134`) | run e2 on p20's final top | `SIGNOFF FAIL fbc_top_eco: 27 passed; failed: drc, clocks, levels, record`; superseded by release 1.2 |
-| 1.2 | not released | run p22 with tile t15, from an empty build folder | `SIGNOFF PASS fbc_tile` (28 passed); the top stopped at the ECO stage with 266 router markers and was not signed off |
+| 1.2 | `8cfddaf` (records after it) | run p22 with tile t15, from an empty build folder | `SIGNOFF PASS fbc_tile` (28 passed), top `SIGNOFF PASS fbc_top: 29 passed` with `--record`; own checks pass except `check-flat-timing` (reset entry at SS); `--release` and `make handoff` not run |
 
 The tags of these commits do not reach the landed repository, so each release is named by its commit.
 `acdd396` still rebuilds p18: the flow it holds is unchanged by the later commits, which sit beside it in
@@ -82,15 +85,16 @@ and configuration (`flow/eco.mk`, `flow/top/eco_*.py`, `eco/`, `designs/fbc_top_
 `signoff/fbc_top_eco.toml`, `tests/test_eco_netlist.py`) stay in the tree outside the build and CI, and run at
 `cbde134` (`runs/eco_release_1_1.rst`).
 
-What release 1.2's build gave so far (run p22 with tile t15, from an empty build folder on a new machine):
+What release 1.2's build gave (run p22 with tile t15, from an empty build folder on a new machine,
+`runs/release_1_2.rst`):
 
 | step | verdict |
 |---|---|
 | `make tile-ready` (t15) | 7_final equal in every figure to t14's: setup +26.2 ps, hold +10.4 ps, 28,503 cells |
-| `signoff run signoff/fbc_tile.toml -j 4` | `SIGNOFF PASS fbc_tile: 28 passed`, with release 1.2's bench (12 runs) |
-| `make top-final` (p22) | synthesis to detailed route: setup +6.7 ps, hold +5.9 ps, 0 router markers; the ECO stage's incremental route ended with 266 markers, and the stage stopped (`signoff/pending`) |
-| `signoff run signoff/fbc_top.toml`, own checks, views | not run, since the top has no final database |
-| `signoff run --only lock,design,bench,mutants,coverage` (CI) | both levels pass: top bench 16 of 16, mutants 28 of 30 and 20 of 20; tile bench 15 of 15, mutants 29 of 30 and 17 of 20 |
+| `make top-final` (p22) | detailed route with 0 markers; the ECO stage added 401 shift-mode hold buffers, and its incremental route left 266 markers, which a whole route in a session of its own took to 0; flow figures setup +12.0 ps at SS, hold +13.2 ps at FF, 46,668 cells |
+| `make signoff` on the folder | tile `SIGNOFF PASS fbc_tile: 28 passed`; top `SIGNOFF FAIL fbc_top: 27 passed; failed: crossings, routing, record` (the `STATUS` clears had no crossing entry, the pending row was still there, and the record was release 1.0.1's); scan, reset-x and floorplan checks pass; skew 68.8 ps at SS and 53.2 ps at FF; boundary -0.8 to +1.7 ps; flat timing fails on the reset entry at SS (-310.5 ps) and otherwise passes (setup +7.7 ps at SS, hold +10.4 ps at FF); `check-targets` and the view checks had not finished when this record was written |
+| `signoff run signoff/fbc_top.toml --record`, with the entry and without the row | `SIGNOFF PASS fbc_top: 29 passed`: setup +7.4 ps at SS, functional hold +13.2 ps at FF, shift-mode hold +13.8 / +15.0 / +13.2 ps at SS / TT / FF, IR drop 2.05%, 158.9 mW, DRC passes on 183 of 913 windows, 0 routing violations |
+| `signoff run --only lock,design,bench,mutants,coverage` (CI) | both levels pass: top bench 16 of 16, mutants 28 of 30 and 20 of 20; tile bench 15 of 15, mutants 29 of 30 and 17 of 20 (`runs/mutants.rst`) |
 
 The bench's new checks fail on the released RTL and pass on release 1.2's (`runs/release_1_2.rst`). One
 fault shown by a review of the change stays open: the status push starts again cleanly after an APB reset
@@ -160,11 +164,12 @@ earlier attempts):
 generated clock (47 misses), deleting it (these two left), and tracing them with an ideal edge in both
 sessions, which put the miss in the pin's lumped load.
 
-`signoff/pending` holds one row, release 1.2's router markers. Still open, with figure and cause:
+`signoff/pending` holds no row. Still open, with figure and cause:
 
 | item | figure | cause |
 |---|---|---|
-| Release 1.2's top | 266 router markers after the ECO stage of run p22; no final database, no sign-off | The ECO stage's incremental route around 420 added cells left spacing markers, most between gated clock roots and the rails (`runs/release_1_2.rst`). A whole detailed route of the stage's database from its guides, run by hand, ended with 0 markers in 41 minutes (timing not extracted); the ECO stage now falls back to it, and has not been run again. |
+| Reset entry of `rst_n` (`make check-flat-timing`, p22) | -310.5 ps at SS, +230.4 ps at FF | The SDC gives `rst_n` its input delay at the tree's mean arrival (558.8 ps) and drops the latency only at capture, so the check holds the clear's fan-out to about 384 ps; the path takes 694.7 ps from the pin, inside the interface's one period. No stage times or buffers this path. |
+| ECO stage from an empty folder | not run | In p22 the stage's whole route and last session ran by hand on its first session's database, as the stage now runs them (`runs/release_1_2.rst`). |
 | The status push after an APB reset | starts again cleanly only while `clk` runs at least three times as fast as `pclk` | The core side clears its request on the APB reset without waiting for the APB side to see it low. The mend (a flag on the APB side that the core side sees in place of the reset) is written in `doc/design_review.rst`, not in the RTL. |
 | The APB ports in release 1.0.1's delivered stand-alone SDC | read with the views, the APB inputs' hold is 125.25 ps too low at FF and 189.97 ps at SS (`apb_penable` -30.5 ps at FF, +94.8 ps by the functional SDC) | The delays counted from the test clock mux, where the SDC defines `pclk` again, and the views have no pin there. From `62e0e39` they count from the `pclk` pin; written again on p20's data, the two functional view checks pass and `apb_penable` reads +79.9 ps flat at FF. The release's hand-off folder still holds the old files (`make handoff` was not run again). |
 | `clk` ports against the functional SDC | the stand-alone SDC reads them 6.48 ps apart on hold at FF and 11.22 ps on setup, the outputs' hold on the optimistic side (worst output +23.8 ps against +17.3 ps) | Not traced (`runs/timing_views.rst`). |
