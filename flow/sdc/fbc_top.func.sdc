@@ -75,15 +75,17 @@ set_max_delay -ignore_clock_latency 943 -from [get_clocks clk] -to [get_clocks p
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # resets
-# rst_n and presetn are asynchronous at the pins and clear their reset synchronizers' flops. Each is
-# held to one period of its own clock, which covers the synchronizers' recovery check. The timer follows
-# the clear arc on to the rest of the domain only with sta_preset_clear_arcs_enabled, which
-# scripts/flat_timing.tcl sets to hold that way to the same bound. The release is retimed by the
-# synchronizer, so there is no removal or hold check.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# rst_n and presetn are asynchronous at the pins and clear their reset synchronizers' flops. Each fall
+# must reach every register of its domain within one period of its own clock, timed from the pin, so
+# their input delays take no reference pin: with one, the launch would carry the tree's mean arrival
+# that -ignore_clock_latency leaves in. The bound covers the synchronizers' recovery check. The timer
+# follows the clear arc on to the rest of the domain only with sta_preset_clear_arcs_enabled, which
+# scripts/flat_timing.tcl sets. The release is retimed by the synchronizer, so there is no removal or
+# hold check.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
