@@ -333,13 +333,15 @@ Scan
 ----
 
 The macro has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chain ``i`` runs through one sixteenth of
-the top's flops and then through chain ``i mod 2`` of tile ``i div 2``. Every flop is an SDFHx1, whose only
-output is QN, so data inverts at every stage. Clock gates take ``scan_en`` on their test enable. To shift, both
-``scan_en`` and ``test_mode`` are 1, and ``clk`` runs at 100 MHz.
+the top's scan flops and then through chain ``i mod 2`` of tile ``i div 2``. Every flop except the four of the
+two reset synchronizers, which clear asynchronously and are on no chain, is an SDFHx1. Its only output is QN,
+so data inverts at every stage. Clock gates take ``scan_en`` on their test enable. To shift, both ``scan_en``
+and ``test_mode`` are 1, and ``clk`` runs at 100 MHz. ``rst_n`` and ``presetn`` are held high during shift and
+capture.
 
-``make check-scan`` on run p18 with tile t13 shifted every chain (``runs/top_closure.rst``). The
-even-numbered chains hold 2,152 flops and the odd-numbered ones 2,151, 34,424 in all, and 1,684 of each chain
-are in its tile. The odd-numbered chains have an odd number of stages, so their data comes out inverted.
+``make check-scan`` on run p22 with tile t15 shifted every chain (``runs/release_1_2.rst``). Chains 0 to 14
+hold 2,152 flops and chain 15 holds 2,151, 34,431 in all, and 1,684 of each chain are in its tile. Chain 15
+has an odd number of stages, so its data comes out inverted.
 
 Only the functional and shift modes are constrained. A capture with ``test_mode`` = 1 and ``scan_en`` = 0 has
 no mode of its own and has not been timed. Note that in OpenSTA with the kit's Liberty, a clock gate whose
