@@ -22,11 +22,10 @@ proc boundary_paths {} {
     foreach {kind pins} $::kinds {
       set through [get_pins [lmap pin $pins {string cat $tile/$pin}]]
       foreach {check side} {setup max hold min} {
-        set paths [find_timing_paths -through $through -path_delay $side -group_path_count 1]
-        if {![llength $paths]} {
+        set path [worst_path -through $through -path_delay $side]
+        if {$path eq ""} {
           fail "no $check path through $tile $pins"
         }
-        set path [lindex $paths 0]
         dict set found [list $tile $kind $check] [list [get_property $path slack] \
           [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
       }

@@ -96,11 +96,10 @@ foreach tile $tiles {
   foreach {kind pins} $kinds {
     set through [get_pins [lmap pin $pins {string cat $tile/$pin}]]
     foreach {check side} {setup max hold min} {
-      set paths [find_timing_paths -through $through -path_delay $side -group_path_count 1]
-      if {![llength $paths]} {
+      set path [worst_path -through $through -path_delay $side]
+      if {$path eq ""} {
         fail "no $check path through $tile $pins"
       }
-      set path [lindex $paths 0]
       set slack [get_property $path slack]
       puts [format "%-10s %-10s %-6s %9.1f  %s -> %s" $tile $kind $check $slack \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
@@ -116,11 +115,10 @@ foreach tile $tiles {
 if {$mode eq "func"} {
   set sta_preset_clear_arcs_enabled 1
   foreach port {rst_n presetn} {
-    set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1]
-    if {![llength $paths]} {
+    set path [worst_path -from [get_ports $port] -path_delay max]
+    if {$path eq ""} {
       fail "no path from $port"
     }
-    set path [lindex $paths 0]
     set slack [get_property $path slack]
     puts [format "reset entry %-8s slack %8.1f ps  at %s" $port $slack [get_full_name [get_property $path endpoint]]]
     if {$slack < 0} {

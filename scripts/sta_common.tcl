@@ -108,3 +108,19 @@ proc read_level_flat {level corner} {
   }
   return ""
 }
+
+# Worst path of a query, or "" if it finds none. With -group_path_count 1 the timer can return a path
+# that is not the worst: on run p22 with a 100 ps bound on rst_n it gave -487.7 ps where one endpoint
+# had -594.7. Every endpoint's worst path is therefore asked for and the least slack taken.
+proc worst_path {args} {
+  set worst ""
+  set worst_slack ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set slack [get_property $path slack]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst_slack)} {
+      set worst $path
+      set worst_slack $slack
+    }
+  }
+  return $worst
+}

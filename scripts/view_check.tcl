@@ -119,16 +119,9 @@ proc port_slacks {held clocks} {
     set direction [get_property $port direction]
     foreach {check side} {setup max hold min} {
       set option [expr {$direction eq "input" ? "-from" : "-to"}]
-      set paths [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-      set worst ""
-      foreach path $paths {
-        set slack [get_property $path slack]
-        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
-          set worst $slack
-        }
-      }
-      if {$worst ne ""} {
-        dict set found [list $name $check] $worst
+      set path [worst_path $option $port -path_delay $side]
+      if {$path ne ""} {
+        dict set found [list $name $check] [get_property $path slack]
       }
     }
   }
