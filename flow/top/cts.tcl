@@ -368,7 +368,13 @@ foreach inst [$block getInsts] {
 # Tree buffers that the move left without loads go, and so do their drivers in turn.
 while {[llength $emptied]} {
   set next {}
-  foreach net [lsort -unique $emptied] {
+  set by_name {}
+  foreach net $emptied {
+    dict set by_name [$net getName] $net
+  }
+  # by name, since the handles' order follows memory addresses and would change the database run to run
+  foreach name [lsort [dict keys $by_name]] {
+    set net [dict get $by_name $name]
     if {[llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} continue
     set buffer [driver $net]
     if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
