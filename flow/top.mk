@@ -117,8 +117,8 @@ $(eval $(call top_stage,7_1_groute,$(B)/6_cts.odb,flow/top/global_route.tcl flow
 SHIFT_FREE_INPUTS = scan_en
 $(eval $(call top_stage,7_1_shift,$(B)/7_1_groute.odb,flow/top/shift_hold.tcl flow/top/route_capacity.tcl flow/sdc/fbc_top.shift.sdc,SDC_FILE=flow/sdc/fbc_top.shift.sdc FREE_INPUTS=$(SHIFT_FREE_INPUTS) HOLD_MARGIN=15))
 $(eval $(call top_stage,7_2_route,$(B)/7_1_shift.odb,flow/top/detail_route.tcl flow/common/detail_route.tcl,$(fbc_top_ROUTE) FILL_CELLS='$(FILL_CELLS)'))
-# Post-route repair on extracted parasitics, then an incremental route; with nothing to repair the
-# routed database goes on unchanged (flow/top/eco.tcl). With markers left, the first session writes
+# Post-route repair on extracted parasitics, with an incremental global route; with nothing to repair
+# the routed database goes on unchanged (flow/top/eco.tcl). Otherwise the first session writes
 # 7_2_eco_state.tcl, and the whole top is routed again and the stage finished in two more sessions.
 ECO_SCRIPTS = flow/top/eco.tcl flow/top/eco_figures.tcl flow/top/eco_finish.tcl flow/top/eco_reroute.tcl \
   flow/top/eco_resume.tcl flow/top/route_capacity.tcl flow/top/shift_check.tcl flow/top/clock_balance.tcl \

@@ -192,57 +192,20 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 if {[dict size $touched]} {
-  # Detailed routing may take more threads than the repair.
-  if {[info exists ::env(ROUTE_THREADS)]} {
-    set_thread_count $::env(ROUTE_THREADS)
+  # The whole top is routed again in a session of its own (flow/top/eco_reroute.tcl), and the stage
+  # ends in a third (flow/top/eco_resume.tcl). On run p22 an incremental detailed route in this session
+  # settled on 266 markers after 64 passes, and a second route here kept them even with every signal
+  # wire destroyed, while the whole route read afresh from the database ended with 0 in 41 minutes.
+  # Two routers would not fit in memory together.
+  puts "eco: the whole top is routed again in a session of its own"
+  write_db $::env(BUILD_DIR)/$::env(STAGE)_incremental.odb
+  set stream [open $::env(BUILD_DIR)/$::env(STAGE)_state.tcl w]
+  foreach name {started repaired before shift_before shift_buffers shift_padded shift_other added resized \
+    rerouted_nets markers_before} {
+    puts $stream [list set $name [set $name]]
   }
-  # The router can stop on an untouched net whose pin lost its access point beside a new cell
-  # (DRT-1231). Those nets' wires are destroyed too and the route is run again; the pins are read
-  # back from the stage's log, where the router printed them.
-  set log_file $::env(BUILD_DIR)/$::env(STAGE).log
-  for {set attempt 1} {[catch {detailed_route -output_drc $::env(BUILD_DIR)/$::env(STAGE)_drc.rpt -verbose 1} message]} {incr attempt} {
-    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set stream [open $log_file]
-    set text [read $stream]
-    close $stream
-    set cleared 0
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    if {!$cleared} {
-      error "eco: DRT-1231 with no routed net left to clear"
-    }
-    puts "eco: route attempt $attempt stopped on DRT-1231, $cleared nets cleared"
-  }
-  set drc_count [drt::detailed_route_num_drvs]
-
-  # An incremental route can settle on markers that no later pass clears (266 in run p22, most between
-  # gated clock roots and the rails), and a second detailed_route in the same session kept all 266 even
-  # with every signal wire destroyed. This session then writes its database and figures and ends, and
-  # the stage routes the whole top in a session of its own (flow/top/eco_reroute.tcl) and finishes in a
-  # third (flow/top/eco_resume.tcl). Two routers would not fit in memory together.
-  if {$drc_count > 0} {
-    puts "eco: $drc_count markers after the incremental route, the whole top is routed again"
-    write_db $::env(BUILD_DIR)/$::env(STAGE)_incremental.odb
-    set stream [open $::env(BUILD_DIR)/$::env(STAGE)_state.tcl w]
-    foreach name {started repaired before shift_before shift_buffers shift_padded shift_other added resized \
-      rerouted_nets markers_before} {
-      puts $stream [list set $name [set $name]]
-    }
-    close $stream
-    exit
-  }
+  close $stream
+  exit
 } else {
   file copy -force $route_drc $::env(BUILD_DIR)/$::env(STAGE)_drc.rpt
   set drc_count $markers_before

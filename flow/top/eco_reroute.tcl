@@ -1,7 +1,4 @@
 # Whole detailed route of the ECO stage's database, in a session of its own
-# An incremental route can settle on markers that no later pass clears (266 in run p22, most between
-# gated clock roots and the rails), and a second detailed_route in the same session kept all 266 even
-# with every signal wire destroyed. Read afresh from the database, the same route ended with 0.
 set clock_tree_built 1
 source $::env(FLOW_DIR)/common/setup.tcl
 set block [ord::get_db_block]
