@@ -142,6 +142,18 @@ foreach item $commands {
   if {[regexp {^set (\w+) \[at_mean_arrival} $command]} {
     continue
   }
+  # An asynchronous input timed against a generated clock by set_max_delay -ignore_clock_latency alone
+  # (presetn against pclk) is given against the clock of the generated clock's port, which the views
+  # carry. With the latency ignored, both clocks launch it at the same edge.
+  if {[regexp {^set_input_delay -clock (\w+) (-?[0-9.]+) (\[get_ports (\w+)\])$} $command -> clock delay objects port]
+      && [dict exists $port_clocks $clock] && [dict get $port_clocks $clock] ne $clock} {
+    if {![regexp -line "^set_max_delay -ignore_clock_latency \\S+ -from \\\[get_ports $port\\\]$" $text]
+        || ![regexp -line "^set_false_path -hold -from \\\[get_ports $port\\\]$" $text]} {
+      error "$port is timed against generated clock $clock by more than a maximum delay: $command"
+    }
+    lappend body "set_input_delay -clock [dict get $port_clocks $clock] $delay $objects"
+    continue
+  }
   if {![regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) (.*)$} $command -> name variable rest]} {
     foreach variable [dict keys $references] {
       if {[regexp "\\\$$variable\\M" $command]} {
