@@ -83,8 +83,9 @@ and late (10% on the SRAMs, whose Liberty is typical only). ``rst_n`` and ``pres
 reset synchronizer (``fbc_reset_synchronizer``) as they fall and are released through it, and the rest of each
 domain takes its reset synchronously, because the ASAP7 scan flops have no asynchronous reset. The four
 synchronizer flops are the only flops off the scan chains. A fall reaches every register of its domain through
-the flops' clear arc within one period (the pin's ``set_max_delay``, which ``make check-flat-timing`` holds), so the domain enters reset on the
-first edge after the fall. The tiles take a registered copy of the core reset, like the stall.
+the flops' clear arc within one period from the pin (the pin's ``set_max_delay``, which ``make
+check-flat-timing`` holds), so the domain enters reset at the first edge after the fall, or at the second
+when the fall comes less than that time before the first. The tiles take a registered copy of the core reset, like the stall.
 
 The configuration crosses from ``pclk`` to ``clk`` by a four-phase pull: the core raises a request, the APB
 side loads a held copy of its registers and acknowledges, and the core captures the copy once the synchronized

@@ -339,7 +339,7 @@ so data inverts at every stage. Clock gates take ``scan_en`` on their test enabl
 and ``test_mode`` are 1, and ``clk`` runs at 100 MHz. ``rst_n`` and ``presetn`` are held high during shift and
 capture.
 
-``make check-scan`` on run p22 with tile t15 shifted every chain (``runs/release_1_2.rst``). Chains 0 to 14
+``make check-scan`` on runs p22 and p23 with tile t15 shifted every chain (``runs/release_1_2.rst``), with the same figures on both. Chains 0 to 14
 hold 2,152 flops and chain 15 holds 2,151, 34,431 in all, and 1,684 of each chain are in its tile. Chain 15
 has an odd number of stages, so its data comes out inverted.
 
