@@ -510,8 +510,10 @@ Release 1.2 carries release 1.1's write-one-to-clear ``STATUS`` bits (a write th
 ``clk`` edge after ``rst_n`` falls, and a status push that a core reset no longer cuts short
 (``doc/interface.rst``, "Resets"). The tile is unchanged. For the chip, ``rst_n`` and ``presetn`` now clear
 their synchronizers asynchronously, are held high in test, and ``clk`` must run while either is low. The
-top is laid out again from synthesis by release 1.0.1's flow, so its views, netlist, SPEF and GDS change,
-while its ports are release 1.0.1's. Release 1.2's top (run p22) passes sign-off, but its hand-off folder
-has not been written yet, and one own check, the reset entry of ``rst_n``, reads -310.5 ps at SS against
-a bound that counts the tree's latency (README, "Release 1.2"). The tables above are release 1.0.1's. Release 1.1, an ECO on release 1.0.1's routed
+top is laid out again from synthesis, so its views, netlist, SPEF and GDS change,
+while its ports are release 1.0.1's. Release 1.2.1 is release 1.2 with ``rst_n`` and ``presetn`` timed from the
+pin, each to one period of its clock, and it is the one to integrate. Its top (run p23 with tile t15) passes
+sign-off with ``--release`` at both levels, every own check and all eight view checks, and ``make handoff``
+wrote its files (README, "Release 1.2.1"). In its stand-alone SDC ``presetn`` is given against ``pclk_pin``.
+The tables above are release 1.0.1's. Release 1.1, an ECO on release 1.0.1's routed
 top, was never signed off and is superseded.

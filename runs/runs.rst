@@ -459,3 +459,14 @@ fakeram's typical-only view are estimates.
      - 46,668
      - 6,587 (standard cells)
      - :doc:`release_1_2`
+   * - p23, the top of release 1.2.1 (``make top-final`` into p22's folder from the floorplan, tile t15)
+     - top
+     - 7_final; ``SIGNOFF PASS fbc_top: 30 passed``, also with ``--release``; every own check and all eight view checks pass
+     - +13.2 in sign-off (+14.1 in the flow)
+     - 0
+     - +12.6 in sign-off at FF
+     - 0 at global route
+     - 0 router markers; sign-off DRC pass
+     - 46,677
+     - 6,587 (standard cells)
+     - :doc:`release_1_2_1`

@@ -9,21 +9,18 @@ the top logic and eight 256x64 SRAMs.
 
 ![routed top](doc/images/fbc_top_route.png)
 
-*The routed top, 829.44 x 103.68 um: eight tiles in one row with the center between W0 and E0, under the M8 and M9 supply straps (`make top-final`, run p22, the build of release 1.2). A zoom of the center on M1 to M7 is `doc/images/fbc_top_center.png` (p22), and the core clock over the floorplan `doc/images/fbc_top_clock.png` and the top's static drop on VDD `doc/images/fbc_top_ir_vdd.png` are from run p20.*
+*The routed top, 829.44 x 103.68 um: eight tiles in one row with the center between W0 and E0, under the M8 and M9 supply straps (`make top-final`, run p23, the build of release 1.2.1). A zoom of the center on M1 to M7 is `doc/images/fbc_top_center.png` (p23), and the core clock over the floorplan `doc/images/fbc_top_clock.png` and the top's static drop on VDD `doc/images/fbc_top_ir_vdd.png` are from run p20.*
 
 ![routed tile](doc/images/fbc_tile_route.png)
 
 *The signed-off candidate tile at the core's height, 63.936 x 101.25 um, with its M5 strap pairs and its pins on the east edge (`make tile-route`, run t10, scaled down; runs t12 and t13 give the same figures).*
 
-**Status: release 1.2 passes sign-off at both levels, and one own check fails.** Its top (run p22 with tile
-t15, from an empty build folder) passes `signoff run signoff/fbc_top.toml --record` (`SIGNOFF PASS fbc_top: 29 passed`), and its tile
-`SIGNOFF PASS fbc_tile: 28 passed`. `make check-flat-timing` fails at SS on the reset entry that release 1.2
-added to it (`rst_n`, -310.5 ps), because the SDC's input delay counts the tree's latency at the launch only;
-the pin-to-register delay is 694.7 ps against the interface's one period (section "Release 1.2"). The
-`--release` runs and `make handoff` have not been run on p22. Release 1.0.1 (`a348c8b`) is the last release
-with every step passed, also from an empty build folder (run p21). Releases 1.0, 1.0.1 and 1.1 carry the two
-faults that release 1.2 mends. The targets table gives release 1.0.1 (runs p20 and p21) except where a row
-names release 1.2, and the section "Release 1.2" gives p22's figures.
+**Status: release 1.2.1 is signed off.** It is release 1.2 with its reset pins timed from the pin. Its top (run
+p23 with tile t15) passes `signoff run signoff/fbc_top.toml --release` (`SIGNOFF PASS fbc_top: 30 passed`),
+its tile `SIGNOFF PASS fbc_tile: 28 passed` with `--release`, every own check passes, all eight view checks
+pass, and `make handoff` wrote its files (section "Release 1.2.1"). `make signoff` from an empty folder has
+not been run at this commit. Releases 1.0, 1.0.1 and 1.1 carry the two faults that release 1.2 mends. The
+targets table gives release 1.2.1 (run p23 with tile t15) except where a row names another run.
 
 ## Targets and results
 
@@ -31,22 +28,22 @@ Figures name the run that gave them; the run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +26.2 ps, hold +10.4 ps, both modes, every corner. Top: setup +17.7 ps at SS; functional hold +11.8 ps at FF; shift-mode hold +19.4 ps at SS, +16.4 ps at TT, +11.8 ps at FF (p18: +23.1, +13.3 and +15.2 / +16.7 / +13.3 ps). First outline (p10): setup -85.1 ps, shift-mode hold -943.7 ps | sign-off of run p20 with tile t14 (`runs/timing_views.rst`) |
-| throughput | one block every 16/LANES = 8 cycles; at most 8 W-ready cycles a block with W ready low a third of the time | 5.39 W-ready cycles a block; 64 codes in 512 cycles at full rate | sign-off `bench` of both levels (`test=workload`, `test=full_rate`), run p20 |
-| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 28,503 placed and routed; top 34,615 synthesized, 47,429 routed | sign-off `size` and `7_final.rpt` of runs t14 and p20 |
-| outline | 8:1 strip; die at most 86,000 um2, tile at most 6,550 um2 | 829.44 x 103.68 um (8.00:1, 85,996 um2), tile 63.936 x 101.25 um (6,473.5 um2) | sign-off `goals` of both levels (runs t14 and p20), `doc/implementation.rst` |
-| utilization | tiles 58%, top 52%, as placement densities | tile 58.4% placed, 61.8% routed with the clock tree and hold buffers; center 34.3% placed, 39.9% routed (runs t14 and p20) | `make check-floorplan-final` (`scripts/check_floorplan.py` on `5_place.odb` and `7_final.odb`) |
-| channels | at most 12 um | 11.99 um, a whole number of sites (run p20) | `make check-floorplan-final` |
-| layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5; top signals M2 to M7 with no signal net above M7, supplies up to M9 (run p20) | sign-off `routing` of both levels; `make check-floorplan-final` |
-| Vt | SLVT at most 32% of cells | tile 0.6%, top 0.3%, whole macro 0.6% | `make check-targets` on runs t14 and p20 |
-| skew | 100 ps across the hierarchy | 61.7 ps at SS (519.1 to 580.8 ps) and 57.9 ps at FF over 33,993 clock pins of the top and all eight tiles (run p20 with t14; p18: 54.7 and 60.5 ps); tile alone 33.8 ps; 318.0 ps on the first outline's chained trunk (run p10) | `make check-skew` |
-| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.366% on VDD and 0.390% on VSS (run t13); top 1.94% on VDD and 2.02% on VSS (run p20), both worst at an SRAM clock leaf; sum 2.41% | tile and top sign-off `ir`; `make check-targets` |
-| DRC, LVS | kit deck, no new rule class | tile: both pass; top: LVS passes (traced to the cells' pins, SRAMs as black boxes), sign-off DRC passes on 183 of 913 windows, 0 router markers, 0 routing violations (run p20) | tile and top sign-off |
-| acceptance: flat timing | broadcast and stall paths met at SS and FF across the hierarchy | met into every tile: broadcast setup at least 353.3 ps (SS) and hold at least 32.4 ps (FF); stall setup at least 199.3 ps and hold at least 76.1 ps; the whole check passes in both modes at both corners, with no pin over the kit's slew or capacitance limit | `make check-flat-timing` on run p20 with t14 |
-| acceptance: sustained workload | W ready low a random third of cycles, bit-exact, at most 8.0 ready cycles a block | bit-exact, 5.39 ready cycles a block | sign-off `bench` (`test=workload`) of both levels, run p20 |
-| coverage | 90% lines and branches | top 100% and 100% (800 lines, 391 branches); tile 100% and 100% (159 lines, 70 branches) | sign-off `coverage`, run p20 |
-| timing views | a view is never optimistic by more than 5 ps against flat timing, nor pessimistic by more than 25 ps; clock tree paths within 5 ps of the skew check's range, min not above max | tile, both modes, SS and FF: -0.8 to +1.7 ps, tree paths within 3.9 ps; tile inside the top: -0.8 to +2.0 ps; top, both modes: -9.1 to +4.1 ps on setup and -9.0 to +3.6 ps on hold, tree paths within 3.3 ps, min below max for `clk` and `pclk`; every view passes. Release 1.0's method: up to 503 ps, and `min` above `max` at FF | `make check-views` and `make check-boundary` on run p20 with t14 |
-| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20 (seed 1; run p20 the same), 30 of 30 and 20 of 20 (seed 2); tile 29 of 30 and 19 of 20 | `signoff --only mutants`, `runs/mutants.rst` |
+| clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps setup and 8 ps hold uncertainty | tile: setup +26.2 ps, hold +10.4 ps, both modes, every corner. Top: setup +13.2 ps at SS; functional hold +12.6 ps at FF; shift-mode hold +16.6 ps at SS, +15.3 ps at TT, +12.6 ps at FF. First outline (p10): setup -85.1 ps, shift-mode hold -943.7 ps | sign-off of run p23 with tile t15, both with `--release` (`runs/release_1_2_1.rst`) |
+| throughput | one block every 16/LANES = 8 cycles; at most 8 W-ready cycles a block with W ready low a third of the time | 5.39 W-ready cycles a block (tile), 5.4 in the top's figures; 64 codes in 512 cycles at full rate | sign-off `bench` of both levels (`test=workload`, `test=full_rate`), runs t15 and p23 |
+| size | tile about 26,000 cells, top about 16,000 plus 8 SRAMs | tile 26,473 synthesized, 28,503 placed and routed; top 34,645 synthesized, 46,677 routed | sign-off `size` and `7_final.rpt` of runs t15 and p23 |
+| outline | 8:1 strip; die at most 86,000 um2, tile at most 6,550 um2 | 829.44 x 103.68 um (8.00:1, 85,996 um2), tile 63.936 x 101.25 um (6,473.5 um2) | sign-off `goals` of both levels (runs t15 and p23), `doc/implementation.rst` |
+| utilization | tiles 58%, top 52%, as placement densities | tile 58.4% placed, 61.8% routed with the clock tree and hold buffers; center 34.3% placed, 39.7% routed (runs t15 and p23) | `make check-floorplan-final` (`scripts/check_floorplan.py` on `5_place.odb` and `7_final.odb`) |
+| channels | at most 12 um | 11.99 um, a whole number of sites (run p23) | `make check-floorplan-final` |
+| layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile signals M2 to M5, supply pins M5; top signals M2 to M7 with no signal net above M7, supplies up to M9 (run p23) | sign-off `routing` of both levels; `make check-floorplan-final` |
+| Vt | SLVT at most 32% of cells | tile 0.6%, top 0.3%, whole macro 0.6% | `make check-targets` on runs t15 and p23 |
+| skew | 100 ps across the hierarchy | 68.1 ps at SS (497.6 to 565.7 ps) and 54.9 ps at FF over 33,998 clock pins of the top and all eight tiles (run p23 with t15; p20: 61.7 and 57.9 ps); tile alone 33.8 ps; 318.0 ps on the first outline's chained trunk (run p10) | `make check-skew` |
+| static IR | 3% per rail (0.75% tile, 2.25% top) | tile 0.366% on VDD and 0.390% on VSS (run t13); top 2.05% on VDD and 1.78% on VSS (run p23; p20: 1.94% and 2.02%); sum 2.44% | tile and top sign-off `ir`; `make check-targets` |
+| DRC, LVS | kit deck, no new rule class | tile: both pass; top: LVS passes (traced to the cells' pins, SRAMs as black boxes), sign-off DRC passes on 183 of 913 windows, 0 router markers, 0 routing violations (run p23) | tile and top sign-off |
+| acceptance: flat timing | broadcast and stall paths met at SS and FF across the hierarchy | met into every tile: broadcast setup at least 360.5 ps (SS) and hold at least 36.6 ps (FF); stall setup at least 360.9 ps and hold at least 75.7 ps; reset entry of `rst_n` +250.3 ps at SS; the whole check passes in both modes at both corners, with no pin over the kit's slew or capacitance limit | `make check-flat-timing` on run p23 with t15 |
+| acceptance: sustained workload | W ready low a random third of cycles, bit-exact, at most 8.0 ready cycles a block | bit-exact, 5.39 ready cycles a block (tile), 5.4 in the top's figures | sign-off `bench` (`test=workload`) of both levels, runs t15 and p23 |
+| coverage | 90% lines and branches | top 100% and 100% (826 lines, 406 branches); tile 100% and 100% (159 lines, 70 branches) | sign-off `coverage`, runs t15 and p23 |
+| timing views | a view is never optimistic by more than 5 ps against flat timing, nor pessimistic by more than 25 ps; clock tree paths within 5 ps of the skew check's range, min not above max | tile, both modes, SS and FF: -0.8 to +1.7 ps, tree paths within 3.9 ps; tile inside the top: -0.8 to +1.7 ps; top, both modes: -8.4 to +3.8 ps on setup and -9.2 to +3.3 ps on hold, tree paths within 3.1 ps; every view passes. Release 1.0's method: up to 503 ps, and `min` above `max` at FF | `make check-views` and `make check-boundary` on run p23 with t15 |
+| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; tile 29 of 30 and 17 of 20 (runs t15 and p23; earlier draws in `runs/mutants.rst`) | `signoff --only mutants`, `runs/mutants.rst` |
 
 ## Releases
 
@@ -56,11 +53,31 @@ Figures name the run that gave them; the run records are in `runs/`.
 | 1.0.1 | `a348c8b` | run p20 with tile t14 | `SIGNOFF PASS fbc_tile` (28 passed with `--release`), `SIGNOFF PASS fbc_top` (29 passed with `--record`, 30 with `--release`); every own check; every view check; `make signoff` on the build folder: every step passed |
 | 1.0.1 | `a348c8b` (checkout `e34245a`, records after it) | run p21: `make signoff` from an empty build folder | `SIGNOFF PASS fbc_tile` (28 passed), `SIGNOFF PASS fbc_top` (30 passed), every own check, all eight view checks: `every sign-off step passed`; the top's final database, netlist and DEF equal p20's byte for byte, and every figure of the top's `report.json` is equal |
 | 1.1 | not released (ECO at `cbde134`) | run e2 on p20's final top | `SIGNOFF FAIL fbc_top_eco: 27 passed; failed: drc, clocks, levels, record`; superseded by release 1.2 |
-| 1.2 | `8cfddaf` (records after it) | run p22 with tile t15, from an empty build folder | `SIGNOFF PASS fbc_tile` (28 passed), top `SIGNOFF PASS fbc_top: 29 passed` with `--record`; own checks pass except `check-flat-timing` (reset entry at SS); `--release` and `make handoff` not run |
+| 1.2 | `8cfddaf` (records after it) | run p22 with tile t15, from an empty build folder | `SIGNOFF PASS fbc_tile` (28 passed), top `SIGNOFF PASS fbc_top: 29 passed` with `--record`; own checks pass except `check-flat-timing` (reset entry at SS); `--release` and `make handoff` not run; superseded by release 1.2.1 |
+| 1.2.1 | `587f23d` (records after it) | run p23 with tile t15, from the floorplan in p22's folder | `SIGNOFF PASS fbc_tile` (28 passed) and `SIGNOFF PASS fbc_top` (30 passed), both with `--release`; every own check; all eight view checks; `make handoff` |
 
 The tags of these commits do not reach the landed repository, so each release is named by its commit.
 `acdd396` still rebuilds p18: the flow it holds is unchanged by the later commits, which sit beside it in
-the history. The commits after `a348c8b` change records only.
+the history. Each later release is built from the flow at its own commit.
+
+## Release 1.2.1
+
+Release 1.2.1 is release 1.2 with the reset pins timed from the pin (`runs/release_1_2_1.rst`). The SDC gave
+`rst_n` and `presetn` their input delay against the tree's mean arrival, and `set_max_delay
+-ignore_clock_latency` keeps that arrival at the launch, so the fall had 384 ps where the interface allows
+one period. Both now take `-clock clk 0` and `-clock pclk 0`, and the flat reset entry of `rst_n` reads
++250.3 ps at SS. The RTL and the tile are release 1.2's, and the top was laid out again from its floorplan.
+The same build made the top's clock stage repeat run to run, routes the whole top after the ECO stage's
+repair in a session of its own, and has the own timing checks take the worst path of every endpoint.
+
+| step (run p23 with tile t15) | verdict |
+|---|---|
+| `make top-final` | flow setup +14.1 ps at SS, hold +12.6 ps at FF, 46,677 cells; the ECO stage added 413 shift-mode hold buffers on 400 endpoints, and its whole route ended with 0 markers in 39.9 minutes |
+| `signoff run signoff/fbc_tile.toml --release` | `SIGNOFF PASS fbc_tile: 28 passed` |
+| `signoff run signoff/fbc_top.toml` (`make signoff-top-run`) and with `--release` | `SIGNOFF PASS fbc_top: 30 passed` both times: setup +13.2 ps at SS, functional hold +12.6 ps at FF, shift-mode hold +16.6 / +15.3 / +12.6 ps, IR drop 2.05%, 158.9 mW |
+| own checks | scan, reset-x, floorplan, flat timing, skew, boundary and targets pass |
+| `make top-views check-views` | all eight views pass, once the stand-alone SDC gave `presetn` against `pclk_pin` |
+| `make handoff` | written into `build/handoff/` |
 
 ## Release 1.2
 
@@ -168,12 +185,10 @@ sessions, which put the miss in the pin's lumped load.
 
 | item | figure | cause |
 |---|---|---|
-| Reset entry of `rst_n` (`make check-flat-timing`, p22) | -310.5 ps at SS, +230.4 ps at FF | The SDC gives `rst_n` its input delay at the tree's mean arrival (558.8 ps) and drops the latency only at capture, so the check holds the clear's fan-out to about 384 ps; the path takes 694.7 ps from the pin, inside the interface's one period. No stage times or buffers this path. |
-| ECO stage from an empty folder | not run | In p22 the stage's whole route and last session ran by hand on its first session's database, as the stage now runs them (`runs/release_1_2.rst`). |
 | The status push after an APB reset | starts again cleanly only while `clk` runs at least three times as fast as `pclk` | The core side clears its request on the APB reset without waiting for the APB side to see it low. The mend (a flag on the APB side that the core side sees in place of the reset) is written in `doc/design_review.rst`, not in the RTL. |
-| The APB ports in release 1.0.1's delivered stand-alone SDC | read with the views, the APB inputs' hold is 125.25 ps too low at FF and 189.97 ps at SS (`apb_penable` -30.5 ps at FF, +94.8 ps by the functional SDC) | The delays counted from the test clock mux, where the SDC defines `pclk` again, and the views have no pin there. From `62e0e39` they count from the `pclk` pin; written again on p20's data, the two functional view checks pass and `apb_penable` reads +79.9 ps flat at FF. The release's hand-off folder still holds the old files (`make handoff` was not run again). |
+| The APB ports in release 1.0.1's delivered stand-alone SDC | read with the views, the APB inputs' hold is 125.25 ps too low at FF and 189.97 ps at SS (`apb_penable` -30.5 ps at FF, +94.8 ps by the functional SDC) | The delays counted from the test clock mux, where the SDC defines `pclk` again, and the views have no pin there. From `62e0e39` they count from the `pclk` pin; written again on p20's data, the two functional view checks pass and `apb_penable` reads +79.9 ps flat at FF. Release 1.0.1's delivered folder holds the old files; release 1.2.1's, written by `make handoff` on p23, counts them from the pin. |
 | `clk` ports against the functional SDC | the stand-alone SDC reads them 6.48 ps apart on hold at FF and 11.22 ps on setup, the outputs' hold on the optimistic side (worst output +23.8 ps against +17.3 ps) | Not traced (`runs/timing_views.rst`). |
-| Static IR drop of the top | p20: 1.94% on VDD and 2.02% on VSS against 2.25% (p18: 2.12% and 1.78%; p13: 1.71% on VDD, same grid) | Worst at the SRAM clock leaves `clk_sram_0` and `_1`. At `clk_sram_0` the hold buffers carry 10.7% of the VDD drop in the timer's own analysis (`make ir-share`, p19), about 0.21 points. |
+| Static IR drop of the top | p23: 2.05% on VDD and 1.78% on VSS against 2.25% (p20: 1.94% and 2.02%; p18: 2.12% and 1.78%; p13: 1.71% on VDD, same grid) | Worst in the center beside the SRAM clock leaves (p23: VDD at x = 357 um, VSS at `clk_sram_1`; p20: `clk_sram_0` and `_1`). At `clk_sram_0` the hold buffers carry 10.7% of the VDD drop in the timer's own analysis (`make ir-share`, p19), about 0.21 points. |
 | `scan_en` | reaches some top flops through 64 repair buffers in one path | Repair buffered one path across the die rather than a tree; it is timed and met. |
 | `test_mode` | held constant in every mode; the views give it no arc | A capture mode with `test_mode` at 1 and `scan_en` at 0 has no constraints and no views. |
 | SRAM figures | power, current and IR drop | `fakeram_256x64` has a typical view only; these are estimates. |
@@ -271,7 +286,7 @@ Each stage saves a database under `build/<level>/` and reruns only when the cont
 `build/` is not part of the repository.
 
 `duplicates` still finds repeated blocks in the flow scripts, left as they are because every stage hashes its
-scripts and an edit would rebuild the runs that the records name (t13 and p18, release 1.0; t14 and p20, release 1.0.1) from that stage on:
+scripts and an edit would rebuild the runs that the records name (t13 and p18, release 1.0; t14 and p20, release 1.0.1; t15 and p23, release 1.2.1) from that stage on:
 the global routing set-up in `flow/common/global_route.tcl` and `flow/top/global_route.tcl`, the walk below a
 clock net in `flow/top/clock_balance.tcl` and `flow/top/cts.tcl`, the chain order in
 `flow/common/scan_stitch.py` and `flow/top/scan.py`, the placement settings in `flow/common/global_place.tcl`
